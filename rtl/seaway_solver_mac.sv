@@ -1,0 +1,338 @@
+// ----------------------------------------------------------------------------
+// seaway_solver_mac.sv  Pipelined complex multiply, align and accumulate
+// ----------------------------------------------------------------------------
+module seaway_solver_mac #(
+  parameter int WIDTH_A           = 24,
+  parameter int WIDTH_B           = 16,
+  parameter int WIDTH_PRODUCT     = 49,
+  parameter int MERGE_SHIFT       = 12,
+  parameter int WIDTH_PRELOAD     = 38,
+  parameter int WIDTH_ACC         = 58,
+  parameter int WIDTH_TAG         = 8,
+  parameter int WIDTH_PRELOAD_TAG = 8
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic                            in_valid,
+  input  logic signed [WIDTH_A-1:0]       in_a_re,
+  input  logic signed [WIDTH_A-1:0]       in_a_im,
+  input  logic signed [WIDTH_B-1:0]       in_b_re,
+  input  logic signed [WIDTH_B-1:0]       in_b_im,
+  input  logic                            in_conj_a,
+  input  logic                            in_conj_b,
+  input  logic                            in_neg,
+  input  logic                            in_start,
+  input  logic [1:0]                      in_beat,
+  input  logic [1:0]                      in_align,
+  input  logic signed [6:0]               in_shift,
+  input  logic [WIDTH_TAG-1:0]            in_tag,
+  input  logic [WIDTH_PRELOAD_TAG-1:0]    in_preload_tag,
+
+  output logic [WIDTH_PRELOAD_TAG-1:0]    preload_tag,
+  input  logic signed [WIDTH_PRELOAD-1:0] preload_re,
+  input  logic signed [WIDTH_PRELOAD-1:0] preload_im,
+
+  output logic                            out_valid,
+  output logic signed [WIDTH_ACC-1:0]     out_re,
+  output logic signed [WIDTH_ACC-1:0]     out_im,
+  output logic [WIDTH_TAG-1:0]            out_tag
+);
+
+  localparam int CHUNK      = 6;
+  localparam int CHUNKS     = (WIDTH_B + CHUNK - 1) / CHUNK;
+  localparam int TOP_BITS   = WIDTH_B - CHUNK * (CHUNKS - 1);
+  localparam int WIDTH_LOW  = WIDTH_A + CHUNK;
+  localparam int WIDTH_HIGH = WIDTH_A + TOP_BITS;
+  localparam int WIDTH_PROD = WIDTH_A + WIDTH_B;
+  localparam int WIDTH_SUM  = WIDTH_PROD + 1;
+
+  // A wide b operand arrives as two beats, its upper part first. The second
+  // beat adds the first one's product, shifted by MERGE_SHIFT, so the
+  // alignment sees the exact product. Beat 0 is a whole product.
+  localparam logic [1:0] BEAT_FIRST  = 2'd1;
+  localparam logic [1:0] BEAT_SECOND = 2'd2;
+
+  // ALIGN_NONE adds product and preload unshifted. ALIGN_PRODUCT shifts the
+  // product left by 8 and the preload by the variable amount. ALIGN_PRELOAD
+  // shifts the preload left by 32 and the product by the variable amount.
+  localparam logic [1:0] ALIGN_NONE    = 2'd0;
+  localparam logic [1:0] ALIGN_PRODUCT = 2'd1;
+  localparam logic [1:0] ALIGN_PRELOAD = 2'd2;
+
+  typedef struct packed {
+    logic                         start;
+    logic [1:0]                   beat;
+    logic [1:0]                   align;
+    logic signed [6:0]            shift;
+    logic [WIDTH_PRELOAD_TAG-1:0] preload_tag;
+    logic [WIDTH_TAG-1:0]         tag;
+  } control_t;
+
+  typedef struct packed {
+    logic                 start;
+    logic [1:0]           align;
+    logic signed [6:0]    shift;
+    logic [WIDTH_TAG-1:0] tag;
+  } align_t;
+
+  typedef struct packed {
+    logic                 start;
+    logic [WIDTH_TAG-1:0] tag;
+  } accumulate_t;
+
+  // ---------------------------------------------------------------------------
+  // Stage 0: operand registers
+  // ---------------------------------------------------------------------------
+  logic                      valid0;
+  logic signed [WIDTH_A-1:0] a0 [2];
+  logic signed [WIDTH_B-1:0] b0 [2];
+  logic [3:0]                negate0;
+  control_t                  control0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid0   <= 1'b0;
+      a0[0]    <= '0;
+      a0[1]    <= '0;
+      b0[0]    <= '0;
+      b0[1]    <= '0;
+      negate0  <= '0;
+      control0 <= '0;
+    end else begin
+      valid0                 <= in_valid;
+      a0[0]                  <= in_a_re;
+      a0[1]                  <= in_a_im;
+      b0[0]                  <= in_b_re;
+      b0[1]                  <= in_b_im;
+      negate0[0]             <= in_neg;
+      negate0[1]             <= in_neg ^ (in_conj_a ~^ in_conj_b);
+      negate0[2]             <= in_neg ^ in_conj_a;
+      negate0[3]             <= in_neg ^ in_conj_b;
+      control0.start         <= in_start;
+      control0.beat          <= in_beat;
+      control0.align         <= in_align;
+      control0.shift         <= in_shift;
+      control0.preload_tag   <= in_preload_tag;
+      control0.tag           <= in_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: partial products
+  // ---------------------------------------------------------------------------
+  // Products 0..3 are a_re*b_re, a_im*b_im, a_im*b_re and a_re*b_im. The b
+  // operand is cut into unsigned 6-bit digits and a signed top digit, so a
+  // stage holds one short product.
+  logic                         valid1;
+  logic signed [WIDTH_LOW-1:0]  low1 [4][CHUNKS-1];
+  logic signed [WIDTH_HIGH-1:0] high1 [4];
+  logic [3:0]                   negate1;
+  control_t                     control1;
+  logic signed [WIDTH_A-1:0]    a_of [4];
+  logic signed [WIDTH_B-1:0]    b_of [4];
+
+  function automatic logic signed [WIDTH_LOW-1:0] low_product(
+    input logic signed [WIDTH_A-1:0] a,
+    input logic signed [WIDTH_B-1:0] b,
+    input int                        index
+  );
+    logic signed [CHUNK:0] digit;
+    digit = {1'b0, CHUNK'(b >> (CHUNK * index))};
+    return WIDTH_LOW'(a) * WIDTH_LOW'(digit);
+  endfunction
+
+  function automatic logic signed [WIDTH_HIGH-1:0] high_product(
+    input logic signed [WIDTH_A-1:0] a,
+    input logic signed [WIDTH_B-1:0] b
+  );
+    logic signed [TOP_BITS-1:0] digit;
+    digit = TOP_BITS'(b >>> (CHUNK * (CHUNKS - 1)));
+    return WIDTH_HIGH'(a) * WIDTH_HIGH'(digit);
+  endfunction
+
+  always_comb begin
+    a_of[0] = a0[0];
+    b_of[0] = b0[0];
+    a_of[1] = a0[1];
+    b_of[1] = b0[1];
+    a_of[2] = a0[1];
+    b_of[2] = b0[0];
+    a_of[3] = a0[0];
+    b_of[3] = b0[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid1   <= 1'b0;
+      negate1  <= '0;
+      control1 <= '0;
+      for (int p = 0; p < 4; p++) begin
+        high1[p] <= '0;
+        for (int c = 0; c < CHUNKS - 1; c++) begin
+          low1[p][c] <= '0;
+        end
+      end
+    end else begin
+      valid1   <= valid0;
+      negate1  <= negate0;
+      control1 <= control0;
+      for (int p = 0; p < 4; p++) begin
+        high1[p] <= high_product(a_of[p], b_of[p]);
+        for (int c = 0; c < CHUNKS - 1; c++) begin
+          low1[p][c] <= low_product(a_of[p], b_of[p], c);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: real products
+  // ---------------------------------------------------------------------------
+  logic                         valid2;
+  logic signed [WIDTH_PROD-1:0] product2 [4];
+  logic signed [WIDTH_PROD-1:0] product_sum [4];
+  logic [3:0]                   negate2;
+  control_t                     control2;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      product_sum[p] = WIDTH_PROD'(high1[p]) <<< (CHUNK * (CHUNKS - 1));
+      for (int c = 0; c < CHUNKS - 1; c++) begin
+        product_sum[p] = product_sum[p] + (WIDTH_PROD'(low1[p][c]) <<< (CHUNK * c));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid2   <= 1'b0;
+      negate2  <= '0;
+      control2 <= '0;
+      for (int p = 0; p < 4; p++) begin
+        product2[p] <= '0;
+      end
+    end else begin
+      valid2   <= valid1;
+      negate2  <= negate1;
+      control2 <= control1;
+      for (int p = 0; p < 4; p++) begin
+        product2[p] <= product_sum[p];
+      end
+    end
+  end
+
+  assign preload_tag = control2.preload_tag;
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: complex combine and preload
+  // ---------------------------------------------------------------------------
+  logic                            valid3;
+  logic signed [WIDTH_SUM-1:0]     term [4];
+  logic signed [WIDTH_PRODUCT-1:0] combined [2];
+  logic signed [WIDTH_PRODUCT-1:0] sum3 [2];
+  logic signed [WIDTH_PRELOAD-1:0] preload3 [2];
+  align_t                          control3;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      term[p] = WIDTH_SUM'(product2[p]) ^ {WIDTH_SUM{negate2[p]}};
+    end
+    combined[0] = WIDTH_PRODUCT'(term[0]) + WIDTH_PRODUCT'(term[1]) +
+                  WIDTH_PRODUCT'(negate2[0]) + WIDTH_PRODUCT'(negate2[1]);
+    combined[1] = WIDTH_PRODUCT'(term[2]) + WIDTH_PRODUCT'(term[3]) +
+                  WIDTH_PRODUCT'(negate2[2]) + WIDTH_PRODUCT'(negate2[3]);
+    if (control2.beat == BEAT_SECOND) begin
+      combined[0] = combined[0] + (sum3[0] <<< MERGE_SHIFT);
+      combined[1] = combined[1] + (sum3[1] <<< MERGE_SHIFT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid3      <= 1'b0;
+      sum3[0]     <= '0;
+      sum3[1]     <= '0;
+      preload3[0] <= '0;
+      preload3[1] <= '0;
+      control3    <= '0;
+    end else begin
+      valid3      <= valid2 && (control2.beat != BEAT_FIRST);
+      sum3[0]     <= combined[0];
+      sum3[1]     <= combined[1];
+      preload3[0] <= preload_re;
+      preload3[1] <= preload_im;
+      control3    <= '{start: control2.start, align: control2.align, shift: control2.shift,
+                       tag: control2.tag};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: alignment
+  // ---------------------------------------------------------------------------
+  // A positive shift moves the lower operand left, a negative one right with
+  // floor, as the fused multiply-add of the floating sweep needs.
+  logic                        valid4;
+  logic signed [WIDTH_ACC-1:0] upper4 [2];
+  logic signed [WIDTH_ACC-1:0] lower4 [2];
+  accumulate_t                 control4;
+  logic signed [WIDTH_ACC-1:0] product_wide [2];
+  logic signed [WIDTH_ACC-1:0] preload_wide [2];
+  logic signed [WIDTH_ACC-1:0] lower [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      product_wide[c] = WIDTH_ACC'(sum3[c]);
+      preload_wide[c] = WIDTH_ACC'(preload3[c]);
+      lower[c]        = (control3.align == ALIGN_PRELOAD) ? product_wide[c] : preload_wide[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid4    <= 1'b0;
+      upper4[0] <= '0;
+      upper4[1] <= '0;
+      lower4[0] <= '0;
+      lower4[1] <= '0;
+      control4  <= '0;
+    end else begin
+      valid4   <= valid3;
+      control4 <= '{start: control3.start, tag: control3.tag};
+      for (int c = 0; c < 2; c++) begin
+        case (control3.align)
+          ALIGN_PRODUCT: upper4[c] <= product_wide[c] <<< 8;
+          ALIGN_PRELOAD: upper4[c] <= preload_wide[c] <<< 32;
+          default:       upper4[c] <= product_wide[c];
+        endcase
+        if (control3.align == ALIGN_NONE) begin
+          lower4[c] <= preload_wide[c];
+        end else if (control3.shift < 7'sd0) begin
+          lower4[c] <= lower[c] >>> (-control3.shift);
+        end else begin
+          lower4[c] <= lower[c] <<< control3.shift;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: accumulate
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_re    <= '0;
+      out_im    <= '0;
+      out_tag   <= '0;
+    end else begin
+      out_valid <= valid4;
+      out_tag   <= control4.tag;
+      if (valid4) begin
+        out_re <= (control4.start ? lower4[0] : out_re) + upper4[0];
+        out_im <= (control4.start ? lower4[1] : out_im) + upper4[1];
+      end
+    end
+  end
+
+endmodule

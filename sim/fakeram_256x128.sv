@@ -1,0 +1,48 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv  Simulation model of the 256x128 SRAM
+// ----------------------------------------------------------------------------
+module fakeram_256x128 (
+  input  logic          clk,
+  input  logic          ce_in,
+  input  logic          we_in,
+  input  logic [7:0]    addr_in,
+  input  logic [127:0]  wd_in,
+  output logic [127:0]  rd_out
+);
+
+  logic [127:0]  memory [256];
+  logic          fault;
+
+  // Fault injection
+  // A model whose path contains the +sram_fault string inverts bit 0 of every
+  // read, so that BIST must flag exactly this macro.
+  function automatic logic path_contains(string path, string pattern);
+    for (int start = 0; start + pattern.len() <= path.len(); start++) begin
+      if (path.substr(start, start + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string pattern;
+    fault = 1'b0;
+    if ($value$plusargs("sram_fault=%s", pattern)) begin
+      if (pattern.len() > 0) begin
+        fault = path_contains($sformatf("%m"), pattern);
+      end
+    end
+  end
+
+  // Single port
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in] ^ {{127{1'b0}}, fault};
+    end
+  end
+
+endmodule
