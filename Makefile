@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build of the partition and the top, stage by stage
+# ----------------------------------------------------------------------------
+
+# A stage is redone only when the content of its inputs changes: each stage
+# depends on a stamp that holds a hash of its inputs and settings, and the
+# stamp is rewritten only when that hash differs.
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD        ?= build
+THREADS      ?= 6
+SYNTH_EFFORT ?= medium
+PYTHON       ?= python3
+
+include tools/tools.mk
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# Threshold flavours, RVT first: it gives the flip-flops and the units.
+VT_FLAVOURS  ?= RVT LVT
+vt_tag        = $(patsubst %VT,%,$(1))
+slow_libs     = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz
+
+MACROS       := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+SLOW_LIBS    := $(foreach vt,$(VT_FLAVOURS),$(call slow_libs,$(vt)))
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEFS   := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+export FLOW_HOME PLATFORM_DIR
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+RTL_DIR      ?= rtl
+RTL_FILES    := $(sort $(wildcard $(RTL_DIR)/*.sv))
+PART         := $(BUILD)/seaway_part
+TOP          := $(BUILD)/seaway
+PART_SDC     := constraints/seaway_part.sdc
+TOP_SDC      := constraints/seaway.sdc
+COMMON_FLOW  := $(sort $(wildcard flow/common/*.tcl)) tools/layout_stage.tcl
+PART_FLOOR   := $(addprefix flow/seaway_part/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
+HOOKS        := $(sort $(wildcard tools/hooks/*.tcl))
+
+# Modules kept apart in synthesis. None are: kept units cost 4 to 8% more
+# cells and a slower accumulate loop than the flat netlist.
+PART_KEEP    ?=
+
+KIT_FILES     = $(SLOW_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# stamp FILE,INPUTS,SETTINGS
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: all FORCE clean part top synth-part floorplan-part place-part \
+        synth-top counts check-part skew-part picture-part \
+        equiv-part-synth equiv-part
+
+all: part top
+
+part: place-part check-part $(PART)/cell_counts.rst
+
+top: synth-top $(TOP)/cell_counts.rst
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+synth-part: $(PART)/synth/seaway_part.v
+floorplan-part: $(PART)/1_floorplan.odb
+place-part: $(PART)/2_place.odb
+
+$(PART)/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(PART_SDC) tools/synth.tcl tools/tools.mk $(KIT_FILES),$(TOOL_VERSIONS) $(VT_FLAVOURS) $(SYNTH_EFFORT) $(PART_KEEP))
+
+$(PART)/synth/seaway_part.v: $(PART)/synth.stamp
+	$(call run_synth,seaway_part,$(PART)/synth,$(PART_SDC),,$(PART_KEEP))
+
+$(PART)/floorplan.stamp: $(PART)/synth/seaway_part.v FORCE
+	$(call stamp,$@,$< $(PART_SDC) $(COMMON_FLOW) $(PART_FLOOR) $(HOOKS),$(TOOL_VERSIONS) $(THREADS))
+
+$(PART)/1_floorplan.odb: $(PART)/floorplan.stamp
+	$(call run_layout,seaway_part,1_floorplan,flow/seaway_part/floorplan.tcl,$(PART_SDC))
+
+$(PART)/place.stamp: $(PART)/1_floorplan.odb FORCE
+	$(call stamp,$@,$< $(PART_SDC) $(COMMON_FLOW) flow/seaway_part/place.tcl $(HOOKS),$(TOOL_VERSIONS) $(THREADS))
+
+$(PART)/2_place.odb: $(PART)/place.stamp
+	$(call run_layout,seaway_part,2_place,flow/seaway_part/place.tcl,$(PART_SDC))
+
+counts: $(PART)/cell_counts.rst $(TOP)/cell_counts.rst
+
+$(PART)/cell_counts.rst: $(PART)/synth/seaway_part.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py --top seaway_part --depth 2 $< > $@
+
+$(TOP)/cell_counts.rst: $(TOP)/synth/seaway.v scripts/cell_counts.py
+	$(PYTHON) scripts/cell_counts.py --top seaway $< > $@
+
+# Floorplan, scan and size targets on the placed partition
+check-part: $(PART)/2_place.odb
+	$(PYTHON) scripts/check_layout.py floorplan,slvt,hold --level seaway_part \
+	  --def $(PART)/2_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --chains $(PART)/reports/scan_chains.txt
+
+# Synthesized and placed netlists against the RTL. The placed one has its
+# chains held still (scan_en low) and its scan outputs left out, and its
+# lockup latches, which no reset sets, may power up as the check chooses.
+equiv-part-synth: $(PART)/synth/seaway_part.v
+	$(call run_equiv,seaway_part,$<,$(PART)/synth/stages,$(PART)/equiv_synth)
+
+equiv-part: $(PART)/2_place.odb
+	$(call run_equiv,seaway_part,$(PART)/2_place.v,$(PART)/synth/stages,$(PART)/equiv_place,EQUIV_CONSTANTS='scan_en=0' EQUIV_REMOVE='scan_out' \
+	  EQUIV_OPTIONS='unset_registers: chosen_after_reset')
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+picture-part: $(PART)/2_place.def
+	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS) $(MACRO_LEFS)' PICTURE_DEF=$< \
+	PICTURE_PNG=$(abspath $(PART)/reports/place.png) PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit scripts/layout_picture.tcl > $(PART)/logs/picture.log 2>&1
+
+# Clock skew within the partition, once it has a clock tree
+skew-part: $(PART)/3_cts.odb
+	$(call run_layout_check,scripts/clock_skew.tcl,SKEW_DB=$< SKEW_SDC=$(PART_SDC) SKEW_LIMIT_PS=60)
+
+# ============================================================================
+# Top
+# ============================================================================
+
+synth-top: $(TOP)/synth/seaway.v
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk $(KIT_FILES),$(TOOL_VERSIONS) $(VT_FLAVOURS) $(SYNTH_EFFORT))
+
+# Until the partition's views exist, the top is synthesized with the
+# partition as a black box.
+$(TOP)/synth/seaway.v: $(TOP)/synth.stamp
+	$(call run_synth,seaway,$(TOP)/synth,$(TOP_SDC),seaway_part,)
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(PART) $(TOP)
+
+FORCE:
