@@ -218,8 +218,20 @@ module seaway_regs (
 
   logic allowed;
   logic write_enable;
+  logic started;
 
-  assign allowed      = core_ready & mapped & (writable | ~request_write);
+  // Registers answer from the end of the first initialization after a core
+  // reset. The re-initialization that closes a BIST run keeps them open, so
+  // that software can poll the BIST status through it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (core_ready) begin
+      started <= 1'b1;
+    end
+  end
+
+  assign allowed      = started & mapped & (writable | ~request_write);
   assign write_enable = access & allowed & request_write;
 
   logic [31:0] read_data;
