@@ -6,11 +6,14 @@ module seaway_coef (
   input  logic         rst_n,
 
   input  logic         step_valid,
-  input  logic         step_stage2,
-  input  logic [3:0]   step_word,
   input  logic [1:0]   step_subband,
-  input  logic         step_slot,
   output logic [255:0] coef_word,
+
+  input  logic         issue_valid,
+  input  logic         issue_stage2,
+  input  logic [3:0]   issue_word,
+  input  logic [1:0]   issue_subband,
+  input  logic         issue_slot,
 
   input  logic         latch_valid,
   input  logic [1:0]   latch_subband,
@@ -80,6 +83,7 @@ module seaway_coef (
   logic [3:0]   fetch_word;
   logic         fetch_read;
   logic         fetch_read_q;
+  logic         fetch_capture;
   logic [2:0]   fetch_chunk;
   logic [255:0] fetch_buffer;
   logic [3:0]   fetch_count;
@@ -89,6 +93,9 @@ module seaway_coef (
   logic [255:0] read_data;
   logic [255:0] write_data;
   logic [2:0]   tone_read;
+  logic [2:0]   next_ce;
+  logic [2:0]   next_we;
+  logic [5:0]   next_addr [3];
   logic         q_write;
   logic [2:0]   c_free;
 
@@ -258,23 +265,24 @@ module seaway_coef (
     end
   end
 
-  // Fetches take a cycle without tone reads, so the tone and fetch reads
+  // Fetches take a cycle without a tone issue, so the tone and fetch reads
   // share one read data select.
-  assign fetch_read = fetch_pending & (fetch_count == 4'd0) & ~step_valid & ~q_write;
+  assign fetch_read = fetch_pending & (fetch_count == 4'd0) & ~issue_valid & ~q_write;
 
-  // A count of 9 covers the cycle that captures the read word.
+  // Counts 10 and 9 cover the request register and the cycle that captures
+  // the read word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_count <= '0;
       cup_valid   <= 1'b0;
     end else begin
-      fetch_count <= fetch_read ? 4'd9 : ((fetch_count != 4'd0) ? fetch_count - 4'd1 : 4'd0);
-      cup_valid   <= (fetch_count != 4'd0) & (fetch_count != 4'd9);
+      fetch_count <= fetch_read ? 4'd10 : ((fetch_count != 4'd0) ? fetch_count - 4'd1 : 4'd0);
+      cup_valid   <= (fetch_count != 4'd0) & (fetch_count < 4'd9);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_read_q) begin
+    if (fetch_capture) begin
       fetch_buffer <= read_data;
     end
   end
@@ -289,38 +297,59 @@ module seaway_coef (
   // Memory ports
   // ==========================================================================
 
-  // Priority: clear, tone read, Q write, C fetch, C write. At most one word is
-  // written a cycle, so the three memories share one write bus.
-  assign q_write    = (q_pending != 2'd0) & ~(step_valid & (step_subband == q_subband));
+  // Every port is driven from a register beside its memory. A tone read is
+  // taken from the scheduler's issue, a cycle ahead of its step, so that it
+  // reaches the memory in the step's cycle. Every other access waits one
+  // cycle in the register, and gives way to a tone issue of its memory.
+  // Priority: tone read, clear, Q write, C fetch, C write. At most one word
+  // is written a cycle, so the three memories share one write bus.
+  assign q_write    = (q_pending != 2'd0) & ~(issue_valid & (issue_subband == q_subband));
   assign write_data = init_busy ? '0 : (q_write ? q_word : cw_data);
 
   for (genvar subband = 0; subband < 3; subband++) begin : g_port
-    assign tone_read[subband] = step_valid & (step_subband == subband[1:0]);
+    assign tone_read[subband] = issue_valid & (issue_subband == subband[1:0]);
     assign c_free[subband]    = ~init_busy & ~tone_read[subband] & ~q_write
                                 & ~(fetch_read & (fetch_subband == subband[1:0])) & slot_free[subband];
 
     always_comb begin
-      mem_ce[subband]    = 1'b0;
-      mem_we[subband]    = 1'b0;
-      mem_addr[subband]  = clear_count[5:0];
-      mem_wdata[subband] = write_data;
-      if (init_busy) begin
-        mem_ce[subband] = 1'b1;
-        mem_we[subband] = 1'b1;
-      end else if (tone_read[subband]) begin
-        mem_ce[subband]   = 1'b1;
-        mem_addr[subband] = {step_slot, step_stage2, step_word};
+      next_ce[subband]   = 1'b0;
+      next_we[subband]   = 1'b0;
+      next_addr[subband] = clear_count[5:0];
+      if (tone_read[subband]) begin
+        next_ce[subband]   = 1'b1;
+        next_addr[subband] = {issue_slot, issue_stage2, issue_word};
+      end else if (init_busy) begin
+        next_ce[subband] = 1'b1;
+        next_we[subband] = 1'b1;
       end else if (q_write && q_subband == subband[1:0]) begin
-        mem_ce[subband]   = 1'b1;
-        mem_we[subband]   = 1'b1;
-        mem_addr[subband] = {q_slot, 1'b1, q_group, q_pending == 2'd1};
+        next_ce[subband]   = 1'b1;
+        next_we[subband]   = 1'b1;
+        next_addr[subband] = {q_slot, 1'b1, q_group, q_pending == 2'd1};
       end else if (fetch_read && fetch_subband == subband[1:0]) begin
-        mem_ce[subband]   = 1'b1;
-        mem_addr[subband] = {~active_slot[subband], 1'b0, fetch_word};
+        next_ce[subband]   = 1'b1;
+        next_addr[subband] = {~active_slot[subband], 1'b0, fetch_word};
       end else if (c_free[subband] && cw_valid && cw_subband == subband[1:0]) begin
-        mem_ce[subband]   = 1'b1;
-        mem_we[subband]   = 1'b1;
-        mem_addr[subband] = {~active_slot[subband], 1'b0, cw_word};
+        next_ce[subband]   = 1'b1;
+        next_we[subband]   = 1'b1;
+        next_addr[subband] = {~active_slot[subband], 1'b0, cw_word};
+      end
+    end
+
+    // Request register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mem_ce[subband] <= 1'b0;
+        mem_we[subband] <= 1'b0;
+      end else begin
+        mem_ce[subband] <= next_ce[subband];
+        mem_we[subband] <= next_we[subband];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mem_addr[subband] <= next_addr[subband];
+      if (next_we[subband]) begin
+        mem_wdata[subband] <= write_data;
       end
     end
   end
@@ -340,11 +369,13 @@ module seaway_coef (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_valid_q <= 1'b0;
-      fetch_read_q <= 1'b0;
+      step_valid_q  <= 1'b0;
+      fetch_read_q  <= 1'b0;
+      fetch_capture <= 1'b0;
     end else begin
-      step_valid_q <= step_valid;
-      fetch_read_q <= fetch_read;
+      step_valid_q  <= step_valid;
+      fetch_read_q  <= fetch_read;
+      fetch_capture <= fetch_read_q;
     end
   end
 

@@ -47,6 +47,8 @@ module seaway_ingress (
   logic [2:0]  head;
   logic [2:0]  tail;
   logic [3:0]  count;
+  logic [63:0] head_data;
+  logic [6:0]  head_addr;
   logic        fifo_empty;
   logic [6:0]  word_addr;
   logic        bypass;
@@ -109,7 +111,7 @@ module seaway_ingress (
   // steps leave a write slot every second cycle, so at most eight wait, and
   // the 32 cycles between first words drain them before the next tone.
   assign fifo_empty    = (count == 4'd0);
-  assign bypass        = step_valid & ~step_stage2 & ~fifo_empty & (fifo_addr[head] == {step_tone, step_word});
+  assign bypass        = step_valid & ~step_stage2 & ~fifo_empty & (head_addr == {step_tone, step_word});
   assign read          = step_valid & ~bypass;
   assign write_head    = ~fifo_empty & ~read;
   assign write_through = fifo_empty & word_valid & ~read;
@@ -134,6 +136,18 @@ module seaway_ingress (
     end
   end
 
+  // The head entry is kept in a register of its own, which takes the entry
+  // select off the paths to the buffer pins.
+  always_ff @(posedge clk) begin
+    if (push && (count == {3'd0, write_head})) begin
+      head_data <= word_data;
+      head_addr <= word_addr;
+    end else if (write_head) begin
+      head_data <= fifo_data[head + 3'd1];
+      head_addr <= fifo_addr[head + 3'd1];
+    end
+  end
+
   // ==========================================================================
   // Tone buffer port
   // ==========================================================================
@@ -146,8 +160,8 @@ module seaway_ingress (
     if (read) begin
       buffer_addr = {step_tone, step_word};
     end else if (write_head) begin
-      buffer_addr  = fifo_addr[head];
-      buffer_wdata = fifo_data[head];
+      buffer_addr  = head_addr;
+      buffer_wdata = head_data;
     end
   end
 
@@ -165,7 +179,7 @@ module seaway_ingress (
 
   always_ff @(posedge clk) begin
     if (bypass) begin
-      bypass_data <= fifo_data[head];
+      bypass_data <= head_data;
     end
   end
 

@@ -13,7 +13,7 @@ module seaway_lane (
   input  logic        valid_0,
   input  logic [1:0]  preload_sel_2,
   input  logic        preload_rls_2,
-  input  logic        start_3,
+  input  logic        start_2,
   input  logic        save_tone_4,
   input  logic        save_rls_4,
 
@@ -35,6 +35,8 @@ module seaway_lane (
   logic signed [32:0] product_im;
   logic signed [47:0] acc_re;
   logic signed [47:0] acc_im;
+  logic               start_re;
+  logic               start_im;
   logic signed [47:0] base_re;
   logic signed [47:0] base_im;
 
@@ -88,8 +90,15 @@ module seaway_lane (
   // Accumulator
   // ==========================================================================
 
-  assign base_re = start_3 ? $signed(preload_3[47:0])  : acc_re;
-  assign base_im = start_3 ? $signed(preload_3[95:48]) : acc_im;
+  // Each half has its own start register, which keeps the select off a
+  // lane-wide fan-out in the accumulate loop.
+  always_ff @(posedge clk) begin
+    start_re <= start_2;
+    start_im <= start_2;
+  end
+
+  assign base_re = start_re ? $signed(preload_3[47:0])  : acc_re;
+  assign base_im = start_im ? $signed(preload_3[95:48]) : acc_im;
 
   always_ff @(posedge clk) begin
     acc_re <= base_re + 48'(product_re);

@@ -89,7 +89,6 @@ module seaway_lanes #(
   beat_t             beat_1;
   beat_t             beat_2;
   logic              sum_valid;
-  logic              sum_start;
   logic [1:0]        sum_owner;
   logic              sum_last;
   logic [11:0]       sum_tag;
@@ -202,7 +201,6 @@ module seaway_lanes #(
   end
 
   always_ff @(posedge clk) begin
-    sum_start    <= beat_2.start;
     sum_owner    <= beat_2.owner;
     sum_last     <= beat_2.last;
     sum_tag      <= beat_2.tag;
@@ -241,7 +239,7 @@ module seaway_lanes #(
       .valid_0       (beat_0.valid),
       .preload_sel_2 (beat_2.preload_sel),
       .preload_rls_2 (beat_2.owner == OWNER_RLS),
-      .start_3       (sum_valid & sum_start),
+      .start_2       (beat_2.valid & beat_2.start),
       .save_tone_4   (result_valid & (result_owner == OWNER_STAGE1)),
       .save_rls_4    (result_valid & (result_owner == OWNER_RLS)),
       .acc           (acc[lane])

@@ -76,6 +76,8 @@ module seaway_part #(
   // Signals
   // ==========================================================================
 
+  logic                   rst_n_q;
+
   logic                   precancel_en;
   logic                   rls_en;
   logic [15:0]            lambda;
@@ -84,6 +86,12 @@ module seaway_part #(
   logic [15:0]            p_ceiling;
   logic [15:0]            age_min;
   logic [15:0]            age_max;
+
+  logic                   bist_en_q;
+  logic [1:0]             bist_op_q;
+  logic [1:0]             bist_group_q;
+  logic [7:0]             bist_addr_q;
+  logic                   bist_data_q;
 
   logic                   coef_init_busy;
   logic                   rls_init_busy;
@@ -106,10 +114,14 @@ module seaway_part #(
   logic [3:0]             step_word;
   logic [2:0]             step_tone;
   logic [1:0]             step_subband;
-  logic                   step_slot;
   logic [3:0]             step_qexp;
   logic                   step_pass;
   logic                   step_probe;
+  logic                   issue_valid;
+  logic                   issue_stage2;
+  logic [3:0]             issue_word;
+  logic [1:0]             issue_subband;
+  logic                   issue_slot;
   logic                   latch_valid;
   logic [1:0]             latch_subband;
   logic                   release_valid;
@@ -127,6 +139,8 @@ module seaway_part #(
   logic                   solve_done;
   logic [1:0]             solve_subband;
   logic                   coef_busy;
+  logic                   fetch_valid;
+  logic [31:0]            fetch_data;
   logic                   cw_valid;
   logic                   cw_ready;
   logic [1:0]             cw_subband;
@@ -176,11 +190,21 @@ module seaway_part #(
   logic [4:0]             rls_fail;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // The reset is taken through a register before it fans out, because the
+  // top drives the port from a whole link away.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // ==========================================================================
   // Settings
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       precancel_en <= 1'b0;
       rls_en       <= 1'b0;
       lambda       <= '0;
@@ -202,6 +226,34 @@ module seaway_part #(
   end
 
   // ==========================================================================
+  // BIST and solver port registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      bist_en_q    <= 1'b0;
+      bist_op_q    <= 2'd0;
+      bist_group_q <= 2'd0;
+      bist_addr_q  <= 8'd0;
+      bist_data_q  <= 1'b0;
+      bist_fail    <= '0;
+      cup_valid    <= 1'b0;
+    end else begin
+      bist_en_q    <= bist_en;
+      bist_op_q    <= bist_op;
+      bist_group_q <= bist_group;
+      bist_addr_q  <= bist_addr;
+      bist_data_q  <= bist_data;
+      bist_fail    <= {rls_fail[4], buffer_fail, coef_fail, rls_fail[3:0]};
+      cup_valid    <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cup_data <= fetch_data;
+  end
+
+  // ==========================================================================
   // Tone path
   // ==========================================================================
 
@@ -209,7 +261,7 @@ module seaway_part #(
 
   seaway_ingress u_ingress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .init_done     (init_done),
     .tin_valid     (tin_valid),
     .tin_data      (tin_data),
@@ -241,7 +293,7 @@ module seaway_part #(
 
   seaway_sched u_sched (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .init_done       (init_done),
     .precancel_en    (precancel_en),
     .arrive          (word_valid & word_first),
@@ -264,22 +316,28 @@ module seaway_part #(
     .step_word       (step_word),
     .step_tone       (step_tone),
     .step_subband    (step_subband),
-    .step_slot       (step_slot),
     .step_qexp       (step_qexp),
     .step_pass       (step_pass),
     .step_probe      (step_probe),
+    .issue_valid     (issue_valid),
+    .issue_stage2    (issue_stage2),
+    .issue_word      (issue_word),
+    .issue_subband   (issue_subband),
+    .issue_slot      (issue_slot),
     .busy            (sched_busy)
   );
 
   seaway_coef u_coef (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .step_valid      (step_valid),
-    .step_stage2     (step_stage2),
-    .step_word       (step_word),
     .step_subband    (step_subband),
-    .step_slot       (step_slot),
     .coef_word       (coef_word),
+    .issue_valid     (issue_valid),
+    .issue_stage2    (issue_stage2),
+    .issue_word      (issue_word),
+    .issue_subband   (issue_subband),
+    .issue_slot      (issue_slot),
     .latch_valid     (latch_valid),
     .latch_subband   (latch_subband),
     .release_valid   (release_valid),
@@ -298,8 +356,8 @@ module seaway_part #(
     .cup_rd          (cup_rd),
     .cup_rd_subband  (cup_rd_subband),
     .cup_rd_word     (cup_rd_word),
-    .cup_valid       (cup_valid),
-    .cup_data        (cup_data),
+    .cup_valid       (fetch_valid),
+    .cup_data        (fetch_data),
     .cw_valid        (cw_valid),
     .cw_ready        (cw_ready),
     .cw_subband      (cw_subband),
@@ -318,7 +376,7 @@ module seaway_part #(
     .LANES (LANES)
   ) u_lanes (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .step_valid      (step_valid),
     .step_stage2     (step_stage2),
     .step_word       (step_word),
@@ -357,7 +415,7 @@ module seaway_part #(
     .LANES (LANES)
   ) u_egress (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .step_valid    (step_valid),
     .step_stage2   (step_stage2),
     .step_word     (step_word[1:0]),
@@ -391,7 +449,7 @@ module seaway_part #(
     .LANES (LANES)
   ) u_rls (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (rst_n_q),
     .cfg_rls_en             (rls_en),
     .cfg_lambda             (lambda),
     .cfg_lambda_inv         (lambda_inv),
@@ -443,11 +501,11 @@ module seaway_part #(
     .evt_p_saturated        (evt_p_saturated),
     .rls_busy               (rls_busy),
     .rls_init_busy          (rls_init_busy),
-    .bist_en                (bist_en),
-    .bist_op                (bist_op),
-    .bist_group             (bist_group),
-    .bist_addr              (bist_addr),
-    .bist_data              (bist_data),
+    .bist_en                (bist_en_q),
+    .bist_op                (bist_op_q),
+    .bist_group             (bist_group_q),
+    .bist_addr              (bist_addr_q),
+    .bist_data              (bist_data_q),
     .bist_fail              (rls_fail)
   );
 
@@ -457,76 +515,74 @@ module seaway_part #(
 
   seaway_sram_64x256 u_coef0 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_q),
     .ce        (coef_ce[0]),
     .we        (coef_we[0]),
     .addr      (coef_addr[0]),
     .wdata     (coef_wdata[0]),
     .rdata     (coef_rdata[0]),
-    .bist_en   (bist_en),
-    .bist_op   (bist_op),
-    .bist_sel  (bist_group == GROUP_COEF),
-    .bist_addr (bist_addr[5:0]),
-    .bist_data (bist_data),
+    .bist_en   (bist_en_q),
+    .bist_op   (bist_op_q),
+    .bist_sel  (bist_group_q == GROUP_COEF),
+    .bist_addr (bist_addr_q[5:0]),
+    .bist_data (bist_data_q),
     .bist_fail (coef_fail[0])
   );
 
   seaway_sram_64x256 u_coef1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_q),
     .ce        (coef_ce[1]),
     .we        (coef_we[1]),
     .addr      (coef_addr[1]),
     .wdata     (coef_wdata[1]),
     .rdata     (coef_rdata[1]),
-    .bist_en   (bist_en),
-    .bist_op   (bist_op),
-    .bist_sel  (bist_group == GROUP_COEF),
-    .bist_addr (bist_addr[5:0]),
-    .bist_data (bist_data),
+    .bist_en   (bist_en_q),
+    .bist_op   (bist_op_q),
+    .bist_sel  (bist_group_q == GROUP_COEF),
+    .bist_addr (bist_addr_q[5:0]),
+    .bist_data (bist_data_q),
     .bist_fail (coef_fail[1])
   );
 
   seaway_sram_64x256 u_coef2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_q),
     .ce        (coef_ce[2]),
     .we        (coef_we[2]),
     .addr      (coef_addr[2]),
     .wdata     (coef_wdata[2]),
     .rdata     (coef_rdata[2]),
-    .bist_en   (bist_en),
-    .bist_op   (bist_op),
-    .bist_sel  (bist_group == GROUP_COEF),
-    .bist_addr (bist_addr[5:0]),
-    .bist_data (bist_data),
+    .bist_en   (bist_en_q),
+    .bist_op   (bist_op_q),
+    .bist_sel  (bist_group_q == GROUP_COEF),
+    .bist_addr (bist_addr_q[5:0]),
+    .bist_data (bist_data_q),
     .bist_fail (coef_fail[2])
   );
 
   seaway_sram_128x64 u_tbuf (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_q),
     .ce        (buffer_ce),
     .we        (buffer_we),
     .addr      (buffer_addr),
     .wdata     (buffer_wdata),
     .rdata     (buffer_rdata),
-    .bist_en   (bist_en),
-    .bist_op   (bist_op),
-    .bist_sel  (bist_group == GROUP_BUFFER),
-    .bist_addr (bist_addr[6:0]),
-    .bist_data (bist_data),
+    .bist_en   (bist_en_q),
+    .bist_op   (bist_op_q),
+    .bist_sel  (bist_group_q == GROUP_BUFFER),
+    .bist_addr (bist_addr_q[6:0]),
+    .bist_data (bist_data_q),
     .bist_fail (buffer_fail)
   );
-
-  assign bist_fail = {rls_fail[4], buffer_fail, coef_fail, rls_fail[3:0]};
 
   // ==========================================================================
   // Status
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       init_busy <= 1'b1;
       idle      <= 1'b0;
     end else begin

@@ -30,10 +30,15 @@ module seaway_sched (
   output logic [3:0] step_word,
   output logic [2:0] step_tone,
   output logic [1:0] step_subband,
-  output logic       step_slot,
   output logic [3:0] step_qexp,
   output logic       step_pass,
   output logic       step_probe,
+
+  output logic       issue_valid,
+  output logic       issue_stage2,
+  output logic [3:0] issue_word,
+  output logic [1:0] issue_subband,
+  output logic       issue_slot,
 
   output logic       busy
 );
@@ -216,7 +221,6 @@ module seaway_sched (
       step_word    <= second_word;
       step_tone    <= second_tone;
       step_subband <= second_context.subband;
-      step_slot    <= second_context.slot;
       step_qexp    <= second_context.qexp;
       step_pass    <= second_context.pass;
       step_probe   <= second_context.probe;
@@ -224,12 +228,18 @@ module seaway_sched (
       step_word    <= first_word;
       step_tone    <= first_tone;
       step_subband <= first_context.subband;
-      step_slot    <= first_context.slot;
       step_qexp    <= first_context.qexp;
       step_pass    <= first_context.pass;
       step_probe   <= first_context.probe;
     end
   end
+
+  // Next step, for the coefficient read requests
+  assign issue_valid   = issue_first | issue_second;
+  assign issue_stage2  = issue_second;
+  assign issue_word    = issue_second ? second_word : first_word;
+  assign issue_subband = issue_second ? second_context.subband : first_context.subband;
+  assign issue_slot    = issue_second ? second_context.slot : first_context.slot;
 
   // ==========================================================================
   // Slot, credit and buffer events

@@ -23,6 +23,7 @@ module seaway_sram_64x256 (
   localparam logic [1:0] OP_READ  = 2'd2;
   localparam logic [1:0] OP_CLEAR = 2'd3;
 
+  logic          bist_mode;
   logic          bist_write;
   logic          bist_read;
   logic          bist_clear;
@@ -44,12 +45,14 @@ module seaway_sram_64x256 (
   // Operation register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bist_mode   <= 1'b0;
       bist_write  <= 1'b0;
       bist_read   <= 1'b0;
       bist_clear  <= 1'b0;
       bist_addr_q <= '0;
       bist_data_q <= 1'b0;
     end else begin
+      bist_mode   <= bist_en;
       bist_write  <= bist_en & bist_sel & (bist_op == OP_WRITE);
       bist_read   <= bist_en & bist_sel & (bist_op == OP_READ);
       bist_clear  <= bist_en & (bist_op == OP_CLEAR);
@@ -86,11 +89,12 @@ module seaway_sram_64x256 (
   // Macro
   // ==========================================================================
 
-  // Port select
-  assign macro_ce    = bist_en ? (bist_write | bist_read) : ce;
-  assign macro_we    = bist_en ? bist_write : we;
-  assign macro_addr  = bist_en ? bist_addr_q : addr;
-  assign macro_wdata = bist_en ? {256{bist_data_q}} : wdata;
+  // The select is registered beside the operation, so no input reaches the
+  // macro pins through logic in the cycle it changes.
+  assign macro_ce    = bist_mode ? (bist_write | bist_read) : ce;
+  assign macro_we    = bist_mode ? bist_write : we;
+  assign macro_addr  = bist_mode ? bist_addr_q : addr;
+  assign macro_wdata = bist_mode ? {256{bist_data_q}} : wdata;
 
   fakeram7_64x256 u_ram (
     .clk     (clk),
