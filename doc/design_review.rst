@@ -1,0 +1,270 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering runs
+.. ----------------------------------------------------------------------------
+
+############################
+Seaway-SIC design review
+############################
+
+=========
+1. Scope
+=========
+
+The plan of Seaway-SIC was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. Each
+reviewer worked concrete cases through the whole design, looking for one kind
+of failure: ordinary operation, limits, errors and mode changes, or budgets.
+Only faults that could be shown with a failing case were reported. The plan
+was then fixed, and the fixed plan was reviewed a second time in the same way.
+
+Findings of the first review are numbered DR-1 to DR-13 and those of the
+second review R2-1 to R2-6. A finding is high when the block would lose or
+corrupt data or miss a target of the specification, and medium when a budget
+or margin was wrong but the fix stays local.
+
+Each finding names the run that covers it. Bench runs are runs of the
+top-level testbench (``test=`` name), and flow runs are stages of the build
+or the sign-off command. The result column gives the state at the RTL of
+commit 28c338d. A run that has not been made yet is marked open.
+
+=========================
+2. Findings of the plan
+=========================
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 34 31 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering run and result
+   * - DR-1
+     - high
+     - A tone arrives as 16 link beats on consecutive cycles at a single-port
+       tone buffer that the lanes read every second cycle, which puts 24
+       accesses into 16 cycles. A lone tone then takes about 99 cycles
+       against 90, and a loaded partition 72 cycles or more a tone
+       (100 M tones/s against 110).
+     - An eight-word write FIFO stands in front of the tone buffer, lane reads
+       take the port first, and stage 1 takes a word still waiting at the
+       FIFO head by bypass.
+     - ``latency`` passes (88 cycles), ``peak`` passes (113.5 M tones/s).
+   * - DR-2
+     - medium
+     - The latency table left out the multiplier drain and last accumulate of
+       stage 2 (87 to 88 cycles in truth), and an RLS chunk of up to 8 cycles
+       could delay a tone on idle lanes to 92 to 96 cycles.
+     - The budget is restated at 88 of 90 cycles. Tone steps take the lanes
+       in every cycle that they need, RLS beats fill only the cycles left
+       over, and an interrupted chain resumes from a save register outside
+       the accumulate loop.
+     - ``latency`` passes (88 cycles). ``workload`` measures 89 cycles over
+       217 tones that find their partition free, but 854 of its 3,295 tones
+       fail the data check, so it does not count yet.
+   * - DR-3
+     - high
+     - Observation words carried no subband and were paired with probes by
+       order, so one lost word or probe (a core reset between the two, for
+       example) pairs every later word with the wrong probe and pulls C
+       toward zero.
+     - The front-end gives ``obs_subband``. Each subband keeps its two newest
+       probes with their departure cycle, and a word pairs with the oldest
+       probe whose age lies in a programmed window. Older probes expire,
+       unmatched words are dropped and counted, and a core reset or BIST
+       clears the pairing state.
+     - ``pairing`` fails on tone data after its updates (30 of 46 tones) and
+       on the coefficient version. Its 25 checks of the pairing counters
+       pass.
+   * - DR-4
+     - medium
+     - With gap filling, a slot swap at any single cycle splits some tone
+       between old and new coefficients, which leaves its predicted coupling
+       nonzero and the bench unable to tell which version the tone used.
+     - Each tone latches its subband's active slot at its first stage-1 issue
+       and keeps it for both stages. A swap applies from the first tone whose
+       stage 1 starts after the solver's done.
+     - ``rls`` fails: 1,752 of 7,973 tones match no coefficient version,
+       solves fall behind the expected count, and the run ends on its
+       watchdog.
+   * - DR-5
+     - high
+     - A precancelled probe lies in the null space of C, so P grows as
+       lambda^-n on the range of C^H, overflows 16-bit storage within a few
+       hundred updates, and the RLS denominator can then reach zero.
+     - Probe tones leave without precancellation and x is kept as the probe
+       vector. P carries an exponent for each subband and a ceiling on its
+       diagonal, and every saturation is counted.
+     - ``rls_long`` (24 updates of one subband) fails from the first update
+       on tone data (48 of 96 tones).
+   * - DR-6
+     - high
+     - BIST started while tones flow overwrites accepted tones but keeps their
+       order-queue entries and credits, after which the next tone of that
+       partition leaves out of order and its credit count stays off by one.
+     - A BIST request drops ``tone_in_ready`` and waits until the order queue,
+       the solver queue and every RLS engine are empty. The end of BIST
+       re-initializes every partition and clears the credits, the queues and
+       the probe state.
+     - ``bist`` passes (request after each beat position of a tone, with an
+       update in flight). ``bist_fault`` passes.
+   * - DR-7
+     - high
+     - A core reset between beats of a tone leaves the hub counting beats out
+       of phase and deals each later tone with the wrong tag, and the two
+       cycles of synchronizer delay let a beat be accepted after the reset was
+       asserted.
+     - ``tone_in_first`` and ``tone_out_first`` mark the first beat. After a
+       core reset the hub drops beats up to the next first beat and counts
+       them, a cut tone is lost, and every accept signal falls as soon as the
+       reset synchronizer asserts.
+     - ``resets`` passes (reset between beats 2 and 3, beats offered from the
+       first cycle after release).
+   * - DR-8
+     - medium
+     - A synchronous ``trst_n`` cannot force Test-Logic-Reset with TCK
+       stopped, and the TAP outputs stay unknown in the four-state reset
+       simulation.
+     - Reset synchronizers assert asynchronously (``DFFASRHQNx1_ASAP7_75t_R``
+       behind a scan mux), and ``test_mode`` holds the clears off. The TAP's
+       state and instruction registers clear directly from ``trst_n``
+       (R2-5).
+     - ``tap`` passes (``trst_n`` with TCK stopped). The four-state reset
+       simulation is open.
+   * - DR-9
+     - high
+     - Every memory input needs a flat 50 ps of hold at every corner, and five
+       hold buffers on each of the 1,490 memory inputs of a partition take
+       543 um2, 7.8% of the cell area against the limit of 7%, before any
+       scan hold buffer.
+     - The memories are clocked about 50 ps ahead of their registers from an
+       early tap of the partition's clock tree, which also gives the read
+       path 50 ps.
+     - Open: hold-buffer area of the routed partition. The partition has
+       been placed only.
+   * - DR-10
+     - high
+     - The sizing rule could choose L = 3 (86 cycles a tone, 84 M tones/s
+       against the carrier's 92 M), and at L = 5 a fifth lane without a merge
+       path cannot shorten stage 1 (80 cycles against 77).
+     - ``LANES`` was restricted to 4 or 5, with the fifth lane's partial sums
+       merged outside the loop. R2-6 then restricted it to 4.
+     - ``peak`` and ``latency`` pass at L = 4. The first synthesis gives
+       64,805 cells a partition before placement, against a plan of 50,000.
+   * - DR-11
+     - medium
+     - ``tone_in_ready`` decoded from the offered subband is a combinational
+       path from input to output with 833 - 417 - 417 - 25 = -26 ps of slack.
+     - ``tone_in_ready`` comes only from the registered occupancy of a
+       two-beat input skid, and the credit rule applies behind the skid.
+     - Open: slack of the ``tone_in_*`` paths in the routed top.
+   * - DR-12
+     - medium
+     - The top's estimate of 30,000 instances leaves out the drain and output
+       muxes of the link buffers and the shift hold buffers, about 36,000 in
+       all.
+     - The plan carries 36,000 instances. Link buffers are written a word at
+       a time under clock gates, without recirculating muxes.
+     - The first synthesis gives 61,398 cells in the top (23,595 of them
+       registers), well above 36,000. The estimate is still to be corrected.
+   * - DR-13
+     - medium
+     - The top's IR share was judged on the outline's average of 1.2 W/mm2,
+       but over a partition the density is 1.66 W/mm2, and with one source
+       point a bump the top alone drops about 2.8%.
+     - The share is 0.5% in the partition and 1.9% in the top. Each bump is
+       modelled as a 16 um pad on M9, fed at several points of the straps
+       under it.
+     - Open: ir figures of the sign-off command at both levels.
+
+=============================
+3. Findings of the fixed plan
+=============================
+
+The second review worked its cases through the fixed plan. Its findings are
+listed in the following table, each with the place in the RTL that carries
+the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 33 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering run and result
+   * - R2-1
+     - high
+     - An RLS chain interrupted by tones kept its partial sums in the same
+       register as a tone's interrupted stage 1. When both wait at once, one
+       overwrites the other and either the tone or the update is wrong.
+     - Each lane has its own RLS save register beside the tone save register
+       (``seaway_lane``), and a resumed chain preloads from the register of
+       its owner.
+     - ``rls_long`` with tone pairs that interrupt every update at a shifting
+       phase (check group ``rls preemption``): open. At this RTL ``rls_long``
+       fails on tone data (DR-5).
+   * - R2-2
+     - high
+     - Tones that latched a slot before a swap can still be in stage 2, held
+       by a full output, when the next update of the subband writes C and Q
+       into that slot, and they mix two coefficient versions.
+     - Each slot keeps a count of the tones that latched it and have not yet
+       issued their last stage-2 step (``seaway_coef``). The RLS engine
+       writes C into the idle slot only while its count is zero, and the Q
+       writes that follow cannot meet a tone, because no tone latches the
+       idle slot before the swap.
+     - ``rls`` with an output stall held across a swap and the next update
+       (check group ``stall across swap``): fails at this RTL (DR-4).
+   * - R2-3
+     - high
+     - A BIST request that drops ``tone_in_ready`` between beats leaves a tone
+       partly accepted, which is then lost or joined to the next tone.
+     - The hub lowers ``tone_in_ready`` for BIST only after the fourth beat of
+       a tone already begun, or between tones.
+     - ``bist`` passes with APB requests after each beat of a tone. The same
+       case from the TAP (check group ``bist after beat``) is open.
+   * - R2-4
+     - high
+     - Two tones started back to back on one link deliver 32 words in 32
+       cycles to a tone buffer that takes a write only every second cycle
+       under lane reads, which overflows the eight-word write FIFO.
+     - The hub starts tones on one link at least 32 cycles apart, which
+       bounds the FIFO at eight words (specification, section 6.3) and costs
+       no rate at 64 cycles a tone.
+     - ``peak`` passes (113.5 M tones/s, tone data checked). Bursts that fill
+       one partition's tone buffer at link rate (check group ``fifo burst``)
+       are open.
+   * - R2-5
+     - medium
+     - With ``trst_n`` released through a synchronizer, the TAP stays in reset
+       for two TCK edges after release, and an IDCODE scan that starts on the
+       first edge reads wrong data.
+     - The TAP's state and instruction registers and its TDO enable clear
+       directly from ``trst_n`` (held off by ``test_mode``), and the TAP
+       follows TMS from the first rising TCK edge after release.
+     - ``tap`` passes (IDCODE scan from the first edge after release).
+   * - R2-6
+     - medium
+     - At L = 5 a tone needs ceil(256/5) + 2 = 54 issue cycles and the 24
+       other cycles of the budget, 78 cycles against the limit of
+       256/5 + 26 = 77.2.
+     - None in the design. ``LANES`` is 4 for this block, which leaves 2
+       cycles of margin.
+     - ``latency`` passes (88 cycles at L = 4, 24 of them outside issue).
+
+=======================
+4. Budgets found sound
+=======================
+
+The reviewers recomputed the following and found them sound: the memory
+capacities (240 of 256 words, two slots of 32 words, eight buffers of 16
+words), the macro area of 11,008 um2 a partition, the lane occupancy at the
+carrier rate (7,756 spare cycles a symbol against three updates of about 600
+cycles), the depth of the order queue, the March C- pass lengths, the outline
+arithmetic (within 1 um), the spine tracks, and the memory read and the 48-bit
+accumulate loop within one cycle.
