@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# 3_cts.constraints.tcl  Repair settings of the layout tool
+# ----------------------------------------------------------------------------
+
+# Close reachable ends at the top
+if {$::env(LEVEL) eq "seaway"} {
+    set_opt_config -close_reachable 1
+}
