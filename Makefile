@@ -71,7 +71,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all FORCE clean part top synth-part floorplan-part place-part \
+.PHONY: all FORCE clean ci part top synth-part floorplan-part place-part \
         synth-top counts check-part skew-part picture-part \
         equiv-part-synth equiv-part
 
@@ -121,15 +121,13 @@ check-part: $(PART)/2_place.odb
 	  --def $(PART)/2_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --chains $(PART)/reports/scan_chains.txt
 
-# Synthesized and placed netlists against the RTL. The placed one has its
-# chains held still (scan_en low) and its scan outputs left out, and its
-# lockup latches, which no reset sets, may power up as the check chooses.
+# The synthesized netlist against the RTL, and the placed one against the
+# synthesized one with its chains held still
 equiv-part-synth: $(PART)/synth/seaway_part.v
-	$(call run_equiv,seaway_part,$<,$(PART)/synth/stages,$(PART)/equiv_synth)
+	$(call run_equiv_rtl,seaway_part,$<,$(PART)/synth/stages,$(PART)/equiv_synth)
 
-equiv-part: $(PART)/2_place.odb
-	$(call run_equiv,seaway_part,$(PART)/2_place.v,$(PART)/synth/stages,$(PART)/equiv_place,EQUIV_CONSTANTS='scan_en=0' EQUIV_REMOVE='scan_out' \
-	  EQUIV_OPTIONS='unset_registers: chosen_after_reset')
+equiv-part: $(PART)/2_place.odb equiv-part-synth
+	$(call run_equiv_netlist,seaway_part,$(PART)/synth/seaway_part.v,$(PART)/2_place.v,$(PART)/equiv_place)
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 picture-part: $(PART)/2_place.def
@@ -156,6 +154,23 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 	$(call run_synth,seaway,$(TOP)/synth,$(TOP_SDC),seaway_part,)
 
 # ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Sign-off's quick groups, the flow at full size as far as it goes, the
+# equivalence of the partition's last netlist, sign-off's early checks of
+# both levels, and the floorplan and scan check of the placed partition.
+CI_FLOW      ?= part top
+
+ci:
+	signoff run signoff/seaway_part.toml --only lock,design,bench
+	signoff run signoff/seaway.toml --only lock,design,bench
+	$(MAKE) $(CI_FLOW)
+	$(MAKE) equiv-part
+	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def
+	signoff run signoff/seaway.toml --early $(TOP)/synth/seaway.v
+
+# ============================================================================
 # Housekeeping
 # ============================================================================
 
@@ -163,3 +178,6 @@ clean:
 	rm -rf $(PART) $(TOP)
 
 FORCE:
+
+# Later stages of each level
+-include flow/seaway_part/back.mk flow/seaway/top.mk scripts/checks.mk

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Targets of the project's own checks
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+.PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases
+
+CHECK_CASES   := tests/cases/checks
+CHECK_RUNS    ?= $(BUILD)/checks
+CHECK_LEFS    := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SCAN_PART_V   := $(firstword $(wildcard $(PART)/final/seaway_part.v) $(PART)/2_place.v)
+SCAN_TOP_DEF  := $(firstword $(wildcard $(TOP)/final/seaway.def $(TOP)/4_route.def $(TOP)/3_cts.def) $(TOP)/2_place.def)
+
+# Floorplan, scan and size targets on the routed partition
+check-part-route: $(PART)/4_route.odb
+	$(PYTHON) scripts/check_layout.py floorplan,slvt,hold --level seaway_part \
+	  --def $(PART)/4_route.def --lef $(CHECK_LEFS) --chains $(PART)/reports/scan_chains.txt
+
+# Scan shift through every chain of the routed netlist, or the placed one
+# while the routed one is missing
+scan-part: $(SCAN_PART_V)
+	SCAN_CHAINS=$(PART)/reports/scan_chains.txt PYTHON=$(PYTHON) \
+	  tools/sim_scan.sh seaway_part $(CHECK_RUNS)/scan_part $<
+
+# The top's netlist is written from its latest DEF, and each partition
+# instance takes the partition's netlist.
+scan-top: $(SCAN_TOP_DEF) $(SCAN_PART_V)
+	mkdir -p $(CHECK_RUNS)/scan_top
+	NETLIST_LEFS='$(CHECK_LEFS) $(PART_LEF)' NETLIST_DEF=$< NETLIST_OUT=$(CHECK_RUNS)/scan_top/seaway.v \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $(CHECK_RUNS)/scan_top/netlist.log 2>&1 || \
+	  { tail -5 $(CHECK_RUNS)/scan_top/netlist.log; exit 1; }
+	SCAN_CHAINS=$(TOP)/reports/scan_chains.txt SCAN_LOCKUPS=$(TOP)/reports/scan_lockups.txt \
+	SCAN_PART_CHAINS=$(PART)/reports/scan_chains.txt SCAN_PART_MAP=$(TOP)/reports/scan_partition_chains.txt \
+	PYTHON=$(PYTHON) tools/sim_scan.sh seaway $(CHECK_RUNS)/scan_top $(CHECK_RUNS)/scan_top/seaway.v $(SCAN_PART_V)
+
+# Known control outputs after each reset, on the RTL and on the synthesized
+# netlists of both levels
+reset-rtl:
+	tools/sim_reset.sh rtl $(CHECK_RUNS)/reset_rtl
+
+reset-netlist: $(TOP)/synth/seaway.v $(PART)/synth/seaway_part.v
+	tools/sim_reset.sh netlist $(CHECK_RUNS)/reset_netlist $^
+
+# Clock spread over the registers of both levels, flat, on extracted wires
+PART_INSTANCES := u_part0 u_part1 u_part2 u_part3 u_part4 u_part5
+
+skew-flat: $(TOP)/final/seaway.def $(PART)/final/seaway_part.def
+	$(call run_layout_check,scripts/clock_skew.tcl,SKEW_NETLISTS='$(TOP)/final/seaway.v $(PART)/final/seaway_part.v' \
+	  SKEW_TOP=seaway SKEW_SDC=$(TOP_SDC) SKEW_LIMIT_PS=120 \
+	  SKEW_SPEFS='- $(TOP)/final/seaway.spef $(foreach part,$(PART_INSTANCES),$(part) $(PART)/final/seaway_part.spef)')
+
+# Every project check against its small good and faulty inputs. The faulty
+# ones must fail, so their FAIL lines are expected.
+check-cases:
+	$(PYTHON) $(CHECK_CASES)/run_cases.py --lef $(CHECK_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+	$(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/skew_balanced.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
+	! $(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/skew_unbalanced.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
+	! $(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/missing.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
+	SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan $(CHECK_CASES)/scan_part.v
+	! SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan_cut $(CHECK_CASES)/scan_part_cut.v
+	! tools/sim_reset.sh netlist $(CHECK_RUNS)/cases/reset_unknown $(CHECK_CASES)/reset_unknown.v
