@@ -55,6 +55,7 @@ module seaway (
 
   logic       core_rst_n;
   logic       port_rst_n;
+  logic       collector_port_rst_n;
   logic       apb_rst_n;
   logic       tap_rst_n;
   logic [5:0] part_rst_n;
@@ -67,14 +68,23 @@ module seaway (
     .reset_n_sync (core_rst_n)
   );
 
-  // A second synchronizer of the core reset gates only the accept signals of
-  // the tone ports, so that they fall at once without the load of the reset
-  // tree on their path.
+  // Further synchronizers of the core reset gate only the tone port signals,
+  // so that they fall at once without the load of the reset tree on their
+  // path. This one serves tone_in_ready at the hub.
   seaway_reset_sync u_port_reset (
     .clk          (clk),
     .reset_n      (rst_n),
     .test_mode    (test_mode),
     .reset_n_sync (port_rst_n)
+  );
+
+  // The tone output sits at the far end of the spine from tone_in, so it has
+  // a synchronizer of its own beside the collector.
+  seaway_reset_sync u_collector_reset (
+    .clk          (clk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .reset_n_sync (collector_port_rst_n)
   );
 
   seaway_reset_sync u_apb_reset (
@@ -217,7 +227,7 @@ module seaway (
   seaway_collector u_collector (
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .port_rst_n       (port_rst_n),
+    .port_rst_n       (collector_port_rst_n),
     .test_mode        (test_mode),
     .tout_valid       (tout_valid),
     .tout_data        (tout_data),

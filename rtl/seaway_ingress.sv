@@ -74,13 +74,13 @@ module seaway_ingress (
     end
   end
 
+  // The word is taken in every cycle and read only beside word_valid, which
+  // keeps tin_valid off the enables of 68 flops.
   always_ff @(posedge clk) begin
-    if (tin_valid) begin
-      word_data    <= tin_data;
-      word_first   <= tin_first;
-      word_subband <= tin_subband;
-      word_probe   <= tin_probe;
-    end
+    word_data    <= tin_data;
+    word_first   <= tin_first;
+    word_subband <= tin_subband;
+    word_probe   <= tin_probe;
   end
 
   // Arrival slot and word count

@@ -33,6 +33,7 @@ module seaway_lanes #(
   output logic                         rls_res_valid,
   output logic [LANES-1:0][95:0]       rls_res,
   output logic [7:0]                   rls_res_tag,
+  output logic [7:0]                   rls_next_tag,
 
   output logic                         group_valid,
   output logic [2:0]                   group_index,
@@ -278,6 +279,7 @@ module seaway_lanes #(
   assign rls_res_valid = result_valid & result_last & (result_owner == OWNER_RLS);
   assign rls_res       = acc;
   assign rls_res_tag   = result_tag[7:0];
+  assign rls_next_tag  = sum_tag[7:0];
 
   assign group_valid   = result_valid & result_last & (result_owner == OWNER_STAGE2);
   assign group_index   = result_tag[11:9];

@@ -72,6 +72,12 @@ module seaway_part #(
   localparam logic [1:0] GROUP_COEF   = 2'd1;
   localparam logic [1:0] GROUP_BUFFER = 2'd2;
 
+  // The lane operand selects and the RLS memory layout are built for four
+  // lanes, so a simulation with any other value fails at its start.
+  initial begin
+    assert (LANES == 4);
+  end
+
   // ==========================================================================
   // Signals
   // ==========================================================================
@@ -162,6 +168,7 @@ module seaway_part #(
   logic                   rls_res_valid;
   logic [LANES-1:0][95:0] rls_res;
   logic [7:0]             rls_res_tag;
+  logic [7:0]             rls_next_tag;
 
   logic                   group_valid;
   logic [2:0]             group_index;
@@ -203,26 +210,17 @@ module seaway_part #(
   // Settings
   // ==========================================================================
 
+  // The settings registers take no reset, because initialization writes
+  // P_INIT into the RLS memories in the first cycle after the reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n_q) begin
-      precancel_en <= 1'b0;
-      rls_en       <= 1'b0;
-      lambda       <= '0;
-      lambda_inv   <= '0;
-      p_init       <= '0;
-      p_ceiling    <= '0;
-      age_min      <= '0;
-      age_max      <= '0;
-    end else begin
-      precancel_en <= cfg_precancel_en;
-      rls_en       <= cfg_rls_en;
-      lambda       <= cfg_lambda;
-      lambda_inv   <= cfg_lambda_inv;
-      p_init       <= cfg_p_init;
-      p_ceiling    <= cfg_p_ceiling;
-      age_min      <= cfg_age_min;
-      age_max      <= cfg_age_max;
-    end
+    precancel_en <= cfg_precancel_en;
+    rls_en       <= cfg_rls_en;
+    lambda       <= cfg_lambda;
+    lambda_inv   <= cfg_lambda_inv;
+    p_init       <= cfg_p_init;
+    p_ceiling    <= cfg_p_ceiling;
+    age_min      <= cfg_age_min;
+    age_max      <= cfg_age_max;
   end
 
   // ==========================================================================
@@ -304,6 +302,8 @@ module seaway_part #(
     .active_slot     (active_slot),
     .active_qexp     (active_qexp),
     .egress_credit   (egress_credit),
+    .rls_req         (rls_req),
+    .rls_take        (rls_take),
     .latch_valid     (latch_valid),
     .latch_subband   (latch_subband),
     .release_valid   (release_valid),
@@ -401,6 +401,7 @@ module seaway_part #(
     .rls_res_valid   (rls_res_valid),
     .rls_res         (rls_res),
     .rls_res_tag     (rls_res_tag),
+    .rls_next_tag    (rls_next_tag),
     .group_valid     (group_valid),
     .group_index     (group_index),
     .group_qexp      (group_qexp),
@@ -485,6 +486,7 @@ module seaway_part #(
     .rls_res_valid          (rls_res_valid),
     .rls_res                (rls_res),
     .rls_res_tag            (rls_res_tag),
+    .rls_next_tag           (rls_next_tag),
     .cw_valid               (cw_valid),
     .cw_ready               (cw_ready),
     .cw_subband             (cw_subband),

@@ -48,6 +48,7 @@ module seaway_rls #(
   input  logic                      rls_res_valid,
   input  logic [LANES-1:0][95:0]    rls_res,
   input  logic [7:0]                rls_res_tag,
+  input  logic [7:0]                rls_next_tag,
 
   output logic                      cw_valid,
   input  logic                      cw_ready,
@@ -221,6 +222,7 @@ module seaway_rls #(
     .rls_res_valid         (rls_res_valid),
     .rls_res               (rls_res),
     .rls_res_tag           (rls_res_tag),
+    .rls_next_tag          (rls_next_tag),
     .cw_valid              (cw_valid),
     .cw_ready              (cw_ready),
     .cw_subband            (cw_subband),

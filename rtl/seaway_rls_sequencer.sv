@@ -49,6 +49,7 @@ module seaway_rls_sequencer #(
   input  logic                      rls_res_valid,
   input  logic [LANES-1:0][95:0]    rls_res,
   input  logic [7:0]                rls_res_tag,
+  input  logic [7:0]                rls_next_tag,
 
   output logic                      cw_valid,
   input  logic                      cw_ready,
@@ -244,6 +245,8 @@ module seaway_rls_sequencer #(
   logic                        second_half;
   logic [2:0]                  unit_code;
   logic [3:0]                  unit_index;
+  logic [LANES-1:0][4:0]       shift_next;
+  logic [LANES-1:0][2:0]       clamp_next;
   logic [LANES-1:0][4:0]       round_shift;
   logic [LANES-1:0][2:0]       round_clamp;
   logic [LANES-1:0][47:0]      quadrature;
@@ -908,34 +911,39 @@ module seaway_rls_sequencer #(
   assign k_shift_less_one = 5'(bit_length - 6'd17);
   assign unit_arrival     = rls_res_valid & (rls_res_tag[7:5] != CODE_S) & (rls_res_tag[7:5] != CODE_C);
   assign c_arrival        = rls_res_valid & (rls_res_tag[7:5] == CODE_C);
-  assign unit_code        = second_half ? result_tag[0][7:5] : rls_res_tag[7:5];
-  assign unit_index       = second_half ? result_tag[0][3:0] : rls_res_tag[3:0];
+
+  // The shift and clamp of a unit are registered a cycle ahead, from the tag
+  // of the result still in the lanes' sum stage, so the tag decode stays off
+  // the path into the shifter. In the cycle of an I half they are set for
+  // the Q half that follows.
+  assign unit_code  = unit_arrival ? rls_res_tag[7:5] : rls_next_tag[7:5];
+  assign unit_index = unit_arrival ? rls_res_tag[3:0] : rls_next_tag[3:0];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      round_shift[lane] = 5'd15;
-      round_clamp[lane] = CLAMP_S16;
+      shift_next[lane] = 5'd15;
+      clamp_next[lane] = CLAMP_S16;
       case (unit_code)
         CODE_E: begin
-          round_shift[lane] = 5'd14;
+          shift_next[lane] = 5'd14;
         end
         CODE_K: begin
-          round_shift[lane] = k_shift_less_one;
+          shift_next[lane] = k_shift_less_one;
         end
         CODE_V: begin
-          round_shift[lane] = 5'd13;
+          shift_next[lane] = 5'd13;
           if (unit_index[3]) begin
-            round_clamp[lane] = CLAMP_NONE;
+            clamp_next[lane] = CLAMP_NONE;
           end
         end
         CODE_P: begin
-          round_shift[lane] = p_shift_less_one;
-          round_clamp[lane] = CLAMP_SYMMETRIC;
+          shift_next[lane] = p_shift_less_one;
+          clamp_next[lane] = CLAMP_SYMMETRIC;
           if (unit_index[2]) begin
             if (unit_index[1:0] == 2'(lane)) begin
-              round_clamp[lane] = second_half ? CLAMP_NONE : CLAMP_DIAGONAL;
+              clamp_next[lane] = unit_arrival ? CLAMP_NONE : CLAMP_DIAGONAL;
             end else if (unit_index[1:0] < 2'(lane)) begin
-              round_clamp[lane] = CLAMP_NONE;
+              clamp_next[lane] = CLAMP_NONE;
             end
           end
         end
@@ -943,6 +951,11 @@ module seaway_rls_sequencer #(
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    round_shift <= shift_next;
+    round_clamp <= clamp_next;
   end
 
   always_ff @(posedge clk) begin
@@ -1043,9 +1056,16 @@ module seaway_rls_sequencer #(
       dmax_new <= '0;
     end
 
+    // Result words are assembled with constant part-selects only, because a
+    // variable part-select on the left is not read alike by every tool of the
+    // flow (one kept the other half of the word as zero).
     if (c_arrival) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        assembly[lane][64*rls_res_tag[0] +: 64] <= {c_value[lane][1], c_value[lane][0]};
+        if (rls_res_tag[0]) begin
+          assembly[lane][127:64] <= {c_value[lane][1], c_value[lane][0]};
+        end else begin
+          assembly[lane][63:0] <= {c_value[lane][1], c_value[lane][0]};
+        end
       end
       write_word <= rls_res_tag[4:1];
     end
@@ -1070,13 +1090,17 @@ module seaway_rls_sequencer #(
 
         CODE_P: begin
           for (int lane = 0; lane < LANES; lane++) begin
-            if (result_index[2] && result_index[1:0] == 2'(lane)) begin
-              assembly[lane][32*result_index[1:0] +: 32] <= {16'd0, in_phase[lane][15:0]};
-              if (in_phase[lane][15:0] > dmax_new) begin
-                dmax_new <= in_phase[lane][15:0];
+            for (int entry = 0; entry < 4; entry++) begin
+              if (result_index[1:0] == 2'(entry)) begin
+                if (result_index[2] && entry == lane) begin
+                  assembly[lane][32*entry +: 32] <= {16'd0, in_phase[lane][15:0]};
+                end else begin
+                  assembly[lane][32*entry +: 32] <= rounded_word[lane];
+                end
               end
-            end else begin
-              assembly[lane][32*result_index[1:0] +: 32] <= rounded_word[lane];
+            end
+            if (result_index[2] && result_index[1:0] == 2'(lane) && in_phase[lane][15:0] > dmax_new) begin
+              dmax_new <= in_phase[lane][15:0];
             end
           end
           write_row      <= result_row;

@@ -16,6 +16,8 @@ module seaway_sched (
   input  logic [2:0] active_slot,
   input  logic [3:0] active_qexp [3],
   input  logic       egress_credit,
+  input  logic       rls_req,
+  input  logic       rls_take,
 
   output logic       latch_valid,
   output logic [1:0] latch_subband,
@@ -64,6 +66,11 @@ module seaway_sched (
   logic       second_busy;
   logic [2:0] cx_age [2];
   context_t   tone_context [2];
+
+  logic [7:0] starve_count;
+  logic       yielding;
+  logic [5:0] yield_cycles;
+  logic [4:0] yield_beats;
 
   logic       can_issue;
   logic       word_ready;
@@ -129,6 +136,39 @@ module seaway_sched (
   // every second cycle.
   assign can_issue = init_done & ~step_valid;
 
+  // ==========================================================================
+  // RLS yield
+  // ==========================================================================
+
+  // Under a full tone load the lanes have no spare cycle, so an update would
+  // never finish. After the engine has waited 256 cycles behind tones, tone
+  // steps pause until it has taken 32 beats or 64 cycles have passed. The
+  // count restarts whenever the partition empties, so a tone that finds the
+  // partition empty is through stage 1 long before a pause can start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_count <= '0;
+      yielding     <= 1'b0;
+      yield_cycles <= '0;
+      yield_beats  <= '0;
+    end else if (yielding) begin
+      yield_cycles <= yield_cycles + 6'd1;
+      yield_beats  <= yield_beats + 5'(rls_take);
+      if (yield_cycles == 6'd63 || (rls_take && yield_beats == 5'd31)) begin
+        yielding <= 1'b0;
+      end
+    end else if (queued == 4'd0 && inflight == 2'd0) begin
+      starve_count <= '0;
+    end else if (rls_req && !rls_take) begin
+      starve_count <= starve_count + 8'd1;
+      if (starve_count == 8'd255) begin
+        yielding     <= 1'b1;
+        yield_cycles <= '0;
+        yield_beats  <= '0;
+      end
+    end
+  end
+
   assign first_ready = first_busy ? word_ready
                                   : (((queued != 4'd0) | arrive) & (inflight != 2'd2));
 
@@ -138,8 +178,10 @@ module seaway_sched (
   assign second_ready   = second_busy
                           | (second_waiting & (cx_age[second_tone[0]] == 3'd7) & egress_credit);
 
-  assign issue_second = can_issue & second_ready;
-  assign issue_first  = can_issue & ~second_ready & first_ready;
+  // A stage-2 chain spans two steps and has no save register, so a yield
+  // lets a started stage 2 run on and holds only new tones and stage 1.
+  assign issue_second = can_issue & second_ready & (second_busy | ~yielding);
+  assign issue_first  = can_issue & ~second_ready & first_ready & ~yielding;
   assign first_start  = issue_first & ~first_busy;
   assign first_end    = issue_first & (first_word == 4'd15);
   assign second_start = issue_second & ~second_busy;

@@ -115,8 +115,14 @@ module seaway_solver_fetch #(
         slot[s] <= '0;
       end
     end else if (value_valid) begin
-      slot[target_slot][32*beat[1:0]+:32] <= value;
-      beat                                <= beat + 3'd1;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (target_slot == 2'(s) && beat[1:0] == 2'(i)) begin
+            slot[s][32*i+:32] <= value;
+          end
+        end
+      end
+      beat <= beat + 3'd1;
       if (beat == 3'd7) begin
         write_slot <= write_slot + 2'd2;
       end
