@@ -468,6 +468,9 @@ module seaway_tb;
     int             pause_after;
     int             observation;
     int             observation_delay;
+    int             exact_version;
+    string          group;
+    bit             random_data;
   } tone_t;
 
   typedef struct {
@@ -542,6 +545,9 @@ module seaway_tb;
       if (cycle >= send_queue[0].due) begin
         source_tone   = send_queue.pop_front();
         source_loaded = 1'b1;
+        if (source_tone.random_data) begin
+          source_tone.data = random_tone();
+        end
         source_beat   = 0;
       end
     end
@@ -569,12 +575,35 @@ module seaway_tb;
     tone.pause_after       = pause_after;
     tone.observation       = observation;
     tone.observation_delay = observation_delay;
+    tone.exact_version     = -1;
+    tone.group             = "tone data";
+    tone.random_data       = 1'b0;
     next_tone_id++;
     send_queue.push_back(tone);
   endfunction
 
+  // Random samples are drawn when the source loads the tone. One call site
+  // keeps the compiled bench small, because functions are expanded inline.
+  function automatic void queue_random_tone(input int subband, input bit probe, input int due, input int pause_after);
+    queue_tone(subband, probe, '0, due, pause_after, -1, 0);
+    send_queue[send_queue.size() - 1].random_data = 1'b1;
+  endfunction
+
   function automatic void queue_data_tone(input int subband, input int due = 0);
-    queue_tone(subband, 1'b0, random_tone(), due, -1, -1, 0);
+    queue_random_tone(subband, 1'b0, due, -1);
+  endfunction
+
+  // Directed cases check their own tones under a group of their own.
+  function automatic void tag_last_tone(input string group);
+    send_queue[send_queue.size() - 1].group = group;
+  endfunction
+
+  // A data tone that must leave computed with one given version
+  function automatic void queue_exact_tone(input int subband, input int version, input string group,
+                                           input int due = 0);
+    queue_data_tone(subband, due);
+    send_queue[send_queue.size() - 1].exact_version = version;
+    tag_last_tone(group);
   endfunction
 
   // A chain probe whose observation follows once the probe has left
@@ -585,7 +614,11 @@ module seaway_tb;
 
   // A probe whose observation is sent by the run itself, or never
   function automatic void queue_silent_probe(input int subband, input int update = -1);
-    queue_tone(subband, 1'b1, (update < 0) ? random_tone() : probe_vector(subband, update), 0, -1, -1, 0);
+    if (update < 0) begin
+      queue_random_tone(subband, 1'b1, 0, -1);
+    end else begin
+      queue_tone(subband, 1'b1, probe_vector(subband, update), 0, -1, -1, 0);
+    end
   endfunction
 
   // ==========================================================================
@@ -660,6 +693,8 @@ module seaway_tb;
   int            latency_max         = 0;
   int            latency_free_max    = 0;
   int            latency_free_count  = 0;
+  int            stall_old_version   = -1;
+  int            stall_old_tones     = 0;
 
   function automatic void check_tone(input expected_t entry, input logic [1023:0] y);
     logic [1023:0] x;
@@ -669,6 +704,8 @@ module seaway_tb;
     int            high;
     int            found;
     int            sample;
+    string         group;
+    group   = entry.tone.group;
     subband = int'(entry.tone.subband);
     x       = entry.tone.data;
     if (entry.epoch != epoch_seen) begin
@@ -685,32 +722,41 @@ module seaway_tb;
     end
 
     if (entry.tone.probe || !entry.precancel) begin
-      if (!checked("tone data", y === x)) begin
-        report("tone data", $sformatf("tone %0d (subband %0d, %s) did not leave with y = x", entry.tone.id, subband,
-                                      entry.tone.probe ? "probe" : "precancellation off"));
+      if (!checked(group, y === x)) begin
+        report(group, $sformatf("tone %0d (subband %0d, %s) did not leave with y = x", entry.tone.id, subband,
+                                entry.tone.probe ? "probe" : "precancellation off"));
       end
       return;
     end
 
     low  = (entry.version_floor > version_seen[subband]) ? entry.version_floor : version_seen[subband];
     high = version_high[subband];
+    if (entry.tone.exact_version >= 0) begin
+      low  = entry.tone.exact_version;
+      high = entry.tone.exact_version;
+    end
     found = -1;
     for (int version = low; version <= high && found < 0; version++) begin
       if (precode(chain_base[subband] + version, x) === y) begin
         found = version;
       end
     end
-    if (checked("tone data", found >= 0)) begin
-      version_seen[subband] = found;
+    if (checked(group, found >= 0)) begin
+      if (group == "stall across swap" && subband == 0 && found == stall_old_version) begin
+        stall_old_tones++;
+      end
+      if (found > version_seen[subband]) begin
+        version_seen[subband] = found;
+      end
     end else begin
       wanted = precode(chain_base[subband] + high, x);
       sample = 0;
       while (sample < 31 && wanted[32 * sample +: 32] === y[32 * sample +: 32]) begin
         sample++;
       end
-      report("tone data", $sformatf("tone %0d (subband %0d) matches no version from %0d to %0d; sample %0d is %h, version %0d gives %h",
-                                    entry.tone.id, subband, low, high, sample, y[32 * sample +: 32], high,
-                                    wanted[32 * sample +: 32]));
+      report(group, $sformatf("tone %0d (subband %0d) matches no version from %0d to %0d; sample %0d is %h, version %0d gives %h",
+                              entry.tone.id, subband, low, high, sample, y[32 * sample +: 32], high,
+                              wanted[32 * sample +: 32]));
     end
   endfunction
 
@@ -833,6 +879,30 @@ module seaway_tb;
       if (rst_n && ready_rise_cycle < 0 && tone_in_ready === 1'b1) begin
         ready_rise_cycle = cycle;
       end
+    end
+  end
+
+  // test_mode carries a false path in the layout flow, which holds only
+  // while it and scan_en keep their function values through every run.
+  always @(test_mode or scan_en) begin
+    if ($realtime > 0.0 && !checked("test controls", test_mode === 1'b0 && scan_en === 1'b0)) begin
+      report("test controls", "test_mode or scan_en left 0 in a functional run");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (monitor_armed && !checked("test controls", test_mode === 1'b0 && scan_en === 1'b0)) begin
+      report("test controls", "test_mode or scan_en high at a clk edge");
+    end
+  end
+
+  // scan_in has no setup check outside shift. The order run toggles it every
+  // cycle to show that nothing captures it while scan_en is low.
+  bit scan_toggle = 1'b0;
+
+  always @(negedge clk) begin
+    if (scan_toggle) begin
+      scan_in = ~scan_in;
     end
   end
 
@@ -977,6 +1047,35 @@ module seaway_tb;
 
   bit tap_enable_seen = 1'b0;
 
+  // trst_n clears the TAP without a synchronizer, and its port is bounded to
+  // half the TCK period with no hold check. A release must therefore come at
+  // least that long before the first rising edge that has to see the TAP out
+  // of reset, which matters when TMS is 0 at that edge.
+  localparam real TAP_RELEASE_NS = 10.0;
+
+  real  trst_release_ns    = -1.0;
+  int   tck_edges_released = 0;
+  logic tms_at_first_edge  = 1'b1;
+
+  always @(posedge trst_n) begin
+    trst_release_ns    = $realtime;
+    tck_edges_released = 0;
+  end
+
+  always @(posedge tck) begin
+    if (trst_n === 1'b1) begin
+      tck_edges_released++;
+      if (tck_edges_released == 1) begin
+        tms_at_first_edge = tap_tms;
+        if (tap_tms === 1'b0 && trst_release_ns >= 0.0 &&
+            !checked("reset timing", $realtime - trst_release_ns > TAP_RELEASE_NS - 0.001)) begin
+          report("reset timing", $sformatf("trst_n released %0.3f ns before a TCK edge with TMS 0",
+                                           $realtime - trst_release_ns));
+        end
+      end
+    end
+  end
+
   // TMS and TDI change at the falling edge of TCK, TDO is taken before the rising edge.
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge tck);
@@ -1096,24 +1195,46 @@ module seaway_tb;
     expect_true("drain", "the paused tone was not accepted", source_paused);
   endtask
 
+  task automatic print_pairing_counters();
+    logic [31:0] matched;
+    logic [31:0] dropped;
+    logic [31:0] expired;
+    read_register(REG_OBS_MATCHED, matched);
+    read_register(REG_OBS_DROPPED, dropped);
+    read_register(REG_PROBES_EXPIRED, expired);
+    $display("NOTE OBS_MATCHED %0d (expected %0d), OBS_DROPPED %0d, PROBES_EXPIRED %0d", matched, matches_expected,
+             dropped, expired);
+  endtask
+
   // Waits for every update that the bench has started, then requires the
   // newest versions from every tone accepted afterwards.
   task automatic wait_updates_done(input int limit = 30000);
     logic [31:0] solves;
+    logic [31:0] updates;
     int          start;
     start = cycle;
     while ((pending_words > 0 || word_queue.size() > 0) && cycle - start < limit) begin
       @(negedge clk);
     end
+
+    // An update finishes its P after the solve, so both counters are waited for.
     forever begin
       read_register(REG_SOLVES, solves);
-      if (int'(solves) >= solves_expected || cycle - start > limit) begin
+      read_register(REG_UPDATES, updates);
+      if ((int'(solves) >= solves_expected && int'(updates) >= solves_expected) || cycle - start > limit) begin
         break;
       end
       wait_cycles(48);
     end
     if (!checked("updates", int'(solves) == solves_expected)) begin
       report("updates", $sformatf("SOLVES is %0d after %0d cycles, expected %0d", solves, cycle - start, solves_expected));
+    end
+    if (!checked("updates", int'(updates) == solves_expected)) begin
+      report("updates", $sformatf("UPDATES is %0d after %0d cycles, expected %0d", updates, cycle - start,
+                                  solves_expected));
+    end
+    if (int'(solves) != solves_expected || int'(updates) != solves_expected) begin
+      print_pairing_counters();
     end
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       version_floor[subband] = version_high[subband];
@@ -1344,6 +1465,25 @@ module seaway_tb;
         report("throughput", $sformatf("peak rate %0.2f M tones/s against 110", rate));
       end
     end
+
+    // Back-to-back bursts to every partition, each followed by consecutive
+    // tones for one partition, which fill its tone buffer at link rate while
+    // its lanes read.
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 36; index++) begin
+        queue_data_tone((index + round) % SUBBANDS);
+        tag_last_tone("fifo burst");
+      end
+      for (int index = 0; index < 16; index++) begin
+        queue_data_tone(2 * round + PARTITIONS * (index % 3));
+        tag_last_tone("fifo burst");
+      end
+    end
+    for (int index = 0; index < 12; index++) begin
+      queue_data_tone(9);
+      tag_last_tone("fifo burst");
+    end
+    wait_drained();
   endtask
 
   // ==========================================================================
@@ -1415,6 +1555,7 @@ module seaway_tb;
   task automatic run_order();
     int accepted;
     start_up();
+    scan_toggle = 1'b1;
 
     // Interleaved tones, receiver ready half the time
     ready_percent = 50;
@@ -1459,30 +1600,41 @@ module seaway_tb;
   // ==========================================================================
 
   localparam int RLS_UPDATES = 8;
-  localparam int RLS_STALL   = 4;
+  localparam int RLS_STALL   = 1;
 
-  // Case of a long output stall: the tones held at tone_out keep the old
-  // slot while an update swaps and the next update waits to write it.
+  // Long output stall across a swap and the next update. The first tone
+  // starts on free lanes before the word of update u arrives, so it latches
+  // the slot of version u, and it is still held at tone_out through the swap
+  // and the next update. Each tone behind it may take either slot, but must
+  // come out with exactly one version.
   task automatic stall_across_swap(input int update);
     stop_traffic();
     queue_silent_probe(0, update);
     queue_silent_probe(0, update + 1);
     queue_probe(7, update);
     wait_drained();
-    queue_observation(0, update, cycle);
-    wait_cycles(4);
-    out_stall = 1'b1;
-    for (int index = 0; index < 12; index++) begin
+    out_stall         = 1'b1;
+    stall_old_version = update;
+    stall_old_tones   = 0;
+    queue_exact_tone(0, update, "stall across swap");
+    for (int index = 1; index < 12; index++) begin
       queue_data_tone((index % 2 == 0) ? 0 : 1 + 6 * random_below(3));
+      tag_last_tone("stall across swap");
     end
+    wait_cycles(300);
+    queue_observation(0, update, cycle);
     wait_updates_done();
     for (int index = 0; index < 4; index++) begin
       queue_data_tone(0);
+      tag_last_tone("stall across swap");
     end
     queue_observation(0, update + 1, cycle);
     wait_cycles(3000);
     out_stall = 1'b0;
     wait_drained();
+    $display("NOTE stall across swap: %0d tones of subband 0 left with version %0d after the stall", stall_old_tones,
+             update);
+    stall_old_version = -1;
     queue_probe(7, update + 1);
     wait_drained();
     wait_updates_done();
@@ -1509,6 +1661,7 @@ module seaway_tb;
         queue_probe(0, update, 0, 16 + (37 * update) % 200);
         queue_probe(7, update, 0, 16 + (53 * update) % 200);
         wait_updates_done();
+        $display("NOTE update %0d of subbands 0 and 7 solved by cycle %0d", update, cycle);
         wait_cycles(64 + (97 * update) % 400);
         update++;
       end
@@ -1538,6 +1691,28 @@ module seaway_tb;
   // ==========================================================================
 
   localparam int LONG_UPDATES = 24;
+  localparam int PAIR_PERIOD  = 168;
+  localparam int PAIR_SHIFT   = 7;
+  localparam int PAIR_GAP     = 20;
+
+  bit pairs_running = 1'b0;
+
+  // Tone pairs for partition 5 from the word of an update until its solve.
+  // Tone B follows tone A by PAIR_GAP cycles, and both pre-empt the RLS
+  // engine. The pairs move by PAIR_SHIFT cycles from one update to the next,
+  // so over the run they meet the update at every phase.
+  task automatic tone_pairs(input int phase);
+    int due;
+    due = cycle + phase;
+    while (pairs_running) begin
+      if (cycle >= due) begin
+        queue_data_tone(11, due);
+        queue_data_tone(17, due + PAIR_GAP);
+        due += PAIR_PERIOD;
+      end
+      @(negedge clk);
+    end
+  endtask
 
   task automatic run_rls_long();
     int updates;
@@ -1546,10 +1721,18 @@ module seaway_tb;
     expect_true("model vectors", "subband 5 has too few chain updates", updates == LONG_UPDATES);
     for (int update = 0; update < updates; update++) begin
       queue_probe(5, update, 0, 16 + update % 32);
+      while (pending_words > 0 || word_queue.size() > 0) begin
+        @(negedge clk);
+      end
+      pairs_running = 1'b1;
+      fork
+        tone_pairs((PAIR_SHIFT * update) % PAIR_PERIOD);
+      join_none
       wait_updates_done();
-      queue_data_tone(5);
+      pairs_running = 1'b0;
+      queue_exact_tone(5, update + 1, "rls preemption");
       queue_data_tone(11);
-      queue_data_tone(5);
+      queue_exact_tone(5, update + 1, "rls preemption");
     end
     wait_drained();
     expect_equal("updates", "version of subband 5", 64'(version_seen[5]), 64'(updates));
@@ -1663,14 +1846,75 @@ module seaway_tb;
   endtask
 
   // ==========================================================================
-  // Run bist: BIST from APB in mid-traffic
+  // Run bist: BIST from APB and the TAP in mid-traffic
   // ==========================================================================
 
-  task automatic run_bist();
+  // Request after beat number beat of a tone, with tones ahead and behind.
+  // The source holds the rest of the tone until the request has reached the
+  // core, which a TAP request shows by BUSY.
+  task automatic bist_after_beat(input bit by_tap, input int beat);
     logic [2:0]  status;
     logic [53:0] fails;
+    logic [63:0] tap_status;
+    logic [31:0] value;
     int          accepted;
+    int          polls;
+    string       source;
+    source = by_tap ? "TAP" : "APB";
+    for (int index = 0; index < 24; index++) begin
+      queue_data_tone(index % SUBBANDS);
+    end
+    queue_random_tone(5, 1'b0, 0, beat);
+    tag_last_tone("bist after beat");
+    for (int index = 0; index < 12; index++) begin
+      queue_data_tone((index * 5) % SUBBANDS);
+    end
+    wait_paused();
+    if (by_tap) begin
+      tap_scan_dr(56, 64'h1, tap_status);
+      polls = 0;
+      do begin
+        read_register(REG_BIST_STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 8);
+      expect_true("bist after beat", $sformatf("BUSY not set after the TAP request (beat %0d)", beat), value[0]);
+    end else begin
+      write_register(REG_BIST_CTRL, 32'h1);
+    end
+    bist_requested();
+    accepted = tones_accepted;
+
+    // A tone cut by the request keeps tone_in_ready up to its fourth beat,
+    // and a request at a tone boundary stops the input at once.
+    if (beat < 3) begin
+      polls = 0;
+      while (tone_in_ready !== 1'b1 && polls < 200) begin
+        @(negedge clk);
+        polls++;
+      end
+      expect_true("bist after beat", $sformatf("tone_in_ready low in a tone cut after beat %0d by the %s request", beat + 1,
+                                               source), tone_in_ready === 1'b1);
+    end else begin
+      for (int index = 0; index < 50; index++) begin
+        @(negedge clk);
+
+        // Inverted level, only to show that this check can fail
+        expect_true("bist after beat", $sformatf("tone_in_ready high after the %s request at a tone boundary", source),
+                    tone_in_ready === (inject == "bist_ready"));
+      end
+    end
+    source_paused = 1'b0;
+    bist_wait_apb(accepted, status, fails);
+    expect_equal("bist after beat", $sformatf("fail flags, %s request after beat %0d", source, beat + 1), 64'(fails),
+                 64'h0);
+    expect_equal("bist after beat", "FAIL_ANY", 64'(status[2]), 64'h0);
+    wait_drained();
+  endtask
+
+  task automatic run_bist();
     start_up();
+    tap_idle_step();
+    tap_instruction(IR_BIST);
     for (int beat = 0; beat < 4; beat++) begin
 
       // An update in flight when the request arrives
@@ -1681,24 +1925,8 @@ module seaway_tb;
         end
         wait_cycles(20);
       end
-
-      // Request after beat number beat of a tone, with tones ahead and behind
-      for (int index = 0; index < 24; index++) begin
-        queue_data_tone(index % SUBBANDS);
-      end
-      queue_tone(5, 1'b0, random_tone(), 0, beat, -1, 0);
-      for (int index = 0; index < 12; index++) begin
-        queue_data_tone((index * 5) % SUBBANDS);
-      end
-      wait_paused();
-      write_register(REG_BIST_CTRL, 32'h1);
-      bist_requested();
-      accepted = tones_accepted;
-      source_paused = 1'b0;
-      bist_wait_apb(accepted, status, fails);
-      expect_equal("bist result", "fail flags", 64'(fails), 64'h0);
-      expect_equal("bist result", "FAIL_ANY", 64'(status[2]), 64'h0);
-      wait_drained();
+      bist_after_beat(1'b0, beat);
+      bist_after_beat(1'b1, beat);
     end
 
     // All credits after the re-initialization: back-to-back tones for one
@@ -1796,8 +2024,8 @@ module seaway_tb;
     expect_equal("tap bist", "status after the run", value[55:0], 64'h2);
     expect_register("tap bist", "BIST_STATUS", REG_BIST_STATUS, 32'h2);
 
-    // trst_n with TCK stopped in Shift-DR, then an IDCODE scan from the
-    // first rising edge
+    // trst_n with TCK stopped in Shift-DR. TMS 0, 1, 0, 0 from the first
+    // rising edge after the release reaches Shift-DR for an IDCODE scan.
     tap_instruction(IR_BYPASS);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -1809,13 +2037,16 @@ module seaway_tb;
     #2;
     expect_true("tap reset", "tap_tdo_en still high with trst_n low and TCK stopped", tap_tdo_en === 1'b0);
     #30;
-    trst_n = 1'b1;
-    #5;
+    trst_n  = 1'b1;
     tap_tms = 1'b0;
+    #(TAP_RELEASE_NS - 3.0);
     start_tck();
-    tap_read_idcode("tap reset");
+    tap_read_idcode("tap first edge");
+    expect_true("tap first edge", "TMS was not 0 at the first rising edge after the release",
+                tck_edges_released >= 1 && tms_at_first_edge === 1'b0);
 
-    // trst_n released 2 ns before a rising edge of a running TCK
+    // trst_n released at a falling edge of a running TCK, half a period
+    // before the first rising edge
     tap_instruction(IR_BYPASS);
     @(negedge tck);
     tap_tms = 1'b0;
@@ -1823,9 +2054,15 @@ module seaway_tb;
     #2;
     expect_true("tap reset", "tap_tdo_en high with trst_n low", tap_tdo_en === 1'b0);
     @(negedge tck);
-    #8;
+
+    // Late release, only to show that the release check can fail
+    if (inject == "trst_release") begin
+      #8;
+    end
     trst_n = 1'b1;
-    tap_read_idcode("tap reset");
+    tap_read_idcode("tap first edge");
+    expect_true("tap first edge", "TMS was not 0 at the first rising edge after the release",
+                tms_at_first_edge === 1'b0);
   endtask
 
   // ==========================================================================
@@ -1838,6 +2075,7 @@ module seaway_tb;
     logic [2:0]  bist_status;
     logic [53:0] fails;
     bit          error;
+    int          start_delay;
     start_up();
     start_traffic();
     wait_cycles(600);
@@ -1845,7 +2083,7 @@ module seaway_tb;
     // Core reset between the second and third beats of a tone. Its last two
     // beats are offered from the first cycle after the release and dropped.
     traffic_running = 1'b0;
-    queue_tone(4, 1'b0, random_tone(), 0, 1, -1, 0);
+    queue_random_tone(4, 1'b0, 0, 1);
     for (int index = 0; index < 6; index++) begin
       queue_data_tone(index * 5 % SUBBANDS);
     end
@@ -1858,6 +2096,12 @@ module seaway_tb;
     expect_true("reset behaviour", "APB access right after rst_n did not fail", error);
     expect_equal("apb errors", "read data of a failed access", 64'(value), 64'h0);
     wait_core_ready();
+    start_delay = ready_rise_cycle - core_release_cycle;
+
+    // Shifted reference, only to show that the start-up check can fail
+    if (inject == "start_delay") begin
+      start_delay += 3;
+    end
     wait_drained();
     check_traffic_counters("reset counters");
     expect_equal("reset counters", "beats dropped by the bench's count", 64'(beats_dropped), 64'd2);
@@ -1867,7 +2111,7 @@ module seaway_tb;
     start_traffic();
     wait_cycles(500);
     traffic_running = 1'b0;
-    queue_tone(10, 1'b0, random_tone(), 0, 3, -1, 0);
+    queue_random_tone(10, 1'b0, 0, 3);
     for (int index = 0; index < 6; index++) begin
       queue_data_tone(index * 7 % SUBBANDS);
     end
@@ -1878,6 +2122,27 @@ module seaway_tb;
     wait_cycles(12);
     release_core_reset();
     wait_core_ready();
+    wait_drained();
+    check_traffic_counters("reset counters");
+
+    // rst_n released on a rising edge of clk. The port has no hold check
+    // because only its synchronizer takes the release, so the start-up may
+    // move by one cycle and no more.
+    start_traffic();
+    wait_cycles(300);
+    traffic_running = 1'b0;
+    assert_core_reset();
+    wait_cycles(8);
+    @(posedge clk);
+    rst_n              = 1'b1;
+    core_release_cycle = cycle;
+    ready_rise_cycle   = -1;
+    wait_core_ready();
+    if (!checked("reset timing", ready_rise_cycle - core_release_cycle >= start_delay - 1 &&
+                                 ready_rise_cycle - core_release_cycle <= start_delay + 1)) begin
+      report("reset timing", $sformatf("tone_in_ready rose %0d cycles after a release on the clock edge, %0d otherwise",
+                                       ready_rise_cycle - core_release_cycle, start_delay));
+    end
     wait_drained();
     check_traffic_counters("reset counters");
 
@@ -1908,6 +2173,17 @@ module seaway_tb;
     expect_equal("register values", "ID after presetn", 64'(value), 64'(ID_VALUE));
     expect_register("register values", "AGE_WINDOW after presetn", REG_AGE_WINDOW, AGE_WINDOW_RESET);
     wait_cycles(300);
+
+    // presetn released on a rising edge of pclk, then an access in the
+    // first cycle after it
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    @(posedge pclk);
+    presetn = 1'b1;
+    apb_transfer(1'b0, REG_AGE_WINDOW, 32'h0, value, error);
+    expect_true("reset timing", "first APB access after a release on the pclk edge failed", !error);
+    expect_equal("reset timing", "AGE_WINDOW after a release on the pclk edge", 64'(value), 64'(AGE_WINDOW_RESET));
     stop_traffic();
     check_traffic_counters("reset counters");
 
@@ -1926,7 +2202,6 @@ module seaway_tb;
     expect_true("reset behaviour", "tap_tdo_en high during trst_n", tap_tdo_en === 1'b0);
     @(negedge tck);
     @(negedge tck);
-    #1;
     trst_n = 1'b1;
     tap_read_idcode("tap reset");
     bist_wait_apb(-1, bist_status, fails);
@@ -2046,6 +2321,18 @@ module seaway_tb;
     presetn = 1'b0;
     trst_n  = 1'b0;
     $display("FIGURE lanes %0d", LANES);
+
+    // Pulse on test_mode, only to show that its check can fail
+    if (inject == "test_mode") begin
+      fork
+        begin
+          #500;
+          test_mode = 1'b1;
+          #0.3;
+          test_mode = 1'b0;
+        end
+      join_none
+    end
     load_vectors();
     if (chain_loaded) begin
       check_precoder();
@@ -2075,6 +2362,8 @@ module seaway_tb;
     limit_us = 80.0;
     if (test_name == "workload") begin
       limit_us = 60.0 * WORKLOAD_SYMBOLS + 40.0;
+    end else if (test_name == "bist" || test_name == "rls" || test_name == "rls_long") begin
+      limit_us = 160.0;
     end
     #(limit_us * 1000.0);
     expect_true("watchdog", $sformatf("run '%s' still going after %0.0f us", test_name, limit_us), 1'b0);
