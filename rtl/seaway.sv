@@ -57,7 +57,6 @@ module seaway (
   logic       port_rst_n;
   logic       collector_port_rst_n;
   logic       apb_rst_n;
-  logic       tap_rst_n;
   logic [5:0] part_rst_n;
   logic       reinit;
 
@@ -92,13 +91,6 @@ module seaway (
     .reset_n      (presetn),
     .test_mode    (test_mode),
     .reset_n_sync (apb_rst_n)
-  );
-
-  seaway_reset_sync u_tap_reset (
-    .clk          (tck),
-    .reset_n      (trst_n),
-    .test_mode    (test_mode),
-    .reset_n_sync (tap_rst_n)
   );
 
   // One reset register a partition, pulsed again after BIST
@@ -398,7 +390,6 @@ module seaway (
   seaway_tap u_tap (
     .tck              (tck),
     .trst_n           (trst_n),
-    .rst_n            (tap_rst_n),
     .test_mode        (test_mode),
     .tap_tms          (tap_tms),
     .tap_tdi          (tap_tdi),
@@ -494,6 +485,32 @@ module seaway (
     end
   end
 
+  // Settings stage beside each pair of partitions
+  logic [2:0]       pair_precancel_en;
+  logic [2:0]       pair_rls_en;
+  logic [2:0][15:0] pair_lambda;
+  logic [2:0][15:0] pair_lambda_inv;
+  logic [2:0][15:0] pair_p_init;
+  logic [2:0][15:0] pair_p_ceiling;
+  logic [2:0][15:0] pair_age_min;
+  logic [2:0][15:0] pair_age_max;
+
+  // No reset is needed. The settings take their reset values on the first
+  // edge of a core reset, which lasts at least two edges, so this stage holds
+  // them before the partitions leave reset.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      pair_precancel_en[k] <= cfg_precancel_en;
+      pair_rls_en[k]       <= cfg_rls_en;
+      pair_lambda[k]       <= cfg_lambda;
+      pair_lambda_inv[k]   <= cfg_lambda_inv;
+      pair_p_init[k]       <= cfg_p_init;
+      pair_p_ceiling[k]    <= cfg_p_ceiling;
+      pair_age_min[k]      <= cfg_age_min;
+      pair_age_max[k]      <= cfg_age_max;
+    end
+  end
+
   // ==========================================================================
   // Partitions
   // ==========================================================================
@@ -533,14 +550,14 @@ module seaway (
     .bist_addr         (part_bist_addr[0]),
     .bist_data         (part_bist_data[0]),
     .bist_fail         (part_bist_fail[0]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[0]),
+    .cfg_rls_en        (pair_rls_en[0]),
+    .cfg_lambda        (pair_lambda[0]),
+    .cfg_lambda_inv    (pair_lambda_inv[0]),
+    .cfg_p_init        (pair_p_init[0]),
+    .cfg_p_ceiling     (pair_p_ceiling[0]),
+    .cfg_age_min       (pair_age_min[0]),
+    .cfg_age_max       (pair_age_max[0]),
     .evt_tone_done     (evt_tone_done[0]),
     .evt_probe         (evt_probe[0]),
     .evt_obs_matched   (evt_obs_matched[0]),
@@ -591,14 +608,14 @@ module seaway (
     .bist_addr         (part_bist_addr[1]),
     .bist_data         (part_bist_data[1]),
     .bist_fail         (part_bist_fail[1]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[0]),
+    .cfg_rls_en        (pair_rls_en[0]),
+    .cfg_lambda        (pair_lambda[0]),
+    .cfg_lambda_inv    (pair_lambda_inv[0]),
+    .cfg_p_init        (pair_p_init[0]),
+    .cfg_p_ceiling     (pair_p_ceiling[0]),
+    .cfg_age_min       (pair_age_min[0]),
+    .cfg_age_max       (pair_age_max[0]),
     .evt_tone_done     (evt_tone_done[1]),
     .evt_probe         (evt_probe[1]),
     .evt_obs_matched   (evt_obs_matched[1]),
@@ -649,14 +666,14 @@ module seaway (
     .bist_addr         (part_bist_addr[2]),
     .bist_data         (part_bist_data[2]),
     .bist_fail         (part_bist_fail[2]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[1]),
+    .cfg_rls_en        (pair_rls_en[1]),
+    .cfg_lambda        (pair_lambda[1]),
+    .cfg_lambda_inv    (pair_lambda_inv[1]),
+    .cfg_p_init        (pair_p_init[1]),
+    .cfg_p_ceiling     (pair_p_ceiling[1]),
+    .cfg_age_min       (pair_age_min[1]),
+    .cfg_age_max       (pair_age_max[1]),
     .evt_tone_done     (evt_tone_done[2]),
     .evt_probe         (evt_probe[2]),
     .evt_obs_matched   (evt_obs_matched[2]),
@@ -707,14 +724,14 @@ module seaway (
     .bist_addr         (part_bist_addr[3]),
     .bist_data         (part_bist_data[3]),
     .bist_fail         (part_bist_fail[3]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[1]),
+    .cfg_rls_en        (pair_rls_en[1]),
+    .cfg_lambda        (pair_lambda[1]),
+    .cfg_lambda_inv    (pair_lambda_inv[1]),
+    .cfg_p_init        (pair_p_init[1]),
+    .cfg_p_ceiling     (pair_p_ceiling[1]),
+    .cfg_age_min       (pair_age_min[1]),
+    .cfg_age_max       (pair_age_max[1]),
     .evt_tone_done     (evt_tone_done[3]),
     .evt_probe         (evt_probe[3]),
     .evt_obs_matched   (evt_obs_matched[3]),
@@ -765,14 +782,14 @@ module seaway (
     .bist_addr         (part_bist_addr[4]),
     .bist_data         (part_bist_data[4]),
     .bist_fail         (part_bist_fail[4]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[2]),
+    .cfg_rls_en        (pair_rls_en[2]),
+    .cfg_lambda        (pair_lambda[2]),
+    .cfg_lambda_inv    (pair_lambda_inv[2]),
+    .cfg_p_init        (pair_p_init[2]),
+    .cfg_p_ceiling     (pair_p_ceiling[2]),
+    .cfg_age_min       (pair_age_min[2]),
+    .cfg_age_max       (pair_age_max[2]),
     .evt_tone_done     (evt_tone_done[4]),
     .evt_probe         (evt_probe[4]),
     .evt_obs_matched   (evt_obs_matched[4]),
@@ -823,14 +840,14 @@ module seaway (
     .bist_addr         (part_bist_addr[5]),
     .bist_data         (part_bist_data[5]),
     .bist_fail         (part_bist_fail[5]),
-    .cfg_precancel_en  (cfg_precancel_en),
-    .cfg_rls_en        (cfg_rls_en),
-    .cfg_lambda        (cfg_lambda),
-    .cfg_lambda_inv    (cfg_lambda_inv),
-    .cfg_p_init        (cfg_p_init),
-    .cfg_p_ceiling     (cfg_p_ceiling),
-    .cfg_age_min       (cfg_age_min),
-    .cfg_age_max       (cfg_age_max),
+    .cfg_precancel_en  (pair_precancel_en[2]),
+    .cfg_rls_en        (pair_rls_en[2]),
+    .cfg_lambda        (pair_lambda[2]),
+    .cfg_lambda_inv    (pair_lambda_inv[2]),
+    .cfg_p_init        (pair_p_init[2]),
+    .cfg_p_ceiling     (pair_p_ceiling[2]),
+    .cfg_age_min       (pair_age_min[2]),
+    .cfg_age_max       (pair_age_max[2]),
     .evt_tone_done     (evt_tone_done[5]),
     .evt_probe         (evt_probe[5]),
     .evt_obs_matched   (evt_obs_matched[5]),

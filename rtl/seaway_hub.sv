@@ -48,9 +48,9 @@ module seaway_hub (
   logic       in_tone;
   logic [1:0] next_beat;
   logic [1:0] beat_in;
-  logic [5:0] dealt_partition;
   logic       push;
   logic       last_push;
+  logic       last_pushed;
   logic       in_tone_next;
   logic       stop_next;
 
@@ -68,23 +68,17 @@ module seaway_hub (
     if (!rst_n) begin
       in_tone          <= 1'b0;
       next_beat        <= 2'd0;
+      last_pushed      <= 1'b0;
       evt_tone_in      <= 1'b0;
       evt_beat_dropped <= 1'b0;
     end else begin
       in_tone          <= in_tone_next;
+      last_pushed      <= last_push;
       evt_tone_in      <= push & ~in_tone;
       evt_beat_dropped <= accept & ~push;
       if (push) begin
         next_beat <= beat_in + 2'd1;
       end
-    end
-  end
-
-  // Deal by subband
-  always_comb begin
-    dealt_partition = '0;
-    for (int p = 0; p < 6; p++) begin
-      dealt_partition[p] = (tone_in_subband % 5'd6) == 5'(p);
     end
   end
 
@@ -94,49 +88,60 @@ module seaway_hub (
 
   logic [1:0][255:0] skid_data;
   logic [1:0][1:0]   skid_beat;
-  logic [1:0][5:0]   skid_partition;
   logic [1:0][4:0]   skid_subband;
+  logic [1:0][5:0]   skid_partition;
   logic [1:0]        skid_probe;
   logic [1:0]        skid_count;
-  logic [1:0]        skid_count_next;
+  logic [1:0]        count_if_push;
+  logic [1:0]        count_if_idle;
   logic              skid_tail;
   logic              skid_head;
+  logic              data_head;
   logic [1:0]        skid_clock;
   logic              move;
 
+  // The slot under the tail takes every offered beat while ready is high.
+  // Ready implies a free tail slot, and a beat that is not pushed leaves
+  // the count and tail alone, so the slot is simply written again.
   for (genvar i = 0; i < 2; i++) begin : g_skid
     logic [255:0] data;
     logic [1:0]   beat;
-    logic [5:0]   partition;
     logic [4:0]   subband;
     logic         probe;
 
     seaway_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push & (skid_tail == 1'(i))),
+      .enable      (ready_q & (skid_tail == 1'(i))),
       .test_enable (test_mode),
       .gated_clock (skid_clock[i])
     );
 
     always_ff @(posedge skid_clock[i]) begin
-      data      <= tone_in_data;
-      beat      <= beat_in;
-      partition <= dealt_partition;
-      subband   <= tone_in_subband;
-      probe     <= tone_in_probe;
+      data    <= tone_in_data;
+      beat    <= beat_in;
+      subband <= tone_in_subband;
+      probe   <= tone_in_probe;
     end
 
-    assign skid_data[i]      = data;
-    assign skid_beat[i]      = beat;
-    assign skid_partition[i] = partition;
-    assign skid_subband[i]   = subband;
-    assign skid_probe[i]     = probe;
+    assign skid_data[i]    = data;
+    assign skid_beat[i]    = beat;
+    assign skid_subband[i] = subband;
+    assign skid_probe[i]   = probe;
+
+    // Deal by subband
+    always_comb begin
+      skid_partition[i] = '0;
+      for (int p = 0; p < 6; p++) begin
+        skid_partition[i][p] = (subband % 5'd6) == 5'(p);
+      end
+    end
   end
 
   logic ready_if_push;
   logic ready_if_idle;
 
-  assign skid_count_next = skid_count + 2'(push) - 2'(move);
+  assign count_if_push = skid_count + 2'd1 - 2'(move);
+  assign count_if_idle = skid_count - 2'(move);
 
   // Ready comes from registered occupancy alone, never from the offered beat.
   // Both outcomes of the offered beat are prepared from registered state, so
@@ -149,10 +154,11 @@ module seaway_hub (
       skid_count <= 2'd0;
       skid_tail  <= 1'b0;
       skid_head  <= 1'b0;
+      data_head  <= 1'b0;
       ready_q    <= 1'b0;
       stopped    <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
+      skid_count <= push ? count_if_push : count_if_idle;
       ready_q    <= push ? ready_if_push : ready_if_idle;
       stopped    <= stop_next;
       if (push) begin
@@ -160,6 +166,7 @@ module seaway_hub (
       end
       if (move) begin
         skid_head <= ~skid_head;
+        data_head <= ~data_head;
       end
     end
   end
@@ -181,7 +188,9 @@ module seaway_hub (
   logic         order_full;
   logic         commit;
 
-  assign head_data    = skid_data[skid_head];
+  // The data mux has a head pointer of its own, which keeps its 256 select
+  // loads off the commit path.
+  assign head_data    = skid_data[data_head];
   assign head_beat    = skid_beat[skid_head];
   assign head_subband = skid_subband[skid_head];
   assign head_probe   = skid_probe[skid_head];
@@ -217,6 +226,7 @@ module seaway_hub (
   logic [5:0]       link_send;
   logic [5:0]       link_last;
   logic [5:0]       complete;
+  logic [5:0]       tone_complete;
 
   for (genvar p = 0; p < 6; p++) begin : g_link
     logic [15:0][63:0] buffer;
@@ -247,8 +257,12 @@ module seaway_hub (
     // The drain waits for all four beats, so gaps left by the sender cannot
     // starve the link. Tones on one link start at least 32 cycles apart to
     // protect the partition's write FIFO.
+    // A fourth beat enters the skid only after its first beat has committed,
+    // so it belongs to the tone committed last. It is seen through a register
+    // of the push, which keeps the input ports off the six complete flags.
     assign credit_available[p] = credit[p] != 4'd0;
-    assign link_start[p]       = ~link_free[p] & ~link_active[p] & complete[p]
+    assign tone_complete[p]    = complete[p] | (last_pushed & committed_partition[p]);
+    assign link_start[p]       = ~link_free[p] & ~link_active[p] & tone_complete[p]
                                & (link_gap[p] == 5'd31);
     assign link_send[p]        = link_start[p] | link_active[p];
     assign link_last[p]        = link_active[p] & (link_word[p] == 4'd15);
@@ -280,9 +294,7 @@ module seaway_hub (
         end else if (link_gap[p] != 5'd31) begin
           link_gap[p] <= link_gap[p] + 5'd1;
         end
-        // A fourth beat enters the skid only after its first beat has
-        // committed, so it belongs to the tone committed last.
-        if (last_push & committed_partition[p]) begin
+        if (last_pushed & committed_partition[p]) begin
           complete[p] <= 1'b1;
         end else if (link_last[p]) begin
           complete[p] <= 1'b0;
@@ -362,7 +374,9 @@ module seaway_hub (
   logic [2:0]                  push_partition;
   logic [4:0]                  push_subband;
 
-  // Entries are written a cycle after the commit, which the count reserves
+  // Entries are written and counted a cycle after the commit. Commits are at
+  // least four cycles apart, because every tone is four beats, so the full
+  // test never misses an entry in flight.
   assign order_full      = order_count == 7'(ORDER_DEPTH);
   assign order_valid     = order_write != order_read;
   assign order_partition = order_partitions[order_read[5:0]];
@@ -399,7 +413,7 @@ module seaway_hub (
       order_count <= '0;
     end else begin
       order_push  <= commit;
-      order_count <= order_count + 7'(commit) - 7'(order_pop);
+      order_count <= order_count + 7'(order_push) - 7'(order_pop);
       if (order_push) begin
         order_write <= order_write + 7'd1;
       end

@@ -41,7 +41,12 @@ module seaway_ingress (
 
   localparam int DEPTH = 8;
 
+  logic        arrive;
   logic [2:0]  next_slot;
+  logic [2:0]  held_slot;
+  logic [4:0]  held_count;
+  logic [4:0]  held_count_up;
+  logic [3:0]  held_index_up;
   logic [63:0] fifo_data [DEPTH];
   logic [6:0]  fifo_addr [DEPTH];
   logic [2:0]  head;
@@ -84,20 +89,32 @@ module seaway_ingress (
   end
 
   // Arrival slot and word count
+  // The counters follow the input register a cycle later, and the word in it
+  // takes its slot, count and index by its registered valid and first flags.
+  // This keeps tin_valid and tin_first off the counters, which leave no room
+  // for hold at the port, and costs no cycle.
+  assign arrive        = word_valid & word_first;
+  assign receive_slot  = arrive ? next_slot : held_slot;
+  assign receive_count = arrive ? 5'd1 : (word_valid ? held_count_up : held_count);
+  assign word_index    = arrive ? 4'd0 : held_index_up;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_slot     <= '0;
-      receive_slot  <= '0;
-      receive_count <= '0;
-      word_index    <= '0;
-    end else if (tin_valid && tin_first) begin
-      next_slot     <= next_slot + 3'd1;
-      receive_slot  <= next_slot;
-      receive_count <= 5'd1;
-      word_index    <= '0;
-    end else if (tin_valid) begin
-      receive_count <= receive_count + 5'd1;
-      word_index    <= word_index + 4'd1;
+      held_slot     <= '0;
+      held_count    <= '0;
+      held_count_up <= 5'd1;
+      held_index_up <= 4'd1;
+    end else begin
+      held_slot     <= receive_slot;
+      held_count    <= receive_count;
+      held_count_up <= receive_count + 5'd1;
+      if (arrive) begin
+        next_slot <= next_slot + 3'd1;
+      end
+      if (word_valid) begin
+        held_index_up <= word_index + 4'd1;
+      end
     end
   end
 

@@ -439,6 +439,41 @@ module seaway_solver_core (
 
   assign column_release = (op.kind == KIND_MAC) && op.last_of_column;
 
+  // The mantissa muxes load the operand selects of op with over a hundred
+  // pins, so the exponent side, which feeds the adders ahead of fetched,
+  // takes its selects from a copy of its own.
+  source_t    exponent_a_source;
+  logic [3:0] exponent_a_index;
+  source_t    exponent_b_source;
+  logic [1:0] exponent_b_index;
+  addend_t    exponent_addend;
+  logic [3:0] exponent_addend_index;
+  dest_t      exponent_dest;
+  logic [1:0] exponent_dest_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exponent_a_source     <= OP_NONE.a_source;
+      exponent_a_index      <= OP_NONE.a_index;
+      exponent_b_source     <= OP_NONE.b_source;
+      exponent_b_index      <= OP_NONE.b_index;
+      exponent_addend       <= OP_NONE.preload.addend;
+      exponent_addend_index <= OP_NONE.preload.addend_index;
+      exponent_dest         <= OP_NONE.write.dest;
+      exponent_dest_index   <= OP_NONE.write.dest_index[1:0];
+    end else begin
+      exponent_a_source     <= op_next.a_source;
+      exponent_a_index      <= op_next.a_index;
+      exponent_b_source     <= op_next.b_source;
+      exponent_b_index      <= op_next.b_index;
+      exponent_addend       <= op_next.preload.addend;
+      exponent_addend_index <= op_next.preload.addend_index;
+      exponent_dest         <= op_next.write.dest;
+      exponent_dest_index   <= op_next.write.dest_index[1:0];
+    end
+  end
+
+
   // ---------------------------------------------------------------------------
   // Pivot reciprocal
   // ---------------------------------------------------------------------------
@@ -724,64 +759,117 @@ module seaway_solver_core (
     return value;
   endfunction
 
-  localparam number_t NUMBER_ZERO = '{re: '0, im: '0, exponent: '0, zero: 1'b1};
   localparam number_t NUMBER_ONE  = '{re: 24'sd4194304, im: '0, exponent: -WIDTH_EXP'(22),
                                       zero: 1'b0};
 
   // Operand selection
-  number_t operand_a;
-  number_t operand_b;
-  number_t reciprocal_number;
+  typedef struct packed {
+    logic signed [WIDTH_MANTISSA-1:0] re;
+    logic signed [WIDTH_MANTISSA-1:0] im;
+  } mantissa_t;
 
-  assign reciprocal_number = '{re: reciprocal, im: '0, exponent: reciprocal_exponent, zero: 1'b0};
+  typedef struct packed {
+    logic signed [WIDTH_EXP-1:0] exponent;
+    logic                        zero;
+  } scale_t;
+
+  mantissa_t operand_a;
+  mantissa_t operand_b;
+  scale_t    scale_a;
+  scale_t    scale_b;
 
   always_comb begin
     case (op.a_source)
       SOURCE_COLUMN: begin
-        operand_a = '{re: column_re[op.a_index[1:0]], im: column_im[op.a_index[1:0]],
-                      exponent: '0, zero: 1'b0};
+        operand_a = '{re: column_re[op.a_index[1:0]], im: column_im[op.a_index[1:0]]};
       end
       SOURCE_BANK: begin
-        operand_a = bank_number(op.a_index, bank_entry);
+        operand_a = '{re: bank_number(op.a_index, bank_entry).re,
+                      im: bank_number(op.a_index, bank_entry).im};
       end
       SOURCE_EPSILON: begin
-        operand_a = '{re: epsilon, im: '0, exponent: epsilon_exponent, zero: epsilon_zero};
+        operand_a = '{re: epsilon, im: '0};
       end
       SOURCE_RECIPROCAL: begin
-        operand_a = reciprocal_number;
+        operand_a = '{re: reciprocal, im: '0};
       end
       SOURCE_ONE: begin
-        operand_a = NUMBER_ONE;
+        operand_a = '{re: NUMBER_ONE.re, im: NUMBER_ONE.im};
       end
       default: begin
-        operand_a = NUMBER_ZERO;
+        operand_a = '0;
       end
     endcase
 
     case (op.b_source)
       SOURCE_COLUMN: begin
-        operand_b = '{re: column_re[op.b_index], im: column_im[op.b_index],
-                      exponent: '0, zero: 1'b0};
+        operand_b = '{re: column_re[op.b_index], im: column_im[op.b_index]};
       end
       SOURCE_SCALED: begin
-        operand_b = '{re: scaled_re[op.b_index], im: scaled_im[op.b_index],
-                      exponent: scaled_exponent[op.b_index],
-                      zero: scaled_zero[op.b_index]};
+        operand_b = '{re: scaled_re[op.b_index], im: scaled_im[op.b_index]};
       end
       SOURCE_RECIPROCAL: begin
-        operand_b = reciprocal_number;
+        operand_b = '{re: reciprocal, im: '0};
       end
       SOURCE_ONE: begin
-        operand_b = NUMBER_ONE;
+        operand_b = '{re: NUMBER_ONE.re, im: NUMBER_ONE.im};
       end
       SOURCE_EPSILON: begin
-        operand_b = '{re: epsilon, im: '0, exponent: epsilon_exponent, zero: epsilon_zero};
+        operand_b = '{re: epsilon, im: '0};
       end
       SOURCE_SAME: begin
         operand_b = operand_a;
       end
       default: begin
-        operand_b = NUMBER_ZERO;
+        operand_b = '0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (exponent_a_source)
+      SOURCE_COLUMN: begin
+        scale_a = '{exponent: '0, zero: 1'b0};
+      end
+      SOURCE_BANK: begin
+        scale_a = '{exponent: bank_number(exponent_a_index, bank_entry).exponent,
+                    zero:     bank_number(exponent_a_index, bank_entry).zero};
+      end
+      SOURCE_EPSILON: begin
+        scale_a = '{exponent: epsilon_exponent, zero: epsilon_zero};
+      end
+      SOURCE_RECIPROCAL: begin
+        scale_a = '{exponent: reciprocal_exponent, zero: 1'b0};
+      end
+      SOURCE_ONE: begin
+        scale_a = '{exponent: NUMBER_ONE.exponent, zero: NUMBER_ONE.zero};
+      end
+      default: begin
+        scale_a = '{exponent: '0, zero: 1'b1};
+      end
+    endcase
+
+    case (exponent_b_source)
+      SOURCE_COLUMN: begin
+        scale_b = '{exponent: '0, zero: 1'b0};
+      end
+      SOURCE_SCALED: begin
+        scale_b = '{exponent: scaled_exponent[exponent_b_index], zero: scaled_zero[exponent_b_index]};
+      end
+      SOURCE_RECIPROCAL: begin
+        scale_b = '{exponent: reciprocal_exponent, zero: 1'b0};
+      end
+      SOURCE_ONE: begin
+        scale_b = '{exponent: NUMBER_ONE.exponent, zero: NUMBER_ONE.zero};
+      end
+      SOURCE_EPSILON: begin
+        scale_b = '{exponent: epsilon_exponent, zero: epsilon_zero};
+      end
+      SOURCE_SAME: begin
+        scale_b = scale_a;
+      end
+      default: begin
+        scale_b = '{exponent: '0, zero: 1'b1};
       end
     endcase
   end
@@ -793,15 +881,15 @@ module seaway_solver_core (
   always_comb begin
     addend_exponent = '0;
     addend_zero     = 1'b1;
-    case (op.preload.addend)
+    case (exponent_addend)
       ADDEND_BANK,
       ADDEND_NEGATED: begin
-        addend_exponent = bank_number(op.preload.addend_index, bank_entry).exponent;
-        addend_zero     = bank_number(op.preload.addend_index, bank_entry).zero;
+        addend_exponent = bank_number(exponent_addend_index, bank_entry).exponent;
+        addend_zero     = bank_number(exponent_addend_index, bank_entry).zero;
       end
       ADDEND_SCALED: begin
-        addend_exponent = scaled_exponent[op.preload.addend_index[1:0]];
-        addend_zero     = scaled_zero[op.preload.addend_index[1:0]];
+        addend_exponent = scaled_exponent[exponent_addend_index[1:0]];
+        addend_zero     = scaled_zero[exponent_addend_index[1:0]];
       end
       default: begin
       end
@@ -837,7 +925,7 @@ module seaway_solver_core (
   fetched_t fetched;
   logic signed [WIDTH_EXP-1:0] row_shift;
 
-  assign row_shift = column_exponent[op.write.dest_index[1:0]] - operand_a.exponent;
+  assign row_shift = column_exponent[exponent_dest_index] - scale_a.exponent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -856,14 +944,14 @@ module seaway_solver_core (
       fetched.beat             <= op.beat;
       fetched.align            <= op.align;
       fetched.real_only        <= op.real_only;
-      fetched.product_exponent <= (WIDTH_EXP+1)'(operand_a.exponent) +
-                                  (WIDTH_EXP+1)'(operand_b.exponent);
-      fetched.product_zero     <= operand_a.zero || operand_b.zero;
+      fetched.product_exponent <= (WIDTH_EXP+1)'(scale_a.exponent) +
+                                  (WIDTH_EXP+1)'(scale_b.exponent);
+      fetched.product_zero     <= scale_a.zero || scale_b.zero;
       fetched.addend_exponent  <= addend_exponent;
       fetched.addend_zero      <= addend_zero;
       fetched.write            <= op.write;
       fetched.preload          <= op.preload;
-      if (op.write.dest != DEST_Q || row_shift < 0) begin
+      if (exponent_dest != DEST_Q || row_shift < 0) begin
         fetched.round <= '0;
       end else if (row_shift > WIDTH_EXP'(24)) begin
         fetched.round <= 5'd24;

@@ -4,7 +4,6 @@
 module seaway_tap (
   input  logic        tck,
   input  logic        trst_n,
-  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        tap_tms,
   input  logic        tap_tdi,
@@ -73,9 +72,10 @@ module seaway_tap (
     endcase
   end
 
-  // The state, the instruction and the TDO enable clear straight from trst_n,
-  // so the port is reset with TCK stopped and follows TMS from the first
-  // rising edge after release. Test mode holds the clear off.
+  // The state, the instruction, the TDO enable and the BIST request clear
+  // straight from trst_n, so the port is reset with TCK stopped and follows
+  // TMS from the first rising edge after release. Test mode holds the clear
+  // off.
   assign clear_n = trst_n | test_mode;
 
   always_ff @(posedge tck or negedge clear_n) begin
@@ -169,8 +169,8 @@ module seaway_tap (
     .data_out (acknowledge_sync)
   );
 
-  always_ff @(posedge tck) begin
-    if (!rst_n) begin
+  always_ff @(posedge tck or negedge clear_n) begin
+    if (!clear_n) begin
       bist_request <= 1'b0;
     end else if (acknowledge_sync) begin
       bist_request <= 1'b0;
