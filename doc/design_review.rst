@@ -23,9 +23,17 @@ corrupt data or miss a target of the specification, and medium when a budget
 or margin was wrong but the fix stays local.
 
 Each finding names the run that covers it. Bench runs are runs of the
-top-level testbench (``test=`` name), and flow runs are stages of the build
-or the sign-off command. The result column gives the state at the RTL of
-commit 28c338d. A run that has not been made yet is marked open.
+top-level testbench (``test=`` name), and a check group names the part of a
+run that holds a directed case. Flow runs are stages of the build, the
+project's own checks or the sign-off command. Bench results are those of the
+RTL of commit 73859d6 with the testbench of commit e1c8b54, and a flow result
+names the commit of the RTL it was built from. A run that has not been made
+yet is marked open.
+
+The RLS pause of the specification (section 2.2) was added to the RTL after
+both reviews, because at the full tone rate the lanes have no spare cycle and
+an update never finished. It changes what DR-2 guarantees, as its row states,
+and it has not been through a review of its own.
 
 =========================
 2. Findings of the plan
@@ -52,7 +60,7 @@ The findings of the first review are listed in the following table.
      - An eight-word write FIFO stands in front of the tone buffer, lane reads
        take the port first, and stage 1 takes a word still waiting at the
        FIFO head by bypass.
-     - ``latency`` passes (88 cycles), ``peak`` passes (113.5 M tones/s).
+     - ``latency`` passes (88 cycles). ``peak`` passes (113.5 M tones/s).
    * - DR-2
      - medium
      - The latency table left out the multiplier drain and last accumulate of
@@ -61,10 +69,16 @@ The findings of the first review are listed in the following table.
      - The budget is restated at 88 of 90 cycles. Tone steps take the lanes
        in every cycle that they need, RLS beats fill only the cycles left
        over, and an interrupted chain resumes from a save register outside
-       the accumulate loop.
-     - ``latency`` passes (88 cycles). ``workload`` measures 89 cycles over
-       217 tones that find their partition free, but 854 of its 3,295 tones
-       fail the data check, so it does not count yet.
+       the accumulate loop. Since the RLS pause, this holds for a tone that
+       finds its partition free of tones. A pause starts only after 256
+       cycles of waiting behind tones, holds tones under load for at most
+       64 cycles, and ends as soon as the partition is empty.
+     - ``latency`` passes (88 cycles on idle lanes). ``workload`` passes
+       (89 cycles over the 217 tones that find their partition free, limit
+       90, and 92.10 M tones/s with every subband updating). A tone that
+       arrives just after a burst while a pause still runs would have waited
+       up to 151 cycles before the pause was made to end on an empty
+       partition. That case has no directed check yet.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by
@@ -76,9 +90,11 @@ The findings of the first review are listed in the following table.
        probe whose age lies in a programmed window. Older probes expire,
        unmatched words are dropped and counted, and a core reset or BIST
        clears the pairing state.
-     - ``pairing`` fails on tone data after its updates (30 of 46 tones) and
-       on the coefficient version. Its 25 checks of the pairing counters
-       pass.
+     - ``pairing`` passes: a probe whose word never arrives, a word during an
+       update in flight, a word outside the window, words with no probe, a
+       third probe replacing the oldest, a core reset between probe and
+       word, and ``RLS_EN`` at 0, with all 46 tones checked against the
+       model.
    * - DR-4
      - medium
      - With gap filling, a slot swap at any single cycle splits some tone
@@ -87,9 +103,9 @@ The findings of the first review are listed in the following table.
      - Each tone latches its subband's active slot at its first stage-1 issue
        and keeps it for both stages. A swap applies from the first tone whose
        stage 1 starts after the solver's done.
-     - ``rls`` fails: 1,752 of 7,973 tones match no coefficient version,
-       solves fall behind the expected count, and the run ends on its
-       watchdog.
+     - ``rls`` passes with bursts of tones aimed at the two updating
+       subbands, 3,773 tones checked against the model's coefficient
+       versions over eight updates of each.
    * - DR-5
      - high
      - A precancelled probe lies in the null space of C, so P grows as
@@ -98,8 +114,8 @@ The findings of the first review are listed in the following table.
      - Probe tones leave without precancellation and x is kept as the probe
        vector. P carries an exponent for each subband and a ceiling on its
        diagonal, and every saturation is counted.
-     - ``rls_long`` (24 updates of one subband) fails from the first update
-       on tone data (48 of 96 tones).
+     - ``rls_long`` passes (24 updates of one subband, each checked by tones
+       against the model).
    * - DR-6
      - high
      - BIST started while tones flow overwrites accepted tones but keeps their
@@ -109,8 +125,8 @@ The findings of the first review are listed in the following table.
        the solver queue and every RLS engine are empty. The end of BIST
        re-initializes every partition and clears the credits, the queues and
        the probe state.
-     - ``bist`` passes (request after each beat position of a tone, with an
-       update in flight). ``bist_fault`` passes.
+     - ``bist`` passes (requests from APB and from the TAP after each beat
+       position of a tone, with an update in flight). ``bist_fault`` passes.
    * - DR-7
      - high
      - A core reset between beats of a tone leaves the hub counting beats out
@@ -122,7 +138,7 @@ The findings of the first review are listed in the following table.
        them, a cut tone is lost, and every accept signal falls as soon as the
        reset synchronizer asserts.
      - ``resets`` passes (reset between beats 2 and 3, beats offered from the
-       first cycle after release).
+       first cycle after release, and a release on a clock edge).
    * - DR-8
      - medium
      - A synchronous ``trst_n`` cannot force Test-Logic-Reset with TCK
@@ -131,9 +147,10 @@ The findings of the first review are listed in the following table.
      - Reset synchronizers assert asynchronously (``DFFASRHQNx1_ASAP7_75t_R``
        behind a scan mux), and ``test_mode`` holds the clears off. The TAP's
        state and instruction registers clear directly from ``trst_n``
-       (R2-5).
+       (R2-5), which has no synchronizer since commit 6fc9c80.
      - ``tap`` passes (``trst_n`` with TCK stopped). The four-state reset
-       simulation is open.
+       simulation passes its 23 checks on the RTL and on the synthesized
+       and placed netlists (RTL of commit 28c338d).
    * - DR-9
      - high
      - Every memory input needs a flat 50 ps of hold at every corner, and five
@@ -143,8 +160,10 @@ The findings of the first review are listed in the following table.
      - The memories are clocked about 50 ps ahead of their registers from an
        early tap of the partition's clock tree, which also gives the read
        path 50 ps.
-     - Open: hold-buffer area of the routed partition. The partition has
-       been placed only.
+     - The partition was placed, routed and extracted (RTL of commit
+       28c338d). Its hold buffers take 121 um2, 1.10% of the cell area, in
+       the project's layout check, and the sign-off slack check passes with
+       setup met at SS and hold at +4.0 ps.
    * - DR-10
      - high
      - The sizing rule could choose L = 3 (86 cycles a tone, 84 M tones/s
@@ -153,7 +172,8 @@ The findings of the first review are listed in the following table.
      - ``LANES`` was restricted to 4 or 5, with the fifth lane's partial sums
        merged outside the loop. R2-6 then restricted it to 4.
      - ``peak`` and ``latency`` pass at L = 4. The first synthesis gives
-       64,805 cells a partition before placement, against a plan of 50,000.
+       64,805 cells a partition before placement (RTL of commit 28c338d),
+       against a plan of 50,000.
    * - DR-11
      - medium
      - ``tone_in_ready`` decoded from the offered subband is a combinational
@@ -169,7 +189,8 @@ The findings of the first review are listed in the following table.
      - The plan carries 36,000 instances. Link buffers are written a word at
        a time under clock gates, without recirculating muxes.
      - The first synthesis gives 61,398 cells in the top (23,595 of them
-       registers), well above 36,000. The estimate is still to be corrected.
+       registers, RTL of commit 28c338d), well above 36,000. The estimate is
+       still to be corrected.
    * - DR-13
      - medium
      - The top's IR share was judged on the outline's average of 1.2 W/mm2,
@@ -205,9 +226,9 @@ the fix.
      - Each lane has its own RLS save register beside the tone save register
        (``seaway_lane``), and a resumed chain preloads from the register of
        its owner.
-     - ``rls_long`` with tone pairs that interrupt every update at a shifting
-       phase (check group ``rls preemption``): open. At this RTL ``rls_long``
-       fails on tone data (DR-5).
+     - ``rls_long`` passes with tone pairs that interrupt every update at a
+       shifting phase, each later tone checked against exactly the new
+       version (check group ``rls preemption``).
    * - R2-2
      - high
      - Tones that latched a slot before a swap can still be in stage 2, held
@@ -218,16 +239,17 @@ the fix.
        writes C into the idle slot only while its count is zero, and the Q
        writes that follow cannot meet a tone, because no tone latches the
        idle slot before the swap.
-     - ``rls`` with an output stall held across a swap and the next update
-       (check group ``stall across swap``): fails at this RTL (DR-4).
+     - ``rls`` passes with an output stall held across a swap and the next
+       update, the first tone checked against exactly the old version (check
+       group ``stall across swap``).
    * - R2-3
      - high
      - A BIST request that drops ``tone_in_ready`` between beats leaves a tone
        partly accepted, which is then lost or joined to the next tone.
      - The hub lowers ``tone_in_ready`` for BIST only after the fourth beat of
        a tone already begun, or between tones.
-     - ``bist`` passes with APB requests after each beat of a tone. The same
-       case from the TAP (check group ``bist after beat``) is open.
+     - ``bist`` passes with requests from APB and from the TAP after each
+       beat of a tone (check group ``bist after beat``).
    * - R2-4
      - high
      - Two tones started back to back on one link deliver 32 words in 32
@@ -236,9 +258,9 @@ the fix.
      - The hub starts tones on one link at least 32 cycles apart, which
        bounds the FIFO at eight words (specification, section 6.3) and costs
        no rate at 64 cycles a tone.
-     - ``peak`` passes (113.5 M tones/s, tone data checked). Bursts that fill
-       one partition's tone buffer at link rate (check group ``fifo burst``)
-       are open.
+     - ``peak`` passes (113.5 M tones/s, tone data checked), with bursts
+       that fill one partition's tone buffer at link rate (check group
+       ``fifo burst``).
    * - R2-5
      - medium
      - With ``trst_n`` released through a synchronizer, the TAP stays in reset
@@ -246,16 +268,20 @@ the fix.
        first edge reads wrong data.
      - The TAP's state and instruction registers and its TDO enable clear
        directly from ``trst_n`` (held off by ``test_mode``), and the TAP
-       follows TMS from the first rising TCK edge after release.
-     - ``tap`` passes (IDCODE scan from the first edge after release).
+       follows TMS from the first rising TCK edge after release. Its BIST
+       request clears the same way since commit 6fc9c80.
+     - ``tap`` passes with an IDCODE scan from the first edge after release
+       (check group ``tap first edge``).
    * - R2-6
      - medium
      - At L = 5 a tone needs ceil(256/5) + 2 = 54 issue cycles and the 24
        other cycles of the budget, 78 cycles against the limit of
        256/5 + 26 = 77.2.
      - None in the design. ``LANES`` is 4 for this block, which leaves 2
-       cycles of margin.
-     - ``latency`` passes (88 cycles at L = 4, 24 of them outside issue).
+       cycles of margin, and an assertion in ``seaway_part`` stops a
+       simulation at its start for any other value.
+     - ``latency`` passes (88 cycles at L = 4, 24 of them outside issue). No
+       run sets another value.
 
 =======================
 4. Budgets found sound

@@ -133,10 +133,13 @@ own clocks, and must be held low for at least eight cycles of their clock with
 the clock running. After ``rst_n`` is released the block initializes for
 about 250 cycles and then raises ``tone_in_ready``.
 
-``trst_n`` acts with ``tck`` stopped. It clears the TAP's state and
-instruction registers directly, so it should rise while TMS is high. A
-release close to a rising edge of ``tck`` then leaves the TAP in
-Test-Logic-Reset with ``IDCODE`` selected whichever edge it meets first. In
+``trst_n`` acts with ``tck`` stopped. It has no synchronizer and clears the
+TAP's state, instruction, TDO enable and BIST request directly, so it should
+rise while TMS is high. A release close to a rising edge of ``tck`` then
+leaves the TAP in Test-Logic-Reset with ``IDCODE`` selected whichever edge it
+meets first. A release with TMS low must come at least half a ``tck`` period
+before the next rising edge, the bound to which the block closes its
+``trst_n`` port. In
 function ``test_mode`` and ``scan_en`` are tied low.
 
 ==========
@@ -222,14 +225,15 @@ are lost. ``tone_in_ready`` is low from the request to the end of the run.
 ---------------
 
 The procedures above are exercised by runs of the top-level testbench, whose
-results on the RTL are listed in the following table. None has been run on
-the routed netlist yet, because the block has not been routed.
+results on the RTL of commit 73859d6 are listed in the following table. None
+has been run on a routed netlist yet.
 
 ==============  ===========================================================  ======
 Run             Content                                                      RTL
 ==============  ===========================================================  ======
-``bist``        BIST from APB in mid-traffic, after each beat of a tone      passes
-``bist_fault``  BIST flags exactly the corrupted macro ``u_part3.u_coef1``      passes
+``bist``        BIST from APB and from the TAP in mid-traffic, after each    passes
+                beat of a tone
+``bist_fault``  BIST flags exactly the corrupted macro ``u_part3.u_coef1``   passes
 ``tap``         IDCODE, BYPASS, BIST from the TAP, ``trst_n`` with TCK       passes
                 stopped and an IDCODE scan from the first edge after it
 ``resets``      each reset alone in mid-traffic, and an access in the first  passes
@@ -244,6 +248,13 @@ Run             Content                                                      RTL
 five lanes the latency limit of 256/L + 26 cycles would be missed by about
 one cycle, and with three the carrier rate would not be reached. The block
 carries at most 112.5 M tones/s, against 92.1 M for one carrier.
+
+A partition kept busy by a long burst of tones while an update waits pauses
+its tones to let the update progress (Seaway-SIC specification, section 2.2).
+Tones spread evenly at the carrier rate never cause a pause. A sender that
+sends long bursts must allow for the delays derived in section 2.4 of the
+specification, which include a tone that reaches its partition just as a
+burst ends.
 
 A solve is estimated at about 1,400 cycles, and the budget is one solve every
 2,370 cycles, 18 a symbol. The radio's probe schedule must

@@ -179,26 +179,30 @@ the tones behind it. Full rate needs consecutive tones for different
 partitions, which the carrier's interleaving of subband groups provides. The
 rates of the following table hold with ``tone_out_ready`` high.
 
-===========================================  ======================  ===============  ==========================
+===========================================  ======================  ===============  ===========================
 Condition                                    Requirement             Design value     Measured (bench run)
-===========================================  ======================  ===============  ==========================
+===========================================  ======================  ===============  ===========================
 tones for partitions 0 to 5 in rotation,     at least 110 M tones/s  112.5 M tones/s  ``peak``: 113.5 M tones/s
 no updates
-one carrier, 3,276 tones every 42,700        at least 92 M tones/s,  92.1 M tones/s   ``workload``: fails on
-cycles, each subband updating once a         no tone lost                             tone data
+one carrier, 3,276 tones every 42,700        at least 92 M tones/s,  92.1 M tones/s   ``workload``: 92.1 M tones/s,
+cycles, each subband updating once a         no tone lost                             no tone lost
 symbol
-latency of a tone that finds its             at most 90 cycles       88 cycles        ``latency``: 88 cycles
-partition free of other tones
-===========================================  ======================  ===============  ==========================
+latency of a tone that finds its             at most 90 cycles       88 cycles        ``latency``: 88 cycles,
+partition free of other tones                                                         ``workload``: 89 cycles
+===========================================  ======================  ===============  ===========================
 
 The measured figures come from the top-level testbench at the RTL of commit
-28c338d. The ``peak`` figure is taken over the run's window of 384 tones and
-comes out slightly above the design value.
+73859d6. The ``peak`` figure is taken over the run's window of 384 tones and
+comes out slightly above the design value. The ``workload`` latency is the
+largest over its 217 tones that find their partition free.
 
 Latency is counted from the edge that transfers the first beat at
 ``tone_in`` to the first edge at which the fourth beat of the same tone is
-valid at ``tone_out``. It holds whether or not the partition's RLS engine is
-busy.
+valid at ``tone_out``. The limit holds while the partition's RLS engine works
+between tones. Under a long burst of tones the engine can pause them, and a
+tone that reaches its partition just as such a burst ends can wait for the
+pause to finish. The pause and its bounds are given in sections 2.2 and 2.4
+of the Seaway-SIC specification.
 
 3.2 Tone output
 ---------------

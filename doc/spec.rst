@@ -86,14 +86,45 @@ tone interrupts the stage 1 of the younger, the younger tone's partial sums
 are held in the lane's tone save register outside the loop and preloaded
 when its stage 1 resumes.
 
-The RLS engine uses the lanes only in cycles that no tone step needs. Its
-beats keep off every cycle that carries a tone beat and the cycle before
-one, so a tone is never delayed by RLS work and a chain is interrupted at
-once. An interrupted chain resumes at least three cycles after its last beat
-and preloads its partial sums from the lane's RLS save register. This
+Outside a pause (below), the RLS engine uses the lanes only in cycles that
+no tone step needs. Its beats keep off every cycle that carries a tone beat
+and the cycle before one, so a chain is interrupted at once when a tone step
+issues. An interrupted chain resumes at least three cycles after its last
+beat and preloads its partial sums from the lane's RLS save register. This
 register is separate from the tone save register, because a chain can be
 interrupted by the stage 2 of one tone while the stage-1 sums of the next
 tone are waiting, and each of them must resume from its own sums.
+
+At the full tone rate a partition issues a tone step in every second cycle
+and leaves the engine no cycle at all, so an update would never finish. The
+scheduler therefore pauses tones for the engine by the rule of the following
+table.
+
+=================  ==========================================================
+Item               Rule
+=================  ==========================================================
+wait count         counts the cycles in which the engine requests the lanes
+                   and is refused while the partition holds a tone (waiting,
+                   or between its first stage-1 step and its last stage-2
+                   step). A beat taken between tones does not clear it.
+count cleared      in every cycle in which the partition holds no tone and no
+                   pause runs, and when a pause starts
+pause start        on the 256th counted cycle
+during the pause   no stage-1 step issues, for a new tone or for one already
+                   begun, and no stage 2 starts. A stage 2 already started
+                   runs to its last step, because its chain has no save
+                   register.
+pause end          when the engine has taken 32 beats in the pause, after 64
+                   cycles, or when the partition holds no tone, whichever
+                   comes first. A tone that arrives at a partition holding no
+                   tone is never held.
+=================  ==========================================================
+
+A stage 1 cut by a pause resumes from the tone save register, as after a
+stage-2 interruption. A tone that reaches a partition holding no tone finds
+the count cleared, and it holds the partition for about 70 cycles, far short
+of 256, so a lone tone never starts a pause. The costs of the pause to rate
+and latency are derived in sections 2.3 and 2.4.
 
 2.3 Rates
 ---------
@@ -113,11 +144,34 @@ lane cycles left for updates, a symbol   7,756
 
 Both rates meet the limits of section 3.1 of the interface specification.
 The ``peak`` run of the testbench measures 113.5 M tones/s over its window,
-which meets the limit of 110. The ``workload`` run carries the carrier's
-92.1 M tones/s, but it fails its tone data check at this RTL and its figures
-do not count yet. Each partition runs three updates a symbol at the carrier
-rate, whose cost is derived in section 3.2 and fits the 7,756 spare cycles
-with a wide margin.
+which meets the limit of 110. The ``workload`` run carries 92.1 M tones/s
+with every subband updating once a symbol, and all 3,295 of its tones match
+the model. Both runs are of commit 73859d6.
+
+With tones spread evenly at the carrier rate, a partition holds each tone for
+about 70 of the 78 cycles between its tones, empties between them, and never
+pauses. Pauses come from bursts, such as the groups of 91 tones that the
+``workload`` run offers back to back, which give each partition about 15
+tones, close to 1,000 cycles of work, at once. A pause takes at most 64 lane
+cycles from the tones, less the cycles in which a stage 2 runs on. The
+following table derives the cost for a symbol in which every pause ends on the
+engine's 32nd beat, with the update cost of section 3.2.
+
+=============================================  ==========================================
+Figure                                         Value
+=============================================  ==========================================
+beats of three updates                         3 x 658 = 1,974
+pauses, at most                                3 x ceil(658 / 32) = 63
+lane cycles taken from tones, at most          63 x 64 = 4,032
+lane cycles for tones and pauses               34,944 + 4,032 = 38,976 of 42,700
+=============================================  ==========================================
+
+A pause that ends on its 64-cycle limit gives the engine fewer beats, and the
+table does not bound a symbol of such pauses. Each pause of up to 64 cycles is
+followed by at least 256 cycles without one, so a saturated partition keeps at
+least 256/320 = 80% of its lane cycles for tones, 15 M tones/s, while an
+update waits. The carrier rate with updates therefore rests on the
+``workload`` run.
 
 2.4 Latency
 -----------
@@ -147,11 +201,24 @@ total                                                         88
 
 The ``latency`` run measures 88 cycles, which agrees with the table, and the
 margin is two cycles. The ``workload`` run measures 89 cycles for the 217
-tones that find their partition free, in a run that still fails its data
-check. The hub starts a tone on its link only when all
-four beats are in, so a sender that leaves gaps between the beats adds them
-to the latency. The RLS engine never takes a cycle that a tone step needs
-(section 2.2), and a busy engine leaves the table unchanged.
+tones that find their partition free, within the limit of 90. Both runs are
+of commit 73859d6. The hub starts a tone on its link only when all four beats
+are in, so a sender that leaves gaps between the beats adds them to the
+latency.
+
+Outside a pause the RLS engine never takes a cycle that a tone step needs
+(section 2.2), and a busy engine leaves the table unchanged. A pause starts
+only after the partition has held tones for at least 256 cycles, so a tone
+that finds its partition free never sees one begin. Under load a pause holds
+every tone in the partition for at most 64 cycles, and the next pause needs
+256 more counted cycles, so a tone waiting behind others loses at most 64
+cycles in any 320.
+
+A pause ends as soon as the partition holds no tone, and it holds no tone
+that arrives at an empty partition. A pause that starts while the last tone
+of a burst is in stage 2 therefore cannot delay a tone that arrives after the
+burst has left, which would otherwise wait up to 63 cycles (151 cycles in
+all). No directed run produces this case yet.
 
 Each link crosses the top in one cycle, from the hub's link register to the
 partition's input register and from the partition's egress register to the
@@ -159,13 +226,14 @@ collector's port register. The longest of them, the ingress link to S3 and
 the egress link from W1, run about 1.2 mm. A second register on either would
 cost one cycle, and on both would use the whole margin.
 
-``LANES`` is 4 for this block, and no other value is supported. With three
-lanes a tone takes ceil(256/3) = 86 cycles, which gives 6 x 1,200 / 86 =
+``LANES`` is 4 for this block, and no other value is supported. An assertion
+in ``seaway_part`` stops a simulation at its start for any other value. With
+three lanes a tone takes ceil(256/3) = 86 cycles, which gives 6 x 1,200 / 86 =
 84 M tones/s, below the carrier rate. With five lanes each stage-1 row must be
-split between its own lane and the fifth, whose partial sums are added
-outside the loop. A tone then takes ceil(256/5) + 2 = 54 issue cycles. With
-the 24 cycles of the table that lie outside issue, that is at least 78
-cycles against the limit of 256/5 + 26 = 77.2.
+split between its own lane and the fifth, whose partial sums are added outside
+the loop. A tone then takes ceil(256/5) + 2 = 54 issue cycles. With the 24
+cycles of the table that lie outside issue, that is at least 78 cycles against
+the limit of 256/5 + 26 = 77.2.
 
 =======================
 3. Coefficient updates
@@ -216,7 +284,16 @@ blocks on and above the diagonal (36 blocks of 8 beats). On idle lanes an
 update is estimated to take about 1,330 cycles from start to end, and three
 updates a symbol take about 1,970 of the 7,756 spare lane cycles. The engine
 runs one update at a time, and at the carrier rate an update is estimated to
-take about 4,000 cycles. No run has measured these durations yet.
+take about 4,000 cycles. In a partition saturated with tones the engine takes
+its beats in pauses only (section 2.2), 32 at a time after each 256 counted
+cycles. An update then needs 21 pauses, and when each of them ends on its
+32nd beat it takes between 21 x 288 = 6,048 and 21 x 320 = 6,720 cycles.
+Three updates take about half a symbol. No run has measured these durations
+yet.
+
+The shift and clamp that round each chain result are decoded a cycle ahead,
+from the tag of the result still in the lanes' sum stage, which keeps the tag
+decode off the path into the shifter.
 
 3.3 Coefficient slots and the swap
 ----------------------------------
@@ -536,12 +613,16 @@ cycles a floating operation.
 The hub takes a 256-bit beat a cycle into a two-beat input skid.
 ``tone_in_ready`` comes only from the skid's registered occupancy, because a
 decode of the offered subband would be a combinational path from input to
-output with 833 - 417 - 417 - 25 = -26 ps of slack. Behind the skid a tone
-moves into its partition's link buffer (1,024 bits) only when the partition
-holds a tone-buffer credit and the buffer is free. The buffer is written a
-64-bit word at a time under clock gates, without recirculating muxes, and is
-drained over the 64-bit ingress link. Tones for different partitions thus
-enter at full rate.
+output with 833 - 417 - 417 - 25 = -26 ps of slack. The skid writes the
+offered beat into its tail slot in every cycle in which ``tone_in_ready`` is
+high, and a beat that is not taken is written over, so the skid's clock-gate
+enables come from registers only. The partition is decoded from the subband
+once the beat is in the skid. Behind the skid a tone moves into its
+partition's link buffer (1,024 bits) only when the partition holds a
+tone-buffer credit and the buffer is free. The buffer is written a 64-bit word
+at a time under clock gates, without recirculating muxes, and is drained over
+the 64-bit ingress link. Tones for different partitions thus enter at full
+rate.
 
 The hub starts tones on one link at least 32 cycles apart, which keeps the
 partition's write FIFO within its eight words (section 6.3). A partition needs
@@ -734,15 +815,26 @@ their registers.
 A partition contains the lanes and their scheduler, the tone path, the RLS
 engine with the probe store and the pairing, the nine memory wrappers, and
 port registers at all inputs and outputs, which leave a link nearly the whole
-cycle in the top. It has only ``clk`` and a synchronous ``rst_n``, driven by a
-register in the top. Its ports are listed in section 8 of the interface
-specification.
+cycle in the top. The input register of the tone link takes the link word in
+every cycle. Its registered valid and first flags alone mark a word and drive
+the slot and word counters, which keeps ``tin_valid`` and ``tin_first`` off
+the enables and counters behind the port, where the link leaves no room for
+hold. It has only ``clk`` and a synchronous ``rst_n``, driven by a register in
+the top. Its ports are listed in section 8 of the interface specification.
 
 The settings arrive from the top's registers as static ``cfg_`` signals, which
-software changes only while the block is idle. Status leaves as one-cycle
-``evt_`` pulses that the top counts. ``idle`` is high when the partition holds
-no tone, no update is in flight or pending, no solve is outstanding and it is
-not initializing. The BIST controller waits for ``idle`` before a run.
+software changes only while the block is idle. They pass one register stage
+beside each pair of partitions in the top, which shortens the path to the far
+partitions, and the partition copies them into registers of its own, so a
+write reaches the partitions two cycles after the top's register. Neither
+stage has a reset. A core reset lasts longer than the two stages, so the
+partition's initialization writes the ``P_INIT`` and ``P_CEILING`` that the
+top's registers hold, their reset values after a core reset. A reset of these
+copies to zero would leave the P of local subband 0 empty and the first P
+update one shift short. Status leaves as one-cycle ``evt_`` pulses that the
+top counts. ``idle`` is high when the partition holds no tone, no update is in
+flight or pending, no solve is outstanding and it is not initializing. The
+BIST controller waits for ``idle`` before a run.
 
 7.2 Initialization
 ------------------
@@ -774,8 +866,8 @@ for tree, hold and repair buffers, and rounds the side up to a multiple of
 0.54 um. Two 256x128 macros stacked measure 168 um, which sets the least side,
 and they fit only when placed flush with the core edges.
 
-The first synthesis gives the figures of the following table, which the
-trial floorplan turns into a side of 189 um. The first estimate counted its
+The first synthesis (RTL of commit 28c338d) gives the figures of the
+following table, which the trial floorplan turns into a side of 189 um. The first estimate counted its
 buffers among its 50,000 instances.
 
 ==========================================  ==============  ==============
@@ -789,6 +881,10 @@ cell area with 12% for buffers              7,000 um2       11,438 um2
 macros                                      11,008 um2      11,009 um2
 side at 63% utilization                     169 um          189.0 um
 ==========================================  ==============  ==============
+
+The sign-off checks of the partition placed and routed at this side (RTL of
+commit 28c338d) report 72,959 cells with 10,979 um2 of cell area, a
+utilization of 61.9%, and no router violation.
 
 The memories stand in four columns with their pin edges facing two logic
 bands. The west and east columns hold the four 256x128 macros with their pins
@@ -923,24 +1019,27 @@ scan                  2.5 ns          shift
 10.1 Synchronizers
 ------------------
 
-Each reset input passes a two-stage synchronizer that asserts asynchronously
-and releases on its own clock. Its stages are ``DFFASRHQNx1_ASAP7_75t_R``
-behind a scan mux, because the kit's scan flops have no reset pin. All other
-flops are scan flops and reset synchronously from their domain's
-synchronizer, except three registers of the TAP: its state, its instruction
-and its TDO enable. These clear asynchronously and directly from ``trst_n``,
-with no release synchronizer. The TAP therefore reaches Test-Logic-Reset with
-``tck`` stopped, as IEEE 1149.1 requires, and follows TMS from the first
+The core and APB resets each pass a two-stage synchronizer that asserts
+asynchronously and releases on its own clock. Its stages are
+``DFFASRHQNx1_ASAP7_75t_R`` behind a scan mux, because the kit's scan flops
+have no reset pin. Every other flop of these domains is a scan flop, and those
+that reset do so synchronously from their domain's synchronizer. ``trst_n``
+has no synchronizer. It clears four registers of the TAP asynchronously and
+directly: its state, its instruction, its TDO enable and its BIST request. The
+other TAP registers have no reset. The TAP therefore reaches Test-Logic-Reset
+with ``tck`` stopped, as IEEE 1149.1 requires, and follows TMS from the first
 rising edge of ``tck`` after release. ``test_mode`` holds every asynchronous
 clear off and forces the synchronizer outputs high, which gives scan control
 of all flops.
 
-The core reset has a second synchronizer of its own that gates only the
-accept signals of the tone ports, ``tone_in_ready`` and ``tone_out_valid``.
-They fall as soon as ``rst_n`` is asserted, before any flop behind them has
-reset, and no tone port accepts a transfer while the logic behind it is in
-reset. The partitions' ``rst_n`` comes from one register a partition in the
-top, which follows the synchronized core reset and is pulsed again for the
+The core reset has two more synchronizers of its own, which gate only the
+accept signals of the tone ports. One stands at the hub for ``tone_in_ready``,
+and the other (``u_collector_reset``) beside the collector for
+``tone_out_valid``, because the two ports lie at opposite ends of the spine.
+Both signals fall as soon as ``rst_n`` is asserted, before any flop behind
+them has reset, and no tone port accepts a transfer while the logic behind it
+is in reset. The partitions' ``rst_n`` comes from one register a partition in
+the top, which follows the synchronized core reset and is pulsed again for the
 re-initialization after BIST. Each partition registers it once more before it
 fans out.
 
@@ -1106,8 +1205,8 @@ registers, APB bridge, TAP, BIST controller, observation queues    4,000
 tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
-The first synthesis, before placement and with ideal clocks, gives the cells
-of the following table.
+The first synthesis of the RTL of commit 28c338d, before placement and with
+ideal clocks, gives the cells of the following table.
 
 ==========================  =========  ===============  ================
 Level                       Estimate   First synthesis  Of them flops

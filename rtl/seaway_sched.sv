@@ -71,6 +71,8 @@ module seaway_sched (
   logic       yielding;
   logic [5:0] yield_cycles;
   logic [4:0] yield_beats;
+  logic       partition_empty;
+  logic       hold_tones;
 
   logic       can_issue;
   logic       word_ready;
@@ -144,7 +146,13 @@ module seaway_sched (
   // never finish. After the engine has waited 256 cycles behind tones, tone
   // steps pause until it has taken 32 beats or 64 cycles have passed. The
   // count restarts whenever the partition empties, so a tone that finds the
-  // partition empty is through stage 1 long before a pause can start.
+  // partition empty is through stage 1 long before a pause can start. A
+  // pause also ends, and holds no tone, once the partition is empty, because
+  // the engine then has the lanes anyway and a tone arriving at an empty
+  // partition must see its idle latency.
+  assign partition_empty = (queued == 4'd0) & (inflight == 2'd0);
+  assign hold_tones      = yielding & ~partition_empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       starve_count <= '0;
@@ -154,10 +162,10 @@ module seaway_sched (
     end else if (yielding) begin
       yield_cycles <= yield_cycles + 6'd1;
       yield_beats  <= yield_beats + 5'(rls_take);
-      if (yield_cycles == 6'd63 || (rls_take && yield_beats == 5'd31)) begin
+      if (partition_empty || yield_cycles == 6'd63 || (rls_take && yield_beats == 5'd31)) begin
         yielding <= 1'b0;
       end
-    end else if (queued == 4'd0 && inflight == 2'd0) begin
+    end else if (partition_empty) begin
       starve_count <= '0;
     end else if (rls_req && !rls_take) begin
       starve_count <= starve_count + 8'd1;
@@ -181,7 +189,7 @@ module seaway_sched (
   // A stage-2 chain spans two steps and has no save register, so a yield
   // lets a started stage 2 run on and holds only new tones and stage 1.
   assign issue_second = can_issue & second_ready & (second_busy | ~yielding);
-  assign issue_first  = can_issue & ~second_ready & first_ready & ~yielding;
+  assign issue_first  = can_issue & ~second_ready & first_ready & ~hold_tones;
   assign first_start  = issue_first & ~first_busy;
   assign first_end    = issue_first & (first_word == 4'd15);
   assign second_start = issue_second & ~second_busy;
