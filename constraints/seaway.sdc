@@ -116,6 +116,19 @@ if {$sdc_mode ne "shift"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
 
+# In shift the scan mux of every flop selects SI, so the handshake data that
+# crosses between the core and the APB and TAP domains reaches no D pin that
+# captures. Chains cross between the clocks through lockup latches, whose D
+# pins, and every SI pin, stay timed.
+if {$sdc_mode eq "shift"} {
+    set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
+    set side_data [get_pins -of_objects [all_registers -clock {pclk tck} -edge_triggered -cells] -filter "name == D"]
+    # handshake data into the core is not captured in shift
+    set_false_path -from [get_clocks {pclk tck}] -to $core_data
+    # handshake data out of the core is not captured in shift
+    set_false_path -from [get_clocks clk] -to $side_data
+}
+
 # ============================================================================
 # Port budgets
 # ============================================================================
@@ -128,12 +141,13 @@ source /opt/signoff/sdc.tcl
 
 # Each reset asserts asynchronously and is released through its own
 # synchronizer, so the port keeps a bound of one period and no hold check.
+# The bound counts from the port, so its input delay takes no clock latency.
 set reset_ports [list \
     rst_n   clk  $core_period \
     presetn pclk $apb_period \
     trst_n  tck  [expr {$tap_period / 2}]]
 foreach {reset clock bound} $reset_ports {
-    set_input_delay {*}[at_mean_arrival $clock] 0 [get_ports $reset]
+    set_input_delay -clock $clock 0 [get_ports $reset]
     # asynchronous assertion
     set_max_delay -ignore_clock_latency $bound -from [get_ports $reset]
     # asynchronous assertion
@@ -205,9 +219,24 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$core_outside -max $scan_half [get_ports {scan_out*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out*}]
 
+# The scan ports move data only in shift, at 200 MHz, where they are timed.
+# Elsewhere scan_en is low, so scan_in is never captured and the tester does
+# not strobe scan_out at speed. Hold stays checked in every mode.
+if {$sdc_mode ne "shift"} {
+    # scan inputs are captured only in shift
+    set_false_path -setup -from [get_ports {scan_in*}]
+    # scan outputs are strobed only in shift
+    set_false_path -setup -to [get_ports {scan_out*}]
+}
+
+# The layout flow leaves scan_en and test_mode free, so that shift paths get
+# hold repair. scan_en settles in the tester's idle cycles between shift and
+# capture and reaches every flop of the die, so it gets no one-cycle setup.
 if {$sdc_mode eq "place"} {
     set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
     # test_mode is static, and every sign-off mode holds it by case analysis
     set_false_path -from [get_ports test_mode]
+    # scan_en settles between shift and capture, and sign-off holds it by case analysis
+    set_false_path -setup -from [get_ports scan_en]
 }

@@ -124,10 +124,9 @@ puts [format "outline: spine %.2f um tall, west strip %.2f um wide, channel to t
           [expr {$arm_height - $spine_bottom}] $strip_width [expr {$arm_width - $column_x - $side_x}]]
 
 # ============================================================================
-# Pins, scan flops, taps and grid
+# Scan flops, taps, grid and pins
 # ============================================================================
 
-source flow/seaway/pins.tcl
 source flow/common/scan_swap.tcl
 
 # Rows stop 2 um short of every partition, and row pieces under 14 um are
@@ -143,6 +142,10 @@ tapcell -distance 25 \
 
 source flow/seaway/pdn.tcl
 source flow/seaway/bumps.tcl
+
+# The pins come after the grid, so that those on the notch can keep clear of
+# its straps.
+source flow/seaway/pins.tcl
 stage_hook end
 
 # ============================================================================

@@ -48,30 +48,58 @@ foreach {group edge patterns from to} $edge_groups {
 # The observations enter next to the notch's inner corner, half along its
 # south edge on M5 and half up its west edge on M4, four tracks apart. Edge
 # regions reach only the outer edges of the outline, so these pins are set
-# one by one.
+# one by one. The router takes the notch for an obstruction, so each pin
+# stands one spacing inside it, and the M5 pins skip the grid's M5 straps.
 set observation [port_names {obs_valid obs_subband* obs_data*}]
 set half [expr {([llength $observation] + 1) / 2}]
-set pin_step 0.192
+set pin_step  0.192
 set pin_depth 0.084
+set pin_gap   0.072
 
-set first_x [expr {0.012 + 0.048 * ceil(($arm_width + $pin_margin - 0.012) / 0.048)}]
-set index 0
-foreach name [lrange $observation 0 [expr {$half - 1}]] {
-    place_pin -pin_name $name -layer M5 -pin_size [list 0.024 $pin_depth] \
-        -location [list [expr {$first_x + $pin_step * $index}] [expr {$arm_height - $pin_depth / 2}]]
-    incr index
+set m5 [[ord::get_db_tech] findLayer M5]
+set strap_spans {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m5 && [$wire yMax] >= round(($arm_height - 1.0) * $dbu)} {
+                lappend strap_spans [list [expr {[$wire xMin] / double($dbu) - $pin_gap}] \
+                                          [expr {[$wire xMax] / double($dbu) + $pin_gap}]]
+            }
+        }
+    }
 }
-set last_x [expr {$first_x + $pin_step * ($index - 1)}]
+
+proc clear_of_straps {x spans} {
+    foreach span $spans {
+        if {$x + 0.012 > [lindex $span 0] && $x - 0.012 < [lindex $span 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set pin_x [expr {0.012 + 0.048 * ceil(($arm_width + $pin_margin - 0.012) / 0.048)}]
+set first_x $pin_x
+foreach name [lrange $observation 0 [expr {$half - 1}]] {
+    while {![clear_of_straps $pin_x $strap_spans]} {
+        set pin_x [expr {$pin_x + $pin_step}]
+    }
+    place_pin -pin_name $name -layer M5 -pin_size [list 0.024 $pin_depth] \
+        -location [list $pin_x [expr {$arm_height - $pin_gap - $pin_depth / 2}]]
+    set last_x $pin_x
+    set pin_x [expr {$pin_x + $pin_step}]
+}
 
 set first_y [expr {0.012 + 0.048 * ceil(($arm_height + $pin_margin - 0.012) / 0.048)}]
 set index 0
 foreach name [lrange $observation $half end] {
     place_pin -pin_name $name -layer M4 -pin_size [list $pin_depth 0.024] \
-        -location [list [expr {$arm_width - $pin_depth / 2}] [expr {$first_y + $pin_step * $index}]]
+        -location [list [expr {$arm_width - $pin_gap - $pin_depth / 2}] [expr {$first_y + $pin_step * $index}]]
     incr index
 }
 set last_y [expr {$first_y + $pin_step * ($index - 1)}]
 puts [format "pins: obs      %3d pins on the notch, x = %.1f to %.1f um and y = %.1f to %.1f um" \
           [llength $observation] $first_x $last_x $first_y $last_y]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0 -min_distance 0.192
+# The grid's M6 straps reach the die's edges, so the edge pins keep to M4.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0 -min_distance 0.192

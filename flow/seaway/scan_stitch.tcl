@@ -11,7 +11,7 @@ set part_chains   4
 
 # A chain must not end on a synchronizer's first stage, whose output is
 # unsettled for a cycle.
-set first_stage_patterns {*.meta\[* *.stage\[0\]*}
+set first_stage_patterns {*.meta\\[* *.meta$* *.stage\\[0\\]*}
 
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
@@ -90,9 +90,14 @@ foreach inst [$block getInsts] {
 }
 
 # The chains are cut from one order in which each domain's flops stay
-# together. Domains follow each other from west to east by the mean x of
-# their flops, and within a clock the falling-edge flops (the TDO register)
-# come first, so that no latch is needed between the two edges.
+# together. The scan ports are timed against the clock with the most flops,
+# and the other clocks' paths to it have no hold check outside shift, so that
+# clock takes both ends of every chain. The other domains sit in the middle
+# of the first chain, nearest the hub, in the order of the mean x of their
+# flops. Within a clock the rising-edge flops come first and the
+# falling-edge ones (the TDO register) last, so that no latch is needed
+# between the two edges and no domain is entered at a falling-edge flop,
+# where the lockup latch would open on the capturing edge itself.
 set clock_x {}
 dict for {domain members} $domains {
     set clock [lindex $domain 0]
@@ -102,14 +107,14 @@ dict for {domain members} $domains {
 }
 set clock_order {}
 dict for {clock xs} $clock_x {
-    lappend clock_order [list $clock [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    lappend clock_order [list $clock [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [llength $xs]]
 }
+set main_clock [lindex [lsort -integer -index 2 -decreasing $clock_order] 0 0]
 set clock_order [lmap entry [lsort -real -index 1 $clock_order] {lindex $entry 0}]
 
-set flops {}
-set domain_of {}
-foreach clock $clock_order {
-    foreach edge {0 1} {
+proc domain_flops {domains clock} {
+    set flops {}
+    foreach edge {1 0} {
         set key [list $clock $edge]
         if {![dict exists $domains $key]} {
             continue
@@ -120,7 +125,19 @@ foreach clock $clock_order {
         }
         puts [format "scan_stitch: domain %s %s, %d flops" $clock [expr {$edge ? "rise" : "fall"}] [llength $members]]
     }
+    return $flops
 }
+
+set main_flops [domain_flops $domains $main_clock]
+set other_flops {}
+foreach clock $clock_order {
+    if {$clock ne $main_clock} {
+        set other_flops [concat $other_flops [domain_flops $domains $clock]]
+    }
+}
+set chain_size [expr {([llength $main_flops] + [llength $other_flops]) / $chain_count}]
+set split [expr {max(1, ($chain_size - [llength $other_flops]) / 2)}]
+set flops [concat [lrange $main_flops 0 [expr {$split - 1}]] $other_flops [lrange $main_flops $split end]]
 set flop_count [llength $flops]
 
 # ============================================================================
@@ -150,6 +167,17 @@ proc order_segment {segment band_height} {
         [serpentine [lrange $segment $half end] $band_height 0]
 }
 
+# Names keep the netlist's escapes, which the patterns leave out.
+proc first_stage {inst patterns} {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
@@ -167,13 +195,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set order [concat $order [order_segment $segment $band_height]]
 
-    # A first stage at the end is swapped with the flop before it.
-    set tail [lindex $order end 0]
-    foreach pattern $first_stage_patterns {
-        if {[string match $pattern [$tail getName]]} {
-            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-            break
-        }
+    # Where the chain would end on first stages, the last flop that is not
+    # one moves to the end.
+    set index [expr {[llength $order] - 1}]
+    while {$index > 0 && [first_stage [lindex $order $index 0] $first_stage_patterns]} {
+        incr index -1
+    }
+    if {$index < [llength $order] - 1} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
     lappend chains $order
 }

@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl  Timing across the hierarchy in one mode and corner
+# ----------------------------------------------------------------------------
+
+set build   $::env(BUILD_DIR)
+set mode    $::env(SIGNOFF_MODE)
+set corner  $::env(REPORT_CORNER)
+set reports $build/reports
+set prefix  $reports/flat_${mode}_$corner
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# The partition's routed netlist replaces its timing view, so every path
+# runs through both levels' cells, and each copy takes the partition's
+# parasitics under its own instance name.
+foreach library [regexp -all -inline {\S+} $::env(REPORT_LIBS)] {
+    read_liberty $library
+}
+read_verilog $::env(FLAT_PART_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design seaway
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The memories have a typical view only, so they take the partition's wider
+# derate here too.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram*}]
+
+read_spef $::env(FLAT_TOP_SPEF)
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == seaway_part" *] {get_full_name $cell}]]
+foreach partition $partitions {
+    read_spef -path $partition $::env(FLAT_PART_SPEF)
+}
+puts "flat: [llength $partitions] partitions annotated, [llength [get_cells -hierarchical *]] cells"
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+set summary $::env(REPORT_FILE)
+report_worst_slack -max -digits 1 > $summary
+report_tns -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_tns -min -digits 1 >> $summary
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $summary
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $summary
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_paths.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_hold_paths.txt
+
+# ============================================================================
+# Skew across the hierarchy
+# ============================================================================
+
+# Arrival of the core clock at every flip-flop's clock pin, top and
+# partitions alike, midway between the early and late times. The memories
+# take an early tap of the partition's tree on purpose, so they are listed
+# apart and left out of the spread.
+proc clock_pin_arrival {pin} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+set levels [dict create top {}]
+foreach partition $partitions {
+    dict set levels $partition {}
+}
+set memories {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set arrival [clock_pin_arrival $name]
+    if {$arrival eq ""} {
+        continue
+    }
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend memories $arrival
+        continue
+    }
+    set level top
+    foreach partition $partitions {
+        if {[string match $partition/* $name]} {
+            set level $partition
+            break
+        }
+    }
+    dict lappend levels $level $arrival
+}
+
+proc spread_line {label arrivals} {
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    format "%-10s %8d %9.1f %9.1f %9.1f %9.1f" $label [llength $arrivals] \
+        [lindex $arrivals 0] $mean [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
+set skew [open ${prefix}_skew.txt w]
+puts $skew [format "%-10s %8s %9s %9s %9s %9s" level flops earliest mean latest spread]
+set everything {}
+dict for {level arrivals} $levels {
+    puts $skew [spread_line $level $arrivals]
+    set everything [concat $everything $arrivals]
+}
+puts $skew [spread_line hierarchy $everything]
+if {[llength $memories]} {
+    puts $skew [spread_line memories $memories]
+}
+close $skew
+stage_hook end
