@@ -108,7 +108,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_64x256",
-  "fakeram7_128x64"
+  "fakeram7_128x64",
+  "seaway_part"
  ],
  "platform": "asap7",
  "flow": {
