@@ -173,6 +173,13 @@ def write_chain(folder, chain, counts):
     write_hex(os.path.join(folder, "index.hex"), "chain index", index)
     write_hex(os.path.join(folder, "versions.hex"), "coefficient versions", versions)
     write_hex(os.path.join(folder, "probes.hex"), "probe tones and observations", probes)
+    saturations = [sum(chain.saturated_after(subband, update) for update in range(counts[subband]))
+                   for subband in range(SUBBANDS)]
+    write_hex(os.path.join(folder, "saturations.hex"), "saturated updates by subband", saturations)
+    settings = chain.settings
+    write_hex(os.path.join(folder, "settings.hex"), "LAMBDA and P_INIT register values",
+              [settings.lambda_inv_q14 << 16 | settings.lambda_q15,
+               settings.p_ceiling << 16 | settings.p_init])
 
 
 def write_precode(folder, chain, counts):
@@ -556,10 +563,17 @@ def main():
     long_counts = [0] * SUBBANDS
     long_counts[5] = 400
 
+    # Forgetting at 0.5 with the ceiling above 15 bits lets P outgrow its
+    # mantissa, and from the fifth update its off-diagonal entries clip.
+    clip_chain = Chain(Settings(lambda_q15=16384, lambda_inv_q14=32767, p_ceiling=65535))
+    clip_counts = [0] * SUBBANDS
+    clip_counts[7] = 6
+
     jobs = {
         "chain": lambda folder: (write_chain(folder, chain, counts),
                                  write_precode(folder, chain, counts))[1],
         "chain_long": lambda folder: write_chain(folder, chain, long_counts),
+        "chain_clip": lambda folder: write_chain(folder, clip_chain, clip_counts),
         "precode_basic": lambda folder: precode_basic(chain, folder),
         "rls_swap": lambda folder: rls_swap(chain, folder),
         "rls_long": lambda folder: rls_long(chain, folder),

@@ -273,15 +273,23 @@ module seaway_tb;
   int           chain_base    [SUBBANDS];
   bit           chain_loaded  = 1'b0;
 
-  task automatic load_vectors();
+  logic [31:0]  saturation_words [SUBBANDS];
+  logic [31:0]  settings_words   [2];
+
+  // Only the main chain has precoder vectors.
+  task automatic load_vectors(input string folder);
     int records;
     foreach (index_words[index]) begin
       index_words[index] = 32'hFFFFFFFF;
     end
-    $readmemh("tests/cases/chain/index.hex", index_words);
-    $readmemh("tests/cases/chain/versions.hex", version_words);
-    $readmemh("tests/cases/chain/probes.hex", probe_words);
-    $readmemh("tests/cases/chain/precode.hex", precode_words);
+    $readmemh({folder, "/index.hex"}, index_words);
+    $readmemh({folder, "/versions.hex"}, version_words);
+    $readmemh({folder, "/probes.hex"}, probe_words);
+    $readmemh({folder, "/saturations.hex"}, saturation_words);
+    $readmemh({folder, "/settings.hex"}, settings_words);
+    if (folder == "tests/cases/chain") begin
+      $readmemh({folder, "/precode.hex"}, precode_words);
+    end
     records = 0;
     for (int subband = 0; subband < SUBBANDS; subband++) begin
       chain_updates[subband] = int'(index_words[2 * subband]);
@@ -495,6 +503,8 @@ module seaway_tb;
   int          beats_dropped     = 0;
   int          in_flight         [PARTITIONS];
   bit          precancel_on      = 1'b1;
+  int          beat_gap          = 0;
+  int          gap_left          = 0;
 
   // Coefficient versions by subband: the newest one identified at the
   // output, the newest one that can exist, and the lowest one allowed for
@@ -526,6 +536,9 @@ module seaway_tb;
       tones_accepted++;
     end
     source_beat++;
+    if (source_beat < 4) begin
+      gap_left = beat_gap;
+    end
     if (source_tone.pause_after == source_beat - 1) begin
       source_paused = 1'b1;
     end
@@ -551,7 +564,11 @@ module seaway_tb;
         source_beat   = 0;
       end
     end
-    if (source_loaded && !source_paused) begin
+    if (gap_left > 0) begin
+      gap_left--;
+      tone_in_valid = 1'b0;
+      tone_in_first = 1'b0;
+    end else if (source_loaded && !source_paused) begin
       tone_in_valid   = 1'b1;
       tone_in_data    = source_tone.data[256 * source_beat +: 256];
       tone_in_first   = (source_beat == 0);
@@ -1136,6 +1153,33 @@ module seaway_tb;
     tap_shift(length, data_in, data_out);
   endtask
 
+  // Shift-DR left for Pause-DR after bit pause_at and re-entered through Exit2-DR
+  task automatic tap_scan_dr_paused(input int length, input int pause_at, input logic [63:0] data_in,
+                                    output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == pause_at - 1 || index == length - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+      if (index == pause_at - 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        for (int step = 0; step < 3; step++) begin
+          tap_step(1'b0, 1'b0, tdo);
+          if (!checked("tap pause", !tap_enable_seen)) begin
+            report("tap pause", "tap_tdo_en high in Pause-DR");
+          end
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [3:0] captured;
     tap_scan_ir(code, captured);
@@ -1386,38 +1430,26 @@ module seaway_tb;
     expect_equal("register values", "BIST_FAIL_HI unused bits", 64'(value[31:22]), 64'h0);
   endtask
 
-  function automatic int fault_bit(input string pattern);
-    int    partition;
-    int    memory;
-    int    dot;
-    string leaf;
-    partition = -1;
-    memory    = -1;
-    dot       = -1;
-    for (int index = 0; index + 6 < pattern.len(); index++) begin
-      if (pattern.substr(index, index + 5) == "u_part") begin
-        partition = int'(pattern[index + 6]) - 48;
+  // Flags of the memories whose path within the block holds the pattern,
+  // the rule by which the memory models take +sram_fault
+  function automatic logic [53:0] fault_flags(input string pattern);
+    string       leaf [9];
+    string       path;
+    logic [53:0] flags;
+    leaf  = '{"u_rls.u_memory.u_rls0", "u_rls.u_memory.u_rls1", "u_rls.u_memory.u_rls2", "u_rls.u_memory.u_rls3",
+              "u_coef0", "u_coef1", "u_coef2", "u_tbuf", "u_rls.u_probe_store.u_pbuf"};
+    flags = '0;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      for (int memory = 0; memory < 9; memory++) begin
+        path = $sformatf("u_part%0d.%s", partition, leaf[memory]);
+        for (int start = 0; pattern.len() > 0 && start + pattern.len() <= path.len(); start++) begin
+          if (path.substr(start, start + pattern.len() - 1) == pattern) begin
+            flags[9 * partition + memory] = 1'b1;
+          end
+        end
       end
     end
-    for (int index = 0; index < pattern.len(); index++) begin
-      if (pattern[index] == 8'h2E) begin
-        dot = index;
-      end
-    end
-    leaf = pattern.substr(dot + 1, pattern.len() - 1);
-    if (leaf.len() == 6 && leaf.substr(0, 4) == "u_rls") begin
-      memory = int'(leaf[5]) - 48;
-    end else if (leaf.len() == 7 && leaf.substr(0, 5) == "u_coef") begin
-      memory = 4 + int'(leaf[6]) - 48;
-    end else if (leaf == "u_tbuf") begin
-      memory = 7;
-    end else if (leaf == "u_pbuf") begin
-      memory = 8;
-    end
-    if (partition < 0 || partition >= PARTITIONS || memory < 0 || memory > 8) begin
-      return -1;
-    end
-    return 9 * partition + memory;
+    return flags;
   endfunction
 
   // Tones accepted after a BIST request belong to a new epoch, in which
@@ -1593,6 +1625,17 @@ module seaway_tb;
     end
     wait_drained();
     ready_toggle = 1'b0;
+
+    // Idle cycles between the beats of each tone, one partition at a time
+    // and all partitions together
+    for (int gap = 1; gap <= 9; gap += 4) begin
+      beat_gap = gap;
+      for (int index = 0; index < 12; index++) begin
+        queue_data_tone((index < 6) ? 2 : index % SUBBANDS);
+      end
+      wait_drained();
+    end
+    beat_gap = 0;
   endtask
 
   // ==========================================================================
@@ -1684,6 +1727,25 @@ module seaway_tb;
     expect_equal("updates", "version of subband 0", 64'(version_seen[0]), 64'(updates));
     expect_equal("updates", "version of subband 7", 64'(version_seen[7]), 64'(updates));
     check_update_counters("update counters", 0, 0);
+
+    // Updates of subband 7 that clip P, under the settings of their own chain
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+    wait_core_ready();
+    load_vectors("tests/cases/chain_clip");
+    write_register(REG_LAMBDA, settings_words[0]);
+    write_register(REG_P_INIT, settings_words[1]);
+    for (int update = 0; update < chain_updates[7]; update++) begin
+      queue_probe(7, update);
+      wait_updates_done();
+      queue_exact_tone(7, update + 1, "rls clipping");
+      queue_exact_tone(7, update + 1, "rls clipping");
+      wait_drained();
+    end
+    expect_equal("rls clipping", "version of subband 7", 64'(version_seen[7]), 64'(chain_updates[7]));
+    check_update_counters("rls clipping", 0, 0);
+    expect_register("rls clipping", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[7]);
   endtask
 
   // ==========================================================================
@@ -1691,6 +1753,8 @@ module seaway_tb;
   // ==========================================================================
 
   localparam int LONG_UPDATES = 24;
+  localparam int LONG_TOTAL   = 300;
+  localparam int LONG_CHECK   = 50;
   localparam int PAIR_PERIOD  = 168;
   localparam int PAIR_SHIFT   = 7;
   localparam int PAIR_GAP     = 20;
@@ -1717,9 +1781,11 @@ module seaway_tb;
   task automatic run_rls_long();
     int updates;
     start_up();
-    updates = (chain_updates[5] < LONG_UPDATES) ? chain_updates[5] : LONG_UPDATES;
-    expect_true("model vectors", "subband 5 has too few chain updates", updates == LONG_UPDATES);
-    for (int update = 0; update < updates; update++) begin
+    updates = (chain_updates[5] < LONG_TOTAL) ? chain_updates[5] : LONG_TOTAL;
+    expect_true("model vectors", "subband 5 has too few chain updates", updates == LONG_TOTAL);
+
+    // Updates against tone pairs that pre-empt the engine
+    for (int update = 0; update < LONG_UPDATES && update < updates; update++) begin
       queue_probe(5, update, 0, 16 + update % 32);
       while (pending_words > 0 || word_queue.size() > 0) begin
         @(negedge clk);
@@ -1735,13 +1801,58 @@ module seaway_tb;
       queue_exact_tone(5, update + 1, "rls preemption");
     end
     wait_drained();
+
+    // Updates on free lanes, each probe sent while the update before it is
+    // still in flight. C and Q are checked through the output of tones at
+    // intervals and at the end.
+    if (updates > LONG_UPDATES) begin
+      queue_silent_probe(5, LONG_UPDATES);
+    end
+    for (int update = LONG_UPDATES; update < updates; update++) begin
+      wait_drained();
+      queue_observation(5, update, cycle);
+      if (update + 1 < updates) begin
+        queue_silent_probe(5, update + 1);
+      end
+      wait_solves(solves_expected);
+      if ((update + 1) % LONG_CHECK == 0 || update + 1 == updates) begin
+        wait_drained();
+        wait_updates_done();
+        for (int index = 0; index < 3; index++) begin
+          queue_exact_tone(5, update + 1, "rls long chain");
+        end
+        wait_drained();
+        expect_register("rls long chain", $sformatf("UPDATES after update %0d", update), REG_UPDATES,
+                        32'(solves_expected));
+      end
+    end
+    wait_drained();
+    $display("NOTE %0d updates of subband 5 by cycle %0d", updates, cycle);
     expect_equal("updates", "version of subband 5", 64'(version_seen[5]), 64'(updates));
     check_update_counters("update counters", 0, 0);
+
+    expect_register("update counters", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[5]);
+  endtask
+
+  // Polls SOLVES alone, which an update reaches before UPDATES
+  task automatic wait_solves(input int target, input int limit = 30000);
+    logic [31:0] solves;
+    int          start;
+    start = cycle;
+    do begin
+      read_register(REG_SOLVES, solves);
+    end while (int'(solves) < target && cycle - start < limit);
+    if (!checked("updates", int'(solves) >= target)) begin
+      report("updates", $sformatf("SOLVES is %0d after %0d cycles, expected %0d", solves, cycle - start, target));
+    end
   endtask
 
   // ==========================================================================
   // Run pairing: observations against the age window
   // ==========================================================================
+
+  localparam int EXPIRY_AGE    = 300;
+  localparam int EXPIRY_SPREAD = 3;
 
   task automatic run_pairing();
     int dropped;
@@ -1843,6 +1954,49 @@ module seaway_tb;
       queue_data_tone(3);
     end
     wait_drained();
+
+    // Three words back to back into the emptied queue of partition 3. The
+    // first pairs, so its update shows whether the queue kept it whole while
+    // the other two were written behind it.
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+    wait_core_ready();
+    queue_silent_probe(3, 0);
+    wait_drained();
+    wait_cycles(40);
+    queue_observation(3, 0, cycle);
+    queue_word(9, random_word(), cycle);
+    queue_word(15, random_word(), cycle);
+    wait_updates_done();
+    for (int index = 0; index < 6; index++) begin
+      queue_exact_tone(3, 1, "queue burst");
+    end
+    wait_drained();
+    check_update_counters("queue burst", 2, 0);
+
+    // Expiry of a lone probe of one subband in about the cycle in which a
+    // third probe of a higher subband of the partition replaces the oldest
+    // of its two. Every probe is counted exactly once, whatever the order
+    // within the cycle.
+    write_register(REG_AGE_WINDOW, {16'(EXPIRY_AGE), 16'd0});
+    expired = 0;
+    for (int lower = 5; lower <= 11; lower += 6) begin
+      for (int offset = -EXPIRY_SPREAD; offset <= EXPIRY_SPREAD; offset++) begin
+        int start;
+        start = cycle + 4;
+        queue_random_tone(lower, 1'b1, start, -1);
+        queue_random_tone(lower + 6, 1'b1, start + 100, -1);
+        queue_random_tone(lower + 6, 1'b1, start + 130, -1);
+        queue_random_tone(lower + 6, 1'b1, start + EXPIRY_AGE + 1 + offset, -1);
+        wait_drained();
+        wait_cycles(EXPIRY_AGE + 40);
+        expired += 4;
+        expect_register("expiry counts", $sformatf("PROBES_EXPIRED, subbands %0d and %0d at offset %0d", lower,
+                                                   lower + 6, offset), REG_PROBES_EXPIRED, 32'(expired));
+      end
+    end
+    write_register(REG_AGE_WINDOW, AGE_WINDOW_RESET);
   endtask
 
   // ==========================================================================
@@ -1949,15 +2103,12 @@ module seaway_tb;
     logic [63:0] status;
     logic [31:0] value;
     logic [53:0] wanted;
-    int          fault;
     int          start;
     start_up();
-    fault = fault_bit(fault_pattern);
-    if (!checked("bist fault", fault >= 0)) begin
+    wanted = fault_flags(fault_pattern);
+    if (!checked("bist fault", wanted != '0)) begin
       report("bist fault", $sformatf("+sram_fault=%s names no memory of a partition", fault_pattern));
-      fault = 0;
     end
-    wanted = 54'd1 << fault;
     if (inject == "bist") begin
       wanted = wanted << 1;
     end
@@ -2005,6 +2156,16 @@ module seaway_tb;
     tap_instruction(4'b0101);
     tap_scan_dr(33, ~pattern, value);
     expect_equal("tap bypass", "unlisted code output", value[32:0], {~pattern[31:0], 1'b0});
+
+    // IDCODE and BYPASS scans through Pause-DR
+    tap_instruction(IR_IDCODE);
+    for (int pause_at = 1; pause_at < 32; pause_at += 10) begin
+      tap_scan_dr_paused(32, pause_at, 64'h0, value);
+      expect_equal("tap pause", $sformatf("IDCODE paused after bit %0d", pause_at), value[31:0], 64'(IDCODE_VALUE));
+    end
+    tap_instruction(IR_BYPASS);
+    tap_scan_dr_paused(33, 17, pattern, value);
+    expect_equal("tap pause", "bypass output paused after bit 17", value[32:0], {pattern[31:0], 1'b0});
 
     // Test-Logic-Reset by TMS selects IDCODE again.
     tap_instruction(IR_BYPASS);
@@ -2333,8 +2494,8 @@ module seaway_tb;
         end
       join_none
     end
-    load_vectors();
-    if (chain_loaded) begin
+    load_vectors(test_name == "rls_long" ? "tests/cases/chain_long" : "tests/cases/chain");
+    if (chain_loaded && test_name != "rls_long") begin
       check_precoder();
     end
     case (test_name)
@@ -2362,8 +2523,10 @@ module seaway_tb;
     limit_us = 80.0;
     if (test_name == "workload") begin
       limit_us = 60.0 * WORKLOAD_SYMBOLS + 40.0;
-    end else if (test_name == "bist" || test_name == "rls" || test_name == "rls_long") begin
+    end else if (test_name == "bist" || test_name == "rls") begin
       limit_us = 160.0;
+    end else if (test_name == "rls_long") begin
+      limit_us = 900.0;
     end
     #(limit_us * 1000.0);
     expect_true("watchdog", $sformatf("run '%s' still going after %0.0f us", test_name, limit_us), 1'b0);
