@@ -2,8 +2,8 @@
 # 4_route.routed.tcl  Mends markers that detailed routing leaves
 # ----------------------------------------------------------------------------
 
-# laypnr's detailed_route can stop with a few markers at memory pins once
-# its count stops falling. finish_route goes on from the same wires.
+# detailed_route can stop with a few markers, mostly at macro pins, once its
+# count stops falling. finish_route goes on from the same wires.
 set markers [finish_route]
 puts "route: $markers markers left after finish_route"
 drt::check_drc -output_file $::reports/route_drc_finished.rpt
