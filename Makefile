@@ -71,7 +71,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: all FORCE clean ci part top synth-part floorplan-part place-part \
+.PHONY: all FORCE clean ci signoff part top synth-part floorplan-part place-part \
         synth-top counts check-part skew-part picture-part \
         equiv-part-synth equiv-part
 
@@ -157,18 +157,37 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # Continuous integration
 # ============================================================================
 
-# Sign-off's quick groups, the flow at full size as far as it goes, the
-# equivalence of the partition's last netlist, sign-off's early checks of
-# both levels, and the floorplan and scan check of the placed partition.
-CI_FLOW      ?= part top
+# The sign-off command's function groups (mutants once, at the top, since
+# the partition is tested by the top's bench), the project's checks on their
+# test inputs, then both levels at full size through detailed routing with
+# the sign-off command's early and routing checks. Misses listed in
+# signoff/pending and tb/pending leave a run open, not failed.
+SIGNOFF_JOBS ?= $(THREADS)
+CI_OUT       := $(BUILD)/signoff-ci
+ROUTED_CHECKS := constrained,exceptions,macros,grid,routing,slack
 
 ci:
-	signoff run signoff/seaway_part.toml --only lock,design,bench
-	signoff run signoff/seaway.toml --only lock,design,bench
-	$(MAKE) $(CI_FLOW)
-	$(MAKE) equiv-part
-	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def
-	signoff run signoff/seaway.toml --early $(TOP)/synth/seaway.v
+	signoff run signoff/seaway_part.toml --only lock,design,bench --out $(CI_OUT)/part-function -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function -j $(SIGNOFF_JOBS)
+	$(MAKE) check-cases
+	$(MAKE) part finish-part views-part check-part-route equiv-part-final
+	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(SIGNOFF_JOBS)
+	$(MAKE) finish-top check-top-final
+	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
+
+# Every level from a clean build to GDS, the whole sign-off run of each, and
+# the project's own checks of the targets that the command does not measure.
+SIGNOFF_OUT  := $(BUILD)/signoff
+
+signoff:
+	rm -rf $(PART) $(TOP)
+	$(MAKE) part finish-part views-part check-part-route skew-part equiv-part-final
+	signoff run signoff/seaway_part.toml --out $(SIGNOFF_OUT)/seaway_part -j $(SIGNOFF_JOBS)
+	$(MAKE) finish-top check-top-final flat-timing-top skew-flat
+	signoff run signoff/seaway.toml --out $(SIGNOFF_OUT)/seaway -j $(SIGNOFF_JOBS)
+	$(MAKE) scan-part scan-top reset-rtl reset-netlist
 
 # ============================================================================
 # Housekeeping

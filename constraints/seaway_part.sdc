@@ -99,6 +99,16 @@ set outside [at_mean_arrival clk]
 # uncertainty for the port buffer, the wire to the port register and setup.
 set link_share [expr {round($core_period * 0.72)}]
 
+# The layout flow times the ports against a reference register of its own
+# choosing and on its own extraction, and read port paths up to 12 ps better
+# than sign-off. It keeps 8 ps in hand for setup, and hold repair keeps its
+# own margin.
+if {$sdc_mode eq "place"} {
+    set port_margin 8
+} else {
+    set port_margin 0
+}
+
 set link_inputs [get_ports {
     rst_n
     tin_valid tin_data* tin_first tin_subband* tin_probe
@@ -121,9 +131,9 @@ set link_outputs [get_ports {
 # Tone, coefficient, observation, BIST and settings links
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$outside -max $link_share $link_inputs
+set_input_delay {*}$outside -max [expr {$link_share + $port_margin}] $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max $link_share $link_outputs
+set_output_delay {*}$outside -max [expr {$link_share + $port_margin}] $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # ----------------------------------------------------------------------------

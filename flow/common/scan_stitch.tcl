@@ -18,8 +18,8 @@ set buffer_name      "BUFx2_ASAP7_75t_R"
 set band_height      5.4
 
 # A chain must not end on a synchronizer's first stage, whose output is
-# unsettled for a cycle.
-set first_stage_patterns {*.meta\[* *.stage\[0\]*}
+# unsettled for a cycle. Names keep the escapes of their brackets.
+set first_stage_pattern {\.(meta(\$|\\?\[)|stage\\?\[0\\?\])}
 
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
@@ -69,12 +69,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [serpentine [lrange $strip $half end] $band_height 0]]
 
     # A first stage at the end is swapped with the flop before it.
-    set tail [lindex $order end 0]
-    foreach pattern $first_stage_patterns {
-        if {[string match $pattern [$tail getName]]} {
-            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-            break
-        }
+    if {[regexp $first_stage_pattern [[lindex $order end 0] getName]]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
     lappend chains [lmap flop $order {lindex $flop 0}]
 }

@@ -67,11 +67,10 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ============================================================================
-# Memories, pins, scan flops, taps and grid
+# Memories, scan flops, taps, grid and pins
 # ============================================================================
 
 source flow/seaway_part/macros.tcl
-source flow/seaway_part/pins.tcl
 source flow/common/scan_swap.tcl
 
 # Rows within the halo of a memory are cut, and a tap stands every 25 um.
@@ -82,6 +81,10 @@ tapcell -distance 25 \
     -halo_width_y $macro_halo
 
 source flow/seaway_part/pdn.tcl
+
+# Pins go in after the grid, so that they keep clear of the M5 straps that
+# run down to the south edge.
+source flow/seaway_part/pins.tcl
 stage_hook end
 
 # ============================================================================

@@ -31,6 +31,11 @@ global_connect
 # Repair and legalization
 # ============================================================================
 
+# Every port that switches gets a buffer of its own, which repair keeps.
+# The outputs start at BUFx4, because a port register drives the top's link
+# with only 208 ps of the cycle, 33 ps of it lost to the derates.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
