@@ -15,7 +15,20 @@ module fakeram_256x128 (
 
   // Fault injection
   // A model whose path contains the +sram_fault string inverts bit 0 of every
-  // read, so that BIST must flag exactly this macro.
+  // read, so that BIST must flag exactly this macro. The path is compared
+  // without escape characters and spaces, since a flattened netlist names
+  // the memory with an escaped identifier such as \u_coef1.u_ram.
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] != "\\" && path[index] != " ") begin
+        plain = {plain, path.substr(index, index)};
+      end
+    end
+    return plain;
+  endfunction
+
   function automatic logic path_contains(string path, string pattern);
     for (int start = 0; start + pattern.len() <= path.len(); start++) begin
       if (path.substr(start, start + pattern.len() - 1) == pattern) begin
@@ -30,7 +43,7 @@ module fakeram_256x128 (
     fault = 1'b0;
     if ($value$plusargs("sram_fault=%s", pattern)) begin
       if (pattern.len() > 0) begin
-        fault = path_contains($sformatf("%m"), pattern);
+        fault = path_contains(plain_path($sformatf("%m")), pattern);
       end
     end
   end
