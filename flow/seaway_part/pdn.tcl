@@ -15,14 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell grid
 # ============================================================================
 
-# Rails on M1 and M2 follow the rows. Straps on M5 (vertical) and M6
-# (horizontal) share a 5.4 um pitch, and the M6 straps are the partition's
-# power pins for the top's M7.
+# Rails on M1 and M2 follow the rows. Straps on M5 (vertical) come every
+# 2.7 um and on M6 (horizontal) every 5.4 um, and the M6 straps are the
+# partition's power pins for the top's M7. At a 5.4 um M5 pitch the drop
+# reached 0.66% of VDD against the 0.5% budget, most of it along the thin M2
+# rails between straps, so the M5 pitch is halved.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
