@@ -118,15 +118,20 @@ if {$sdc_mode ne "shift"} {
 
 # In shift the scan mux of every flop selects SI, so the handshake data that
 # crosses between the core and the APB and TAP domains reaches no D pin that
-# captures. Chains cross between the clocks through lockup latches, whose D
-# pins, and every SI pin, stay timed.
+# captures. Those paths keep a bound of one period and lose their hold check.
+# Chains cross between the clocks through lockup latches, whose D pins, and
+# every SI pin, stay timed.
 if {$sdc_mode eq "shift"} {
     set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
     set side_data [get_pins -of_objects [all_registers -clock {pclk tck} -edge_triggered -cells] -filter "name == D"]
     # handshake data into the core is not captured in shift
-    set_false_path -from [get_clocks {pclk tck}] -to $core_data
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks {pclk tck}] -to $core_data
+    # handshake data into the core is not captured in shift
+    set_false_path -hold -from [get_clocks {pclk tck}] -to $core_data
     # handshake data out of the core is not captured in shift
-    set_false_path -from [get_clocks clk] -to $side_data
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $side_data
+    # handshake data out of the core is not captured in shift
+    set_false_path -hold -from [get_clocks clk] -to $side_data
 }
 
 # ============================================================================

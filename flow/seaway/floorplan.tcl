@@ -100,9 +100,12 @@ set column_x [expr {ceil(($arm_width - $channel - $side_x) / 0.432 - 1e-6) * 0.4
 set w1_y     [expr {$height - $side_y}]
 set w0_y     [expr {$w1_y - $channel - $side_y}]
 
+# The row's pitch is rounded once, so that its three channels come out equal.
+# Rounding each place apart made one channel wider than the rest.
+set row_pitch [expr {floor(($side_x + $channel) / 0.432 + 1e-6) * 0.432}]
 set placements {}
 for {set k 0} {$k < 4} {incr k} {
-    set x [expr {floor($k * ($side_x + $channel) / 0.432 + 1e-6) * 0.432}]
+    set x [expr {$k * $row_pitch}]
     lappend placements u_part$k $x 0 MX
 }
 lappend placements u_part4 $column_x $w0_y R0

@@ -178,6 +178,20 @@ proc first_stage {inst patterns} {
     return 0
 }
 
+# A chain, and each clock's stretch of it, must not end on first stages: a
+# lockup latch or the scan output there would be a second reader of the
+# stage. The last flop that is not one moves to the end.
+proc end_off_first_stage {order patterns} {
+    set index [expr {[llength $order] - 1}]
+    while {$index > 0 && [first_stage [lindex $order $index 0] $patterns]} {
+        incr index -1
+    }
+    if {$index < [llength $order] - 1} {
+        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+    return $order
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
@@ -187,23 +201,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set key ""
     foreach flop [lrange $flops $first $last] {
         if {[lindex $flop 3] ne $key && $segment ne ""} {
-            set order [concat $order [order_segment $segment $band_height]]
+            set order [concat $order [end_off_first_stage [order_segment $segment $band_height] $first_stage_patterns]]
             set segment {}
         }
         set key [lindex $flop 3]
         lappend segment $flop
     }
-    set order [concat $order [order_segment $segment $band_height]]
-
-    # Where the chain would end on first stages, the last flop that is not
-    # one moves to the end.
-    set index [expr {[llength $order] - 1}]
-    while {$index > 0 && [first_stage [lindex $order $index 0] $first_stage_patterns]} {
-        incr index -1
-    }
-    if {$index < [llength $order] - 1} {
-        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    }
+    set order [concat $order [end_off_first_stage [order_segment $segment $band_height] $first_stage_patterns]]
     lappend chains $order
 }
 
