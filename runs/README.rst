@@ -1,0 +1,562 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Table of the layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+#####################
+Seaway-SIC run table
+#####################
+
+==========
+1. Runs
+==========
+
+The partition ``seaway_part`` and the top ``seaway`` are laid out by the
+repository's flow, each in a build folder of its own, and the routed layouts
+that decided something are checked by the sign-off command. All runs were
+made on 2026-12-22, and every time below is UTC.
+
+The synthesis of each level is P00 and T00. Layout runs of the partition are
+numbered P01 to P16 as in the partition's run log, layout runs of the top T01
+to T09, flat timing runs across the hierarchy F01 and F02, and sign-off runs
+S01 upward. Partition runs 2 and 6 left no figures and are not listed. Runs
+P05, P07 to P10, P12 and P14 to P16 were made in a second build folder of
+the partition, beside the main one. P17 was built in a third folder for the
+whole sign-off run S11, from the same RTL and flow as P16, and its stage
+reports match those of P16.
+
+The RTL column gives the commit that a run was built from. Runs between 05:00
+and 05:50 were built from uncommitted RTL edits, marked "edits of 73859d6"
+because that commit took them up at 05:50: ``tin_valid`` off the
+``word_data`` enables, settings without a reset, the RLS yield in the
+scheduler and the collector's own reset synchronizer. P13 synthesized the
+partition again from 73859d6 and reused the placement of P11, whose inputs
+had not changed. T08 was built from the RTL of the working tree at about
+06:10, marked "edits of 06:10", and commit 6fc9c80 followed at 06:31. The
+RTL column of a top run names the top's RTL. Every top run up to T07, and
+F01 and F02, read a partition of commit 28c338d: early views of a partition
+placed in the top's build folder up to T05, then the views of P03 and the
+database and SPEF of P04. The synthesis of commit 28c338d is recorded in
+``synthesis-28c338d.rst``.
+
+================
+2. Run table
+================
+
+The following table gives one row for each run. Setup is the worst negative
+slack and the total negative slack of mode ``func`` at the slow corner (SS),
+and hold the worst hold slack, unless the cell names another mode or corner.
+The state of the wires is given in each cell: ``est.`` for estimated wires at
+placement, ``tree`` after the clock tree, ``GR`` after global routing and
+``ext.`` for extracted parasitics of the routed layout. Overflow is that of
+the global route, and DRC the router's marker count after detailed routing. A
+dash marks a stage that the run did not reach, and "not measured" a figure
+that the run's reports do not keep. For a sign-off run the setup cell gives
+the worst slack, the failing ends and their total, and the hold cell the
+worst hold slack over all corners. Figures marked (E) are estimates
+(section 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 5 9 14 18 12 6 6 12 12
+
+   * - Run
+     - Time
+     - Level
+     - RTL
+     - Stage reached
+     - Setup WNS / TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P00
+     - 03:13
+     - part
+     - 28c338d
+     - synthesis, 64,805 cells
+     - -190.9 ps / -32.1 ns (ideal clocks)
+     - not measured
+     - \-
+     - \-
+     - 19,956 um2
+     - ``synthesis-28c338d.rst``
+   * - P01
+     - 03:17 to 03:33
+     - part
+     - 28c338d
+     - detailed route, extraction stopped (RCX-0577)
+     - 0.0 ps / 0 (est.); -74.8 ps / -11.98 ns (GR, before repair)
+     - +18.8 ps SS (est.); -8.5 ps (GR)
+     - 0
+     - 107
+     - 21,780 um2 with macros, 60.7% (est.)
+     - ``part-p01-place.rst``, ``part-p01-route.rst``
+   * - P03
+     - 03:40 to 03:48
+     - part
+     - 28c338d
+     - extracted, views written
+     - -13.3 ps / -516 ps (ext.)
+     - -2.1 ps FF (ext.)
+     - not measured
+     - 0
+     - not measured
+     - ``part-p03-tin-valid.rst``
+   * - S01
+     - 03:48 to 03:57
+     - part (P03)
+     - 28c338d
+     - sign-off slack and electrical, FAIL
+     - -15.4 ps, 65 ends, -662 ps
+     - +3.5 ps
+     - \-
+     - \-
+     - \-
+     - ``part-p03-tin-valid.rst``
+   * - P04
+     - 03:58 to 04:01
+     - part
+     - 28c338d
+     - extracted, GDS
+     - 0.0 ps / 0 (ext.)
+     - -2.1 ps FF, +7.3 ps SS (ext.)
+     - not measured
+     - 0
+     - cells 10,979 um2, 61.9%
+     - ``part-p04-routed-repair.rst``
+   * - S02
+     - 04:01 to 04:10
+     - part (P04)
+     - 28c338d
+     - sign-off slack and electrical, PASS
+     - 0 ps, no end fails
+     - +4.0 ps
+     - \-
+     - \-
+     - \-
+     - ``part-p04-routed-repair.rst``
+   * - S03
+     - 04:10 to 04:36
+     - part (P04)
+     - 28c338d
+     - sign-off, 12 layout and constraint groups, FAIL (structure, sdc)
+     - \-
+     - \-
+     - \-
+     - 0 (sign-off routing check)
+     - cells 10,979 um2, 61.9%
+     - ``part-p04-signoff-groups.rst``
+   * - S04
+     - 04:36 to 04:58
+     - part (P04)
+     - 28c338d
+     - sign-off sdc and structure, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``part-p04-signoff-groups.rst``
+   * - P05
+     - 04:59 to 05:03
+     - part
+     - edits of 73859d6
+     - extracted
+     - met, worst flop +5.2 ps (ext.)
+     - -6.8 ps / -78 ps FF, -0.4 ps SS (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p05-port-hold.rst``
+   * - P07
+     - 05:09 to 05:13
+     - part
+     - edits of 73859d6
+     - extracted
+     - not measured
+     - -6.8 ps FF (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p05-port-hold.rst``
+   * - P08
+     - 05:15 to 05:19
+     - part
+     - edits of 73859d6
+     - extracted, hold stage after routing
+     - -12.9 ps / -96 ps (ext.)
+     - +3.1 ps FF (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p05-port-hold.rst``
+   * - P09
+     - 05:19 to 05:23
+     - part
+     - edits of 73859d6
+     - extracted
+     - -4.0 ps / not measured (ext.)
+     - +0.2 ps FF (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p05-port-hold.rst``
+   * - P10
+     - 05:23 to 05:27
+     - part
+     - edits of 73859d6
+     - extracted
+     - -6.3 ps (est.); met, worst flop +5.0 ps (ext.)
+     - -2.9 ps / -36 ps FF (ext.)
+     - not measured
+     - 0
+     - not measured
+     - ``part-p05-port-hold.rst``
+   * - S05
+     - 05:28 to 05:36
+     - part (P10)
+     - edits of 73859d6
+     - sign-off slack and electrical, PASS
+     - 0 ps, no end fails
+     - +0.5 ps
+     - \-
+     - \-
+     - \-
+     - ``part-p05-port-hold.rst``
+   * - P11
+     - 05:36 to 05:41
+     - part
+     - edits of 73859d6
+     - extracted, views, equivalence
+     - -6.3 ps (est.); 0.0 ps / 0 (ext.)
+     - -2.9 ps / -36 ps FF, +9.0 ps SS (ext.)
+     - not measured
+     - 0
+     - cells 10,687 um2, 60.7% (est.)
+     - ``part-p12-memory-tap.rst``
+   * - P12
+     - 05:43 to 05:48
+     - part
+     - edits of 73859d6
+     - extracted
+     - 0.0 ps / 0, worst flop +5 ps (ext.)
+     - +2.1 ps FF, +8.1 ps SS (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p12-memory-tap.rst``
+   * - P13
+     - 05:55 to 06:00
+     - part
+     - 73859d6
+     - extracted, views, equivalence
+     - -29.8 ps / -423 ps (GR); 0.0 ps / 0 (ext.)
+     - +2.1 ps FF, +8.1 ps SS (ext.)
+     - 0
+     - 0
+     - 21,940 um2 with macros, 61% (tree)
+     - ``part-p13-port-margin.rst``
+   * - S06
+     - 06:00 to 06:09
+     - part (P13)
+     - 73859d6
+     - sign-off slack and electrical, FAIL
+     - -5.7 ps, 39 ends, -37.8 ps
+     - +6.5 ps FF
+     - \-
+     - \-
+     - \-
+     - ``part-p13-port-margin.rst``
+   * - P14
+     - 06:10 to 06:17
+     - part
+     - 73859d6
+     - extracted
+     - -18.6 ps / -1.16 ns (ext.)
+     - -3.7 ps FF (ext.)
+     - not measured
+     - not measured
+     - not measured
+     - ``part-p13-port-margin.rst``
+   * - P15
+     - 06:17 to 06:22
+     - part
+     - 73859d6
+     - extracted
+     - -3.0 ps / -3.8 ps (ext., 8 ps port margin included)
+     - +3.2 ps FF, +11.2 ps SS (ext.)
+     - 0
+     - 0
+     - 21,840 um2 with macros, 61% (est.)
+     - ``part-p13-port-margin.rst``
+   * - S07
+     - 06:22 to 06:30
+     - part (P15)
+     - 73859d6
+     - sign-off slack and electrical, FAIL
+     - -4.0 ps, 2 ends, -5.8 ps
+     - +9.8 ps FF
+     - \-
+     - \-
+     - \-
+     - ``part-p13-port-margin.rst``
+   * - P16
+     - 06:43 to 06:47
+     - part
+     - 6fc9c80
+     - extracted, views
+     - -3.1 ps (est.), -2.8 ps / -22.3 ps (ext., 8 ps port margin included)
+     - +8.2 ps FF, +20.2 ps SS (ext.)
+     - 0
+     - 0
+     - 21,830 um2 with macros, 61% (est.), 61.4% final
+     - ``part-p16-signoff.rst``
+   * - S12
+     - 06:59 to 07:07
+     - part (P16)
+     - 6fc9c80
+     - sign-off slack and electrical, PASS
+     - 0 ps, no end fails
+     - +7.3 ps
+     - \-
+     - \-
+     - \-
+     - ``part-p16-signoff.rst``
+   * - P17
+     - 06:42 to 06:47
+     - part
+     - 6fc9c80
+     - extracted, views, copy of P16 for S11
+     - -3.1 ps (est.), -16.2 ps / -47.7 ps (GR, after repair)
+     - +5.1 ps (GR)
+     - 0
+     - 0
+     - 21,830 um2 with macros, 61% (est.)
+     - ``part-p16-signoff.rst``
+   * - S11
+     - from 06:47
+     - part (P17)
+     - 6fc9c80
+     - whole sign-off, running at 07:47, IR FAIL
+     - 0 ps, no end fails (slack PASS)
+     - not yet reported
+     - \-
+     - not yet reported
+     - not yet reported
+     - ``part-p16-signoff.rst``
+   * - T00
+     - 03:16
+     - top
+     - 28c338d
+     - synthesis, 61,398 cells
+     - -179 ps / not measured (ideal clocks)
+     - not measured
+     - \-
+     - \-
+     - 10,945 um2
+     - ``synthesis-28c338d.rst``
+   * - T01
+     - 03:20
+     - top
+     - 28c338d
+     - placed
+     - -492 ps / -42.7 ns, place mode (est.) (E)
+     - +11.4 ps (est.) (E)
+     - \-
+     - \-
+     - die 792.18 x 650.70 um
+     - ``top-t01-place.rst``
+   * - T02
+     - 03:27
+     - top
+     - 28c338d
+     - placed
+     - -84.6 ps / -305 ps (est.) (E)
+     - +2.3 ps FF, +11.6 ps SS (est.) (E)
+     - \-
+     - \-
+     - not measured
+     - ``top-t02-place.rst``
+   * - T03
+     - 03:29 to 03:40
+     - top
+     - 28c338d
+     - clock tree
+     - -130.9 ps / -15.6 ns (tree) (E)
+     - +1.7 ps (tree) (E)
+     - \-
+     - \-
+     - hold buffers 723 um2, 4.79% of cells
+     - ``top-t03-cts.rst``
+   * - T04
+     - 03:50
+     - top
+     - 28c338d
+     - detailed route, 13 rounds
+     - not measured
+     - not measured
+     - not measured
+     - 8,345
+     - not measured
+     - ``top-t04-route.rst``
+   * - T05
+     - 04:05
+     - top
+     - 28c338d
+     - extracted
+     - -59.1 ps / -0.71 ns (ext.) (E)
+     - +3.3 ps FF, +5.9 ps SS (ext.) (E), shift -599 ps
+     - not measured
+     - 0
+     - hold cells 4.8% of cells (tree)
+     - ``top-t05-route.rst``
+   * - T06
+     - 04:27
+     - top
+     - 28c338d
+     - extracted, merged GDS
+     - -118.4 ps / -4.59 ns (ext.) (E)
+     - +11.9 ps (ext.) (E)
+     - not measured
+     - 0
+     - hold buffers 781.5 um2, 5.21% of cells (tree)
+     - ``top-t06-route.rst``
+   * - S08
+     - after 04:27
+     - top (T06)
+     - 28c338d
+     - sign-off slack and electrical, FAIL
+     - -109.3 ps, 141 ends, -5.35 ns (E)
+     - +1.8 ps (E)
+     - \-
+     - \-
+     - \-
+     - ``top-t06-route.rst``
+   * - F01
+     - 05:00 to 05:02
+     - top (T06)
+     - 28c338d
+     - flat timing, both netlists and SPEF
+     - -75.6 ps / -1.6 ns (ext.) (E)
+     - -13.6 ps SS; shift -104.4 ps SS (E)
+     - \-
+     - \-
+     - 532,840 cells
+     - ``top-t06-flat.rst``
+   * - T07
+     - 05:27
+     - top
+     - edits of 73859d6
+     - extracted, merged GDS
+     - -46.6 ps / -176.3 ps (ext.) (E)
+     - +2.1 ps FF, +9.3 ps SS (ext.) (E)
+     - not measured
+     - 0
+     - hold cells 9.7% of cells
+     - ``top-t07-route.rst``
+   * - F02
+     - 05:30 to 05:33
+     - top (T07)
+     - edits of 73859d6
+     - flat timing, both netlists and SPEF
+     - -30.7 ps / -63.6 ps (ext.) (E)
+     - -9.2 ps SS, +1.6 ps FF (E)
+     - \-
+     - \-
+     - \-
+     - ``top-t07-route.rst``
+   * - S09
+     - 05:34 to 05:54
+     - top (T07)
+     - edits of 73859d6
+     - sign-off slack and electrical, FAIL
+     - -40.1 ps, 9 ends, -145.6 ps (E)
+     - +1.0 ps TT (E)
+     - \-
+     - \-
+     - \-
+     - ``top-t07-route.rst``
+   * - S10
+     - from 05:40
+     - top (T07)
+     - edits of 73859d6
+     - whole sign-off, still running at 07:47
+     - -44.2 ps bist, 45 ends, -786 ps, func -40.1 ps, 8 ends, -140 ps (E)
+     - not measured
+     - \-
+     - 159 after 12 tiles (running)
+     - not measured
+     - ``top-t07-signoff.rst``
+   * - T08
+     - 06:22
+     - top
+     - edits of 06:10
+     - extracted
+     - -7.5 ps / -14.6 ps (ext.) (E)
+     - +27.5 ps (ext.) (E)
+     - not measured
+     - not measured
+     - hold cells 9.3% of cells
+     - ``top-t08-route.rst``
+   * - T09
+     - 06:32 to 06:38
+     - top
+     - 6fc9c80
+     - clock tree, stopped during routing
+     - -72.1 ps / -150.6 ps (est.), -135.8 ps / -4.85 ns (tree) (E)
+     - +5.0 ps (tree) (E)
+     - \-
+     - \-
+     - 229,452 um2 with partitions, 45% (tree)
+     - ``top-t08-route.rst``
+
+==============
+3. Estimates
+==============
+
+Every figure of the top rests on the partition's abstract: its LEF and its
+Liberty views, first from the placed partition (T01, T02), then from its
+clock tree stage (T03 to T05) and then from the routed partition (T06 onward).
+These figures are marked (E). The flat runs F01 and F02 time both netlists
+with both SPEF files, but the memories inside the partitions are still timed
+on their models.
+
+The SRAM models of the kit (``fakeram_256x128``, ``fakeram7_64x256``,
+``fakeram7_128x64``) have a typical view only. Every partition figure that
+covers a path to or from a memory, and every memory clock lead, rests on that
+view and is an estimate. The sign-off command says so in each slack report of
+the partition. The worst paths named in this table are port and register
+paths, which do not touch a memory.
+
+=================
+4. Ends of runs
+=================
+
+S11, the whole sign-off run of P17, ended with SIGNOFF FAIL: 24 checks
+passed, among them slack (72 of 72 items), electrical, drc, lvs, equiv,
+crossings, sdc, power and routing. It failed ir (VDD 0.663% and VSS 0.531%
+of the supply against 0.5%, worst at a memory clock buffer near (58.3,
+141.2) um), gatesim (the BIST fault run found no fail flag, since the SRAM
+models did not match the fault plusarg in the flattened netlist's escaped
+names), mutants (21 of 30 caught, run with a bench older than 0c86d38) and
+record (no ``runs/signoff.csv`` yet).
+
+S10, the whole sign-off run of T07, had not ended when its machine was shut
+down. By then it had passed lock, size, placement, grid, macros, bench,
+coverage, gatesim (24 of 24), routing, parasitics, corners and clocks, and
+failed design (the partition not yet listed among the macros), structure
+(11 lockup latches not allowed), lvs (the partition's GDS against its
+clipped LEF), crossings and sdc (entries missing from the configuration),
+equiv and rtl (the top's scan not declared as inserted), electrical (one
+pin at 328 ps of transition against 320 ps), slack (-40.1 ps in func and
+-44.2 ps in bist, both on paths that 6fc9c80 registers) and constrained
+(shift crossings between clk and pclk or tck left unbounded). power and ir
+stopped with a configuration error (the memories, not the partition, named
+under macro_mw).
+
+The top was rebuilt four times in its build folder between 05:40 and 06:38.
+Two of those rebuilds left no figures and are not listed, and T09 was
+stopped in its route stage. The function groups of the sign-off command
+(bench, gate simulation, coverage, mutants) have been run on the RTL and are
+not layout runs, so they are not listed here.
