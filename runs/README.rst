@@ -17,7 +17,7 @@ made on 2026-12-22, and every time below is UTC.
 
 The synthesis of each level is P00 and T00. Layout runs of the partition are
 numbered P01 to P16 as in the partition's run log, layout runs of the top T01
-to T09, flat timing runs across the hierarchy F01 and F02, and sign-off runs
+to T10, flat timing runs across the hierarchy F01 and F02, and sign-off runs
 S01 upward. Partition runs 2 and 6 left no figures and are not listed. Runs
 P05, P07 to P10, P12 and P14 to P16 were made in a second build folder of
 the partition, beside the main one. P17 was built in a third folder for the
@@ -510,6 +510,39 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - 229,452 um2 with partitions, 45% (tree)
      - ``top-t08-route.rst``
+   * - P20
+     - 09:34 to 09:39
+     - part
+     - 323f85b
+     - extracted, GDS, views (flow 3b4b163)
+     - -5.3 ps / -5.3 ps (ext., with the flow's 8 ps port margin)
+     - +1.3 ps FF, +17.0 ps SS (ext.)
+     - not measured
+     - 0
+     - 21,945 um2, 61% (tree)
+     - ``excerpts/p20-seaway_part.txt``
+   * - S13
+     - 11:20 to 14:10
+     - part (P20)
+     - 323f85b
+     - whole sign-off, FAIL: gatesim, mutants, record
+     - slack passes, 72 of 72 items
+     - +4.2 ps
+     - \-
+     - \-
+     - 10,954 um2 of cells
+     - ``excerpts/s13-seaway_part.txt``
+   * - T10
+     - 11:49 to 14:15
+     - top
+     - 323f85b
+     - extracted, merged GDS (flow 7de1466)
+     - -5.3 ps (est.); -58.3 ps / -455.1 ps (ext.)
+     - +12.3 ps FF (ext.)
+     - not measured
+     - 0
+     - 230,298 um2 with partitions, 45%; hold cells 6.41%
+     - ``excerpts/t10-seaway.txt``
 
 ==============
 3. Estimates
