@@ -6,7 +6,8 @@
 # Usage: equiv.sh rtl TOP RTL_DIR NETLIST STAGES WORK_DIR
 #        equiv.sh netlist TOP GOLDEN_NETLIST NETLIST WORK_DIR
 # Environment: EQUIV_LIBS (Liberty files), EQUIV_THREADS, EQUIV_WALL_S,
-# EQUIV_RESET (port=level, against RTL).
+# EQUIV_RESET (port=level pairs, against RTL), EQUIV_CLOCKS (default clk),
+# EQUIV_BLACKBOX (modules compared at their pins, against RTL).
 #
 # Against RTL, registers are free and the run starts from the reset. Between
 # two netlists of the flow, registers pair by name. The candidate of a scan
@@ -73,6 +74,9 @@ if [[ $kind == rtl ]]; then
     for library in $EQUIV_LIBS; do
         ref_args+=(--lib "$library")
     done
+    for module in ${EQUIV_BLACKBOX:-}; do
+        ref_args+=(--blackbox "$module")
+    done
     gatesyn ref --top "$top" "${ref_args[@]}" -y "$rtl_dir" +libext+.sv --unit-per-file \
         --findings in/findings.txt -o in/ref.v "$rtl_dir/$top.sv" > ref.log 2>&1
     cp "$netlist" in/net.v
@@ -95,7 +99,11 @@ fi
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "hints: ['in/st']"
-        echo "reset: {${EQUIV_RESET%=*}: ${EQUIV_RESET#*=}}"
+        resets=()
+        for reset in $EQUIV_RESET; do
+            resets+=("${reset%=*}: ${reset#*=}")
+        done
+        echo "reset: {$(IFS=,; echo "${resets[*]}" | sed 's/,/, /g')}"
         echo "reset_cycles: 2"
     else
         echo "input_paths: ['in/golden.v', 'in/net.v']"
@@ -107,7 +115,13 @@ fi
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: $(quote_list $EQUIV_LIBS)"
-    echo "clock: ['clk']"
+    clocks=(${EQUIV_CLOCKS:-clk})
+    echo "clock: $(quote_list "${clocks[@]}")"
+    # With several clocks the control rule would fault every crossing, which
+    # the sign-off command's crossing check judges instead.
+    if [[ $kind == rtl && ${#clocks[@]} -gt 1 ]]; then
+        echo "control_rule: off"
+    fi
     echo "threads: ${EQUIV_THREADS:-4}"
     echo "budget_wall_s: ${EQUIV_WALL_S:-1200}"
 } > job.yaml

@@ -64,15 +64,15 @@ endef
 # ============================================================================
 
 # RTL against its synthesized netlist, from the reset
-# run_equiv_rtl TOP,NETLIST,STAGES,WORK_DIR
+# run_equiv_rtl TOP,NETLIST,STAGES,WORK_DIR[,SETTINGS]
 define run_equiv_rtl
-	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' EQUIV_THREADS=$(THREADS) EQUIV_RESET='rst_n=0' \
+	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' EQUIV_THREADS=$(THREADS) EQUIV_RESET='rst_n=0' $(5) \
 	tools/equiv.sh rtl $(1) $(RTL_DIR) $(2) $(3) $(4)
 endef
 
 # A later netlist of the flow against the synthesized one, register by register
-# run_equiv_netlist TOP,GOLDEN,NETLIST,WORK_DIR
+# run_equiv_netlist TOP,GOLDEN,NETLIST,WORK_DIR[,SETTINGS]
 define run_equiv_netlist
-	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' EQUIV_THREADS=$(THREADS) \
+	EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' EQUIV_THREADS=$(THREADS) $(5) \
 	tools/equiv.sh netlist $(1) $(2) $(3) $(4)
 endef
