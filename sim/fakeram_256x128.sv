@@ -17,13 +17,21 @@ module fakeram_256x128 (
   // A model whose path contains the +sram_fault string inverts bit 0 of every
   // read, so that BIST must flag exactly this macro. The path is compared
   // without escape characters and spaces, since a flattened netlist names
-  // the memory with an escaped identifier such as \u_coef1.u_ram.
+  // the memory with an escaped identifier such as \u_coef1.u_ram. The
+  // gate-level simulation's netlist writer also prefixes such an instance
+  // with u_ (\u_u_coef1.u_ram), so a doubled u_ at the start of a name
+  // counts once.
   function automatic string plain_path(string path);
     string plain;
     plain = "";
     for (int index = 0; index < path.len(); index++) begin
       if (path[index] != "\\" && path[index] != " ") begin
         plain = {plain, path.substr(index, index)};
+      end
+    end
+    for (int index = plain.len() - 5; index >= 0; index--) begin
+      if (plain.substr(index, index + 4) == ".u_u_") begin
+        plain = {plain.substr(0, index + 2), plain.substr(index + 5, plain.len() - 1)};
       end
     end
     return plain;
