@@ -52,8 +52,8 @@ header = re.compile(r"(module\s+\w+\s*\()([^;]*?)(\);)", re.S)
 text = header.sub(lambda m: m.group(1) + ",".join(
     p for p in m.group(2).split(",") if p.strip() != "scan_out") + m.group(3), text, count=1)
 text = re.sub(r"^(\s*)output(\s+(\[[^]]*\]\s*)?)scan_out\s*;", r"\1wire\2scan_out;", text, flags=re.M)
-text = re.sub(r"^\s*DLLx1_ASAP7_75t_R\s+\\?scan_lockup_\d+\s*\(.*?\);\n", "", text, flags=re.M | re.S)
-text = re.sub(r"\.SI\(scan_lockup_\d+_q\)", ".SI(1'b0)", text)
+text = re.sub(r"^\s*DLLx1_ASAP7_75t_R\s+\\?scan_lockup_[0-9_]+\s*\(.*?\);\n", "", text, flags=re.M | re.S)
+text = re.sub(r"\.SI\(scan_lockup_[0-9_]+_q\)", ".SI(1'b0)", text)
 open(target, "w").write(text)
 PYTHON
 }
