@@ -262,3 +262,20 @@ check-top-final: $(TOP_FINAL)/seaway.def
 	$(PYTHON) scripts/check_layout.py $(TOP_CHECKS) --level seaway \
 	  --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(PART_LEF) \
 	  --chains $(TOP)/reports/scan_chains.txt --chain-count 8
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The top against its RTL with the partitions compared at their pins, then
+# the routed netlist against the synthesized one with its chains held still.
+# The partition's slow view stands for it in the second proof.
+TOP_EQUIV      := EQUIV_CLOCKS='clk pclk tck' EQUIV_RESET='rst_n=0 presetn=0 trst_n=0'
+
+.PHONY: equiv-top-synth equiv-top-final
+
+equiv-top-synth: $(TOP)/synth/seaway.v
+	$(call run_equiv_rtl,seaway,$<,$(TOP)/synth/stages,$(TOP)/equiv_synth,$(TOP_EQUIV) EQUIV_BLACKBOX=seaway_part)
+
+equiv-top-final: $(TOP_FINAL)/seaway.def
+	$(call run_equiv_netlist,seaway,$(TOP)/synth/seaway.v,$(TOP_FINAL)/seaway.v,$(TOP)/equiv_final,$(TOP_EQUIV) EQUIV_LIBS='$(SLOW_LIBS) $(MACRO_LIBS) $(realpath $(PART_SLOW_LIB))')
