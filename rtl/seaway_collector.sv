@@ -102,6 +102,7 @@ module seaway_collector (
   logic            output_valid;
   logic            output_last;
   logic            output_free;
+  logic            beat_ready;
   logic            load;
   logic            finish;
   logic [255:0]    next_data;
@@ -122,7 +123,8 @@ module seaway_collector (
   end
 
   assign output_free    = ~output_valid | tone_out_ready;
-  assign load           = current_valid & beat_complete & output_free;
+  assign beat_ready     = current_valid & beat_complete;
+  assign load           = beat_ready & output_free;
   assign finish         = load & (current_beat == 2'd3);
   assign release_buffer = {6{finish}} & current_partition;
   assign idle           = ~current_valid & ~following_valid;
@@ -195,15 +197,20 @@ module seaway_collector (
     end
   end
 
+  // The gate opens for every complete beat, and output_free holds the word
+  // by a mux. tone_out_ready would otherwise reach the gate, whose clock runs
+  // ahead of the registers' and whose setup is twice a flop's.
   seaway_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (beat_ready),
     .test_enable (test_mode),
     .gated_clock (output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    tone_out_data <= next_data;
+    if (output_free) begin
+      tone_out_data <= next_data;
+    end
   end
 
   always_ff @(posedge clk) begin

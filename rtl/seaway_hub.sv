@@ -91,9 +91,9 @@ module seaway_hub (
   logic [1:0][4:0]   skid_subband;
   logic [1:0][5:0]   skid_partition;
   logic [1:0]        skid_probe;
-  logic [1:0]        skid_count;
-  logic [1:0]        count_if_push;
-  logic [1:0]        count_if_idle;
+  logic [1:0]        skid_level;
+  logic [1:0]        level_if_push;
+  logic [1:0]        level_if_idle;
   logic              skid_tail;
   logic              skid_head;
   logic              data_head;
@@ -140,25 +140,30 @@ module seaway_hub (
   logic ready_if_push;
   logic ready_if_idle;
 
-  assign count_if_push = skid_count + 2'd1 - 2'(move);
-  assign count_if_idle = skid_count - 2'(move);
+  // Occupancy is kept as two level flags (one or more, two) rather than a
+  // count. A binary count let synthesis fold the offered beat into the
+  // increment, ahead of an XOR, on the port's shortest budget.
+  assign level_if_push[0] = ~move | skid_level[0];
+  assign level_if_push[1] = move ? skid_level[1] : skid_level[0];
+  assign level_if_idle[0] = move ? skid_level[1] : skid_level[0];
+  assign level_if_idle[1] = ~move & skid_level[1];
 
   // Ready comes from registered occupancy alone, never from the offered beat.
   // Both outcomes of the offered beat are prepared from registered state, so
   // the late tone_in inputs only select between them.
-  assign ready_if_push = ~(~move & (skid_count != 2'd0)) & core_ready & ~(hold & (beat_in == 2'd3));
-  assign ready_if_idle = ~(~move & (skid_count == 2'd2)) & core_ready & ~(hold & ~in_tone);
+  assign ready_if_push = ~(~move & skid_level[0]) & core_ready & ~(hold & (beat_in == 2'd3));
+  assign ready_if_idle = ~(~move & skid_level[1]) & core_ready & ~(hold & ~in_tone);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count <= 2'd0;
+      skid_level <= 2'b00;
       skid_tail  <= 1'b0;
       skid_head  <= 1'b0;
       data_head  <= 1'b0;
       ready_q    <= 1'b0;
       stopped    <= 1'b0;
     end else begin
-      skid_count <= push ? count_if_push : count_if_idle;
+      skid_level <= push ? level_if_push : level_if_idle;
       ready_q    <= push ? ready_if_push : ready_if_idle;
       stopped    <= stop_next;
       if (push) begin
@@ -194,7 +199,7 @@ module seaway_hub (
   assign head_beat    = skid_beat[skid_head];
   assign head_subband = skid_subband[skid_head];
   assign head_probe   = skid_probe[skid_head];
-  assign head_valid   = skid_count != 2'd0;
+  assign head_valid   = skid_level[0];
   assign head_first   = head_beat == 2'd0;
 
   // Later beats follow their first beat into the same link buffer
@@ -359,7 +364,7 @@ module seaway_hub (
     end
   end
 
-  assign idle = (skid_count == 2'd0) & (&link_free);
+  assign idle = ~skid_level[0] & (&link_free);
 
   // ==========================================================================
   // Order queue
