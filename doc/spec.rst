@@ -617,7 +617,10 @@ output with 833 - 417 - 417 - 25 = -26 ps of slack. The skid writes the
 offered beat into its tail slot in every cycle in which ``tone_in_ready`` is
 high, and a beat that is not taken is written over, so the skid's clock-gate
 enables come from registers only. The partition is decoded from the subband
-once the beat is in the skid. Behind the skid a tone moves into its
+once the beat is in the skid. The skid's occupancy is held as two level flags
+(one or more beats, two beats), and both next values are prepared from
+registers, so ``tone_in_valid`` only selects between them in the last gate
+before the flags. Behind the skid a tone moves into its
 partition's link buffer (1,024 bits) only when the partition holds a
 tone-buffer credit and the buffer is free. The buffer is written a 64-bit word
 at a time under clock gates, without recirculating muxes, and is drained over
@@ -664,6 +667,12 @@ of stage 2 and returns with each ``tout_credit`` pulse. The collector holds one
 on ``tone_out``, each 256-bit beat as soon as its four words are in, and
 pulses ``tout_credit`` when the fourth beat has left the buffer. A tone cut by
 a core reset is never completed.
+
+The output register's clock gate opens for every complete beat, and a mux
+holds the register while ``tone_out_ready`` is low. ``tone_out_ready`` never
+reaches the gate's enable, because the gate is clocked about 180 ps ahead of
+the registers at the top and its setup time is 67 ps at SS, which the port's
+budget of 333 ps outside the block leaves no room for.
 
 5.4 Solver link
 ---------------
