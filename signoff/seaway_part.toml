@@ -4,6 +4,11 @@
 include = "signoff/seaway_part.limits.toml"
 design  = "designs/seaway_part.json"
 
+# The gate-level run of rls_long (300 updates of one subband) takes about
+# 15 minutes of the 20 allowed with the machine to itself, and timed out with
+# the machine shared, so every time-out is doubled.
+patience = 2
+
 [vars]
 build = "build"
 
