@@ -96,7 +96,7 @@
    "+test=rls_long",
    "+test=pairing",
    "+test=bist",
-   "+test=bist_fault +sram_fault=u_part3.u_coef1",
+   "+test=bist_fault +sram_fault=u_part3.u_",
    "+test=tap",
    "+test=resets",
    "+test=apb"

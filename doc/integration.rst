@@ -233,7 +233,7 @@ Run             Content                                                      RTL
 ==============  ===========================================================  ======
 ``bist``        BIST from APB and from the TAP in mid-traffic, after each    passes
                 beat of a tone
-``bist_fault``  BIST flags exactly the corrupted macro ``u_part3.u_coef1``   passes
+``bist_fault``  BIST flags exactly the nine corrupted macros of ``u_part3``   passes
 ``tap``         IDCODE, BYPASS, BIST from the TAP, ``trst_n`` with TCK       passes
                 stopped and an IDCODE scan from the first edge after it
 ``resets``      each reset alone in mid-traffic, and an access in the first  passes

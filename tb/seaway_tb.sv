@@ -1746,6 +1746,42 @@ module seaway_tb;
     expect_equal("rls clipping", "version of subband 7", 64'(version_seen[7]), 64'(chain_updates[7]));
     check_update_counters("rls clipping", 0, 0);
     expect_register("rls clipping", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[7]);
+
+    saturate_c();
+  endtask
+
+  // Updates of subband 14 that drive C[3][0] into saturation, on lane 3 and
+  // in the I part. Only the last update clips, and only there. P_INIT takes
+  // effect at an initialization, so a BIST run follows the settings writes.
+  localparam int SATURATION_SUBBAND = 14;
+
+  task automatic saturate_c();
+    logic [2:0]  status;
+    logic [53:0] fails;
+    int          updates;
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+    wait_core_ready();
+    load_vectors("tests/cases/chain_c_clip");
+    write_register(REG_LAMBDA, settings_words[0]);
+    write_register(REG_P_INIT, settings_words[1]);
+    write_register(REG_BIST_CTRL, 32'h1);
+    bist_requested();
+    bist_wait_apb(tones_accepted, status, fails);
+    expect_equal("c saturation", "fail flags of the initializing BIST run", 64'(fails), 64'h0);
+
+    updates = chain_updates[SATURATION_SUBBAND];
+    expect_true("model vectors", "subband 14 has no saturating chain", updates > 0);
+    for (int update = 0; update < updates; update++) begin
+      queue_probe(SATURATION_SUBBAND, update);
+      wait_updates_done();
+      queue_exact_tone(SATURATION_SUBBAND, update + 1, "c saturation");
+    end
+    wait_drained();
+    expect_equal("c saturation", "version of subband 14", 64'(version_seen[SATURATION_SUBBAND]), 64'(updates));
+    check_update_counters("c saturation", 0, 0);
+    expect_register("c saturation", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[SATURATION_SUBBAND]);
   endtask
 
   // ==========================================================================
