@@ -160,7 +160,8 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # The sign-off command's function groups (mutants once, at the top, since
 # the partition is tested by the top's bench), the project's checks on their
 # test inputs, then both levels at full size through detailed routing with
-# the sign-off command's early and routing checks. Misses listed in
+# the sign-off command's early and routing checks, and the equivalence of
+# each level's routed netlist. Misses listed in
 # signoff/pending and tb/pending leave a run open, not failed.
 SIGNOFF_JOBS ?= $(THREADS)
 CI_OUT       := $(BUILD)/signoff-ci
@@ -173,7 +174,7 @@ ci:
 	$(MAKE) part finish-part views-part check-part-route equiv-part-final
 	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(SIGNOFF_JOBS)
 	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(SIGNOFF_JOBS)
-	$(MAKE) finish-top check-top-final
+	$(MAKE) finish-top check-top-final equiv-top-synth equiv-top-final
 	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(SIGNOFF_JOBS)
 	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
 
@@ -185,7 +186,7 @@ signoff:
 	rm -rf $(PART) $(TOP)
 	$(MAKE) part finish-part views-part check-part-route skew-part equiv-part-final
 	signoff run signoff/seaway_part.toml --out $(SIGNOFF_OUT)/seaway_part -j $(SIGNOFF_JOBS)
-	$(MAKE) finish-top check-top-final flat-timing-top skew-flat
+	$(MAKE) finish-top check-top-final flat-timing-top skew-flat equiv-top-synth equiv-top-final
 	signoff run signoff/seaway.toml --out $(SIGNOFF_OUT)/seaway -j $(SIGNOFF_JOBS)
 	$(MAKE) scan-part scan-top reset-rtl reset-netlist
 
