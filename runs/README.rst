@@ -38,6 +38,15 @@ placed in the top's build folder up to T05, then the views of P03 and the
 database and SPEF of P04. The synthesis of commit 28c338d is recorded in
 ``synthesis-28c338d.rst``.
 
+From 16:19 the runs were made on a second machine, which started with an
+empty build folder. P21 and T11 rebuilt P20 and T10 there from commit
+2541439 at 8 threads, and their reports equal the earlier ones. T12 was built
+in a build folder of its own, with the partition of P21, from the RTL of
+commit 96a6762, and its sign-off runs read that folder. S16 and S17 were
+stopped: S16 once its first mode had been read, and S17 when it and S18
+together left 2 GB of the machine's 47 GB free, since two whole runs at a
+top and a partition do not fit side by side.
+
 ================
 2. Run table
 ================
@@ -543,6 +552,116 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 0
      - 230,298 um2 with partitions, 45%; hold cells 6.41%
      - ``excerpts/t10-seaway.txt``
+   * - P21
+     - 16:20 to 16:29
+     - part
+     - 323f85b
+     - extracted, GDS, views (flow 3b4b163), rebuilt on a new machine
+     - equal to P20
+     - equal to P20
+     - \-
+     - 0
+     - equal to P20
+     - ``excerpts/p20-seaway_part.txt``
+   * - T11
+     - 16:27 to 16:43
+     - top
+     - 323f85b
+     - extracted, merged GDS (flow 7de1466), rebuilt on a new machine
+     - -5.3 ps (est.); -58.3 ps / -455.1 ps (ext.)
+     - +12.3 ps FF (ext.)
+     - not measured
+     - 0
+     - equal to T10
+     - ``top-t12-route.rst``
+   * - S14
+     - 16:27 to 17:32
+     - part (P21)
+     - 323f85b
+     - gatesim alone, OPEN: rls_long timed out at 20 minutes, later runs skipped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-t12-route.rst``
+   * - S15
+     - 16:51 to 17:27
+     - top (T11)
+     - 323f85b
+     - whole sign-off, stopped once T12 was built
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-t12-route.rst``
+   * - S16
+     - 16:46 to 17:08
+     - top (T11)
+     - 323f85b
+     - slack, clocks, electrical, stopped after func
+     - -56.9 ps, 25 ends (func SS)
+     - +38.0 ps (func SS)
+     - \-
+     - \-
+     - \-
+     - ``top-t12-route.rst``
+   * - T12
+     - 17:00 to 17:31
+     - top
+     - 96a6762
+     - extracted, merged GDS, flat timing (flow 7de1466)
+     - 0.0 ps (est.); 0.0 ps / 0 (ext.); flat -1.4 ps / -8.4 ps
+     - +20.4 ps SS, +8.6 ps FF (ext.); flat +10.6 ps FF
+     - not measured
+     - 0
+     - 229,966 um2 with partitions, 45%; hold cells 5.84%
+     - ``top-t12-route.rst``
+   * - S17
+     - 17:40 to 18:07
+     - top (T12)
+     - 96a6762
+     - whole sign-off, stopped with 2 GB of memory left beside S18
+     - +3.0 ps (func SS), no end fails
+     - +8.6 ps (func FF)
+     - \-
+     - \-
+     - \-
+     - ``top-t12-route.rst``
+   * - S18
+     - 18:06 to 20:14
+     - part (P21)
+     - b92c2ec
+     - whole sign-off, FAIL only on three stale rows of ``signoff/pending``
+     - slack passes, 72 of 72 items
+     - +4.2 ps
+     - \-
+     - \-
+     - 10,954 um2 of cells
+     - ``excerpts/s18-seaway_part.txt``
+   * - S19
+     - 18:10 to 20:30
+     - top (T12)
+     - 96a6762
+     - every group but drc, lvs, gatesim and mutants; ir fails
+     - +3.0 ps (func SS), no end fails in any mode
+     - +8.6 ps (FF)
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s19-seaway.txt``
+   * - S20
+     - from 19:58
+     - part (P21)
+     - b92c2ec
+     - whole sign-off with the stale rows removed (folder ``seaway_part_s19``)
+     - see section 4
+     - see section 4
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s20-seaway_part.txt``
 
 ==============
 3. Estimates
@@ -565,6 +684,23 @@ paths, which do not touch a memory.
 =================
 4. Ends of runs
 =================
+
+S18, the whole sign-off run of P21, ended with SIGNOFF FAIL, but every
+check that it judged passed: gatesim passed 24 of 24 runs (rls_long took up
+to 1,627 s of the doubled time-out of 40 minutes), mutants caught 26 of 30
+(86.7%, control 19 of 20), coverage reached 98.4% of lines and 97.5% of
+branches, and ir read 0.33% on VDD and VSS. It failed gatesim, mutants and
+record only because ``signoff/pending`` still listed them, and a row under
+which nothing fails must be removed. It wrote ``runs/signoff.csv``. S20
+repeats the run without those rows.
+
+S19, on T12, passed slack in every mode and corner (worst setup +3.0 ps in
+``func`` at SS, from ``tone_out_ready``), electrical, clocks, sdc,
+constrained, exceptions, corners, parasitics, routing, power, equiv, rtl and
+coverage. It failed ir (2.19% on VDD at ``u_part1`` and 2.38% on VSS at
+``u_part3`` against 1.9%) and levels, and slack only on the stale row
+``seaway:slack``, which is removed.
+
 
 S11, the whole sign-off run of P17, ended with SIGNOFF FAIL: 24 checks
 passed, among them slack (72 of 72 items), electrical, drc, lvs, equiv,
