@@ -11,7 +11,8 @@ SHELL        := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD        ?= build
-THREADS      ?= 6
+# Layouts repeat exactly only at one thread count; every recorded run used 8.
+THREADS      ?= 8
 SYNTH_EFFORT ?= medium
 PYTHON       ?= python3
 
@@ -163,7 +164,8 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # the sign-off command's early and routing checks, and the equivalence of
 # each level's routed netlist. Misses listed in
 # signoff/pending and tb/pending leave a run open, not failed.
-SIGNOFF_JOBS ?= $(THREADS)
+# Two whole sign-off runs, or one at more than four jobs, can fill 47 GB.
+SIGNOFF_JOBS ?= 4
 CI_OUT       := $(BUILD)/signoff-ci
 ROUTED_CHECKS := constrained,exceptions,macros,grid,routing,slack
 
