@@ -662,6 +662,39 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``excerpts/s20-seaway_part.txt``
+   * - S21
+     - 20:22 to 21:00
+     - top
+     - b92c2ec
+     - lock, design, bench and mutants: mutants 30 of 30, control 16 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s19-seaway.txt``
+   * - S22
+     - 20:29 to 20:51
+     - top (T12)
+     - 96a6762
+     - lvs alone, 7 of 7 items pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s19-seaway.txt``
+   * - S23
+     - from 20:53
+     - top (T12)
+     - b92c2ec
+     - gatesim alone, with the partition as RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s19-seaway.txt``
 
 ==============
 3. Estimates
