@@ -641,7 +641,7 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 10,954 um2 of cells
      - ``excerpts/s18-seaway_part.txt``
    * - S19
-     - 18:10 to 20:30
+     - 18:10 to 21:40
      - top (T12)
      - 96a6762
      - every group but drc, lvs, gatesim and mutants; ir fails
@@ -685,10 +685,10 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - ``excerpts/s19-seaway.txt``
    * - S23
-     - from 20:53
+     - 20:53 to 21:50
      - top (T12)
      - b92c2ec
-     - gatesim alone, with the partition as RTL
+     - gatesim alone, OPEN: 17 of 24, rls_long of the final netlist timed out
      - \-
      - \-
      - \-
@@ -730,9 +730,13 @@ repeats the run without those rows.
 S19, on T12, passed slack in every mode and corner (worst setup +3.0 ps in
 ``func`` at SS, from ``tone_out_ready``), electrical, clocks, sdc,
 constrained, exceptions, corners, parasitics, routing, power, equiv, rtl and
-coverage. It failed ir (2.19% on VDD at ``u_part1`` and 2.38% on VSS at
-``u_part3`` against 1.9%) and levels, and slack only on the stale row
-``seaway:slack``, which is removed.
+coverage. Its levels check stayed open, as listed. It failed ir (2.19% on VDD at ``u_part1`` and 2.38% on VSS at
+``u_part3`` against 1.9%), and slack only on the stale row
+``seaway:slack``, which is removed. S21 caught 30 of 30 mutants of the
+current RTL at the top, S22 passed lvs on T12, and S23 passed every gate-level
+run of the top's synthesized netlist but timed out on rls_long of its final
+netlist, after which the remaining runs were skipped. Both configurations
+now double every time-out.
 
 
 S11, the whole sign-off run of P17, ended with SIGNOFF FAIL: 24 checks

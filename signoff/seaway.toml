@@ -4,6 +4,11 @@
 include = ["signoff/seaway.limits.toml", "signoff/seaway_bumps.toml"]
 design  = "design.json"
 
+# The gate-level run of rls_long timed out at 20 minutes with the machine
+# shared (S23), and every later run of that netlist was then skipped, so
+# every time-out is doubled, as at the partition.
+patience = 2
+
 # The partition's timing views and GDS come from its own back end. The top
 # reads its LEF cut back to the outline, and writes the typical view itself.
 [vars]
