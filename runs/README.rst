@@ -652,12 +652,12 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - ``excerpts/s19-seaway.txt``
    * - S20
-     - from 19:58
+     - 19:58 to 21:59
      - part (P21)
      - b92c2ec
-     - whole sign-off with the stale rows removed (folder ``seaway_part_s19``)
-     - see section 4
-     - see section 4
+     - whole sign-off, SIGNOFF PASS, 27 checks (folder ``seaway_part_s19``)
+     - slack passes, 72 of 72 items
+     - +4.2 ps
      - \-
      - \-
      - \-
@@ -725,7 +725,9 @@ to 1,627 s of the doubled time-out of 40 minutes), mutants caught 26 of 30
 branches, and ir read 0.33% on VDD and VSS. It failed gatesim, mutants and
 record only because ``signoff/pending`` still listed them, and a row under
 which nothing fails must be removed. It wrote ``runs/signoff.csv``. S20
-repeats the run without those rows.
+repeated the run without those rows and ended with SIGNOFF PASS: 27 checks
+passed, among them gatesim (24 of 24), mutants (26 of 30, 86.7%), drc, lvs,
+ir, slack and power, and its figures equal those of S18.
 
 S19, on T12, passed slack in every mode and corner (worst setup +3.0 ps in
 ``func`` at SS, from ``tone_out_ready``), electrical, clocks, sdc,
