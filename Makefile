@@ -161,23 +161,56 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # The sign-off command's function groups (mutants once, at the top, since
 # the partition is tested by the top's bench), the project's checks on their
 # test inputs, then both levels at full size through detailed routing with
-# the sign-off command's early and routing checks, and the equivalence of
-# each level's routed netlist. Misses listed in
-# signoff/pending and tb/pending leave a run open, not failed.
+# the sign-off command's early and routed checks, and the equivalence of
+# each level's routed netlist. Misses listed in signoff/pending and
+# tb/pending leave a run open, not failed.
+#
+# The function groups, the check cases, each early run and the partition's
+# routed checks run beside the layout stages that do not need them, so that
+# the top's layout and its routed checks set the time. The early runs cover
+# the constraints (constrained, exceptions, sdc), which routing leaves as
+# they were, so the routed runs take the layout's checks only.
 # Two whole sign-off runs, or one at more than four jobs, can fill 47 GB.
 SIGNOFF_JOBS ?= 4
+CI_JOBS      ?= 2
 CI_OUT       := $(BUILD)/signoff-ci
-ROUTED_CHECKS := constrained,exceptions,macros,grid,routing,slack
+ROUTED_CHECKS := macros,grid,routing,slack
+CI_STEPS     := ci-function ci-cases ci-part-early ci-part-routed ci-top-early ci-top-routed
+
+.PHONY: ci $(CI_STEPS) ci-part-place ci-part-back ci-top-place ci-top-back
 
 ci:
-	signoff run signoff/seaway_part.toml --only lock,design,bench --out $(CI_OUT)/part-function -j $(SIGNOFF_JOBS)
-	signoff run signoff/seaway.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function -j $(SIGNOFF_JOBS)
-	$(MAKE) check-cases
-	$(MAKE) part finish-part views-part check-part-route equiv-part-final
-	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(SIGNOFF_JOBS)
-	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(SIGNOFF_JOBS)
-	$(MAKE) finish-top check-top-final equiv-top-synth equiv-top-final
-	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(SIGNOFF_JOBS)
+	$(MAKE) -j6 --keep-going $(CI_STEPS)
+
+ci-function:
+	signoff run signoff/seaway_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part-function -j $(CI_JOBS)
+	signoff run signoff/seaway.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(CI_JOBS)
+
+ci-cases:
+	$(MAKE) -j1 check-cases
+
+ci-part-place:
+	$(MAKE) -j1 part
+
+ci-part-early: ci-part-place
+	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(CI_JOBS)
+
+ci-part-back: ci-part-place
+	$(MAKE) -j1 finish-part views-part check-part-route equiv-part-final
+
+ci-part-routed: ci-part-back
+	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(CI_JOBS)
+
+ci-top-place: ci-part-back
+	$(MAKE) -j1 place-top
+
+ci-top-early: ci-top-place
+	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(CI_JOBS)
+
+ci-top-back: ci-top-place
+	$(MAKE) -j1 finish-top check-top-final equiv-top-synth equiv-top-final
+
+ci-top-routed: ci-top-back
 	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
 
 # Every level from a clean build to GDS, the whole sign-off run of each, and
