@@ -173,6 +173,7 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # Two whole sign-off runs, or one at more than four jobs, can fill 47 GB.
 SIGNOFF_JOBS ?= 4
 CI_JOBS      ?= 2
+FUNCTION_JOBS ?= 3
 CI_OUT       := $(BUILD)/signoff-ci
 ROUTED_CHECKS := macros,grid,routing,slack
 CI_STEPS     := ci-function ci-cases ci-part-early ci-part-routed ci-top-early ci-top-routed
@@ -183,8 +184,8 @@ ci:
 	$(MAKE) -j6 --keep-going $(CI_STEPS)
 
 ci-function:
-	signoff run signoff/seaway_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part-function -j $(CI_JOBS)
-	signoff run signoff/seaway.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(CI_JOBS)
+	signoff run signoff/seaway_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part-function -j $(FUNCTION_JOBS)
+	signoff run signoff/seaway.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(FUNCTION_JOBS)
 
 ci-cases:
 	$(MAKE) -j1 check-cases
