@@ -63,6 +63,9 @@ foreach net {VDD VSS} first [list $bump_origin [expr {$bump_origin + $rail_offse
             incr pads
         }
     }
+    if {!$pads} {
+        error "bumps: no $net pad lies on the die"
+    }
     puts $sources "sources.$net = \[\n    [join $points ",\n    "],\n\]"
     puts [format "bumps: %s %d pads, %d feed points" $net $pads [llength $points]]
 }
