@@ -22,6 +22,15 @@ read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design seaway
 
+# The parasitics come before the constraints, because the port budgets take
+# their reference from the registers' mean clock arrival when the SDC is read.
+read_spef $::env(FLAT_TOP_SPEF)
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == seaway_part" *] {get_full_name $cell}]]
+foreach partition $partitions {
+    read_spef -path $partition $::env(FLAT_PART_SPEF)
+}
+puts "flat: [llength $partitions] partitions annotated, [llength [get_cells -hierarchical *]] cells"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
@@ -29,13 +38,6 @@ read_sdc $::env(SDC_FILE)
 # derate here too.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram*}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram*}]
-
-read_spef $::env(FLAT_TOP_SPEF)
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == seaway_part" *] {get_full_name $cell}]]
-foreach partition $partitions {
-    read_spef -path $partition $::env(FLAT_PART_SPEF)
-}
-puts "flat: [llength $partitions] partitions annotated, [llength [get_cells -hierarchical *]] cells"
 
 # ============================================================================
 # Slack
