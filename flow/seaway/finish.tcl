@@ -9,7 +9,7 @@ set reports $build/reports
 source flow/common/read_kit.tcl
 read_lef $::env(PART_LEF)
 read_liberty $::env(PART_LIB)
-read_db $build/4_route.odb
+read_db $build/4_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -105,17 +105,18 @@ stage_hooks     = $(sort $(wildcard tools/hooks/$(1).*.tcl))
 TOP_VIEWS      := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
 TOP_FINAL      := $(TOP)/final
 
-.PHONY: floorplan-top place-top cts-top route-top finish-top bumps-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top finish-top bumps-top
 
 floorplan-top: $(TOP)/1_floorplan.odb
 place-top: $(TOP)/2_place.odb
 cts-top: $(TOP)/3_cts.odb
 route-top: $(TOP)/4_route.odb
+eco-top: $(TOP)/4_eco.odb
 finish-top: $(TOP_FINAL)/seaway.def $(TOP_FINAL)/seaway.gds $(PART_TYP_LIB)
 bumps-top: signoff/seaway_bumps.toml
 
 # Every stage sees the partition's views, both corners where hold is repaired.
-TOP_STAGES     := $(TOP)/1_floorplan.odb $(TOP)/2_place.odb $(TOP)/3_cts.odb $(TOP)/4_route.odb $(TOP_FINAL)/seaway.def
+TOP_STAGES     := $(TOP)/1_floorplan.odb $(TOP)/2_place.odb $(TOP)/3_cts.odb $(TOP)/4_route.odb $(TOP)/4_eco.odb $(TOP_FINAL)/seaway.def
 $(TOP_STAGES): private export PART_LEF := $(PART_LEF)
 $(TOP_STAGES): private export PART_LIB := $(PART_SLOW_LIB)
 $(TOP_STAGES): private export PART_FAST_LIB := $(PART_FAST_LIB)
@@ -154,7 +155,16 @@ $(TOP)/route.stamp: $(TOP)/3_cts.odb FORCE
 $(TOP)/4_route.odb: $(TOP)/route.stamp
 	$(call run_layout,seaway,4_route,$(TOP_FLOW)/route.tcl,$(TOP_SDC))
 
-$(TOP)/finish.stamp: $(TOP)/4_route.odb FORCE
+# The last violations are mended on the routed database from the ECO list.
+$(TOP)/eco.stamp: $(TOP)/4_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,eco.tcl eco.txt) $(call stage_hooks,4_eco),$(TOOL_VERSIONS) $(THREADS))
+
+$(TOP)/4_eco.odb: $(TOP)/eco.stamp
+	$(call run_layout,seaway,4_eco,$(TOP_FLOW)/eco.tcl,$(TOP_SDC))
+
+$(TOP)/4_eco.odb: export ECO_LIST = $(TOP_FLOW)/eco.txt
+
+$(TOP)/finish.stamp: $(TOP)/4_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(call stage_hooks,5_finish),$(TOOL_VERSIONS) $(THREADS))
 
 $(TOP_FINAL)/seaway.def: $(TOP)/finish.stamp
