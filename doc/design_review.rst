@@ -199,7 +199,8 @@ The findings of the first review are listed in the following table.
      - The share is 0.5% in the partition and 1.9% in the top. Each bump is
        modelled as a 16 um pad on M9, fed at several points of the straps
        under it.
-     - Open: ir figures of the sign-off command at both levels.
+     - ir of the sign-off command: 0.33% in the partition (S20), 1.61% on
+       VDD and 1.59% on VSS in the top (S25, layout T13).
 
 =============================
 3. Findings of the fixed plan

@@ -101,8 +101,17 @@ nothing below them.
 The static IR limit is 3% a rail at 1.25 times the workload's power, which is
 2.4% at the workload's power. The block's levels share it as 1.9% in the top
 and 0.5% in each partition. The chip's drop up to the bumps is not part of
-this budget. The estimated power is about 300 mW at TT and the workload rate,
-an estimate on typical memory views that is not measured yet.
+this budget.
+
+Below the pads the top's grid has a VDD and a VSS strap on M7 every 10.8 um,
+over the partitions too, M8 straps that alternate VDD and VSS every 3 um over
+the whole die, and on M9 three 3.2 um straps under each pad with a 1.6 um
+strap of the same rail in each gap between pad columns. A partition takes
+its supply from the M7 straps that cross its M6 pins. The sign-off command
+reads a static drop of 1.61% on VDD and 1.59% on VSS in the top (run S25)
+and 0.33% in the partition (run S20). The top's power on the workload at TT
+is 582 mW (run S19), of which the six partitions take 556 mW. It rests on
+the memories' typical views and is an estimate.
 
 =====================
 5. Clocks and resets

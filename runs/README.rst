@@ -13,7 +13,8 @@ Seaway-SIC run table
 The partition ``seaway_part`` and the top ``seaway`` are laid out by the
 repository's flow, each in a build folder of its own, and the routed layouts
 that decided something are checked by the sign-off command. All runs were
-made on 2026-12-22, and every time below is UTC.
+made on 2026-12-22 up to S23 and on 2026-12-23 from S24, and every time
+below is UTC.
 
 The synthesis of each level is P00 and T00. Layout runs of the partition are
 numbered P01 to P16 as in the partition's run log, layout runs of the top T01
@@ -46,6 +47,13 @@ commit 96a6762, and its sign-off runs read that folder. S16 and S17 were
 stopped: S16 once its first mode had been read, and S17 when it and S18
 together left 2 GB of the machine's 47 GB free, since two whole runs at a
 top and a partition do not fit side by side.
+
+On 2026-12-23 the same machine went on in the main build folder. T13 is the
+top with a dense M8 and M9 grid, S25 its whole sign-off run, and F03 its
+flat timing. T14 and T13e were built in a copy of that folder (``build-t14``)
+beside S25, so that S25's inputs stayed as they were: T14 tried a wire cut in
+the route stage and was not kept, and T13e is T13 with the routed ECO stage.
+The main build folder was brought to T13e once S25 had ended.
 
 ================
 2. Run table
@@ -695,6 +703,94 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``excerpts/s19-seaway.txt``
+   * - S24
+     - 01:08 to 01:50
+     - top (T12)
+     - 96a6762
+     - ir alone, stopped after VDD: 2.19%, as in S19
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-t13-grid.rst``
+   * - T13
+     - 01:24 to 01:34
+     - top
+     - 96a6762
+     - extracted, merged GDS (flow 948072d, dense M8 and M9 grid)
+     - 0.0 ps / 0 (ext.)
+     - +9.2 ps SS, +5.2 ps FF (ext.)
+     - not measured
+     - 0
+     - hold cells 6.53%
+     - ``top-t13-grid.rst``
+   * - S25
+     - 01:54 to 04:33 (stopped)
+     - top (T13)
+     - 96a6762
+     - whole sign-off, stopped during drc and mutants: 24 checks pass, electrical fails on one pin
+     - 0 ps worst, no end fails in any mode or corner
+     - +9.3 ps (FF)
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s25-seaway.txt``
+   * - F03
+     - 03:03 to 03:09
+     - top (T13)
+     - 96a6762
+     - flat timing, every mode and corner (commit e6a82d3)
+     - -19.0 ps / -25.9 ps (SS, func); 0.0 ps FF
+     - +0.8 ps SS, +5.2 ps FF
+     - \-
+     - \-
+     - \-
+     - ``top-t13-grid.rst``
+   * - T14
+     - 03:20 to 03:27
+     - top
+     - 96a6762
+     - route stage redone with wires cut at 100 um, not kept
+     - -6.6 ps / -23.8 ps (ext.)
+     - +10.3 ps SS, +4.5 ps FF (ext.)
+     - not measured
+     - 0
+     - 1,391 buffers more; hold cells 6.75%
+     - ``top-t13-grid.rst``
+   * - T13e
+     - 03:56 to 03:59
+     - top
+     - 96a6762
+     - T13 with the routed ECO stage (``rebuffer1627`` to BUFx16f)
+     - 0.0 ps / 0 (ext.)
+     - equal to T13
+     - \-
+     - 0
+     - equal to T13
+     - ``top-t13-grid.rst``
+   * - S26
+     - 04:00 to 05:10
+     - top (T13e)
+     - 96a6762
+     - electrical and slack alone: 25 of 25 and 78 of 78, worst slew 315.7 ps (SS)
+     - 0 ps worst, no end fails in any mode or corner
+     - +9.3 ps (FF)
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s25-seaway.txt``
+   * - S27
+     - from 04:36
+     - top (T13e)
+     - 96a6762
+     - drc and levels alone at 12 jobs: 1,056 windows, about six a minute; not ended at the landing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-t13-grid.rst``
 
 ==============
 3. Estimates
@@ -717,6 +813,15 @@ paths, which do not touch a memory.
 =================
 4. Ends of runs
 =================
+
+S25, the whole sign-off run of T13, was stopped at 04:33 during drc and
+mutants. By then 24 checks had passed, among them slack in every mode and
+corner (no end fails, hold +9.3 ps at FF), ir (1.61% on VDD and 1.59% on VSS
+against 1.9%), gatesim (24 of 24), lvs, routing, equiv, rtl, coverage,
+crossings, clocks, sdc, constrained and exceptions. It failed electrical on
+one pin (``rebuffer10705/A``, 346 ps of slew against 320 ps at SS), which the
+routed ECO of T13e mends (S26). drc, mutants, levels and record had not
+ended. S27 runs drc and levels alone on T13e.
 
 S18, the whole sign-off run of P21, ended with SIGNOFF FAIL, but every
 check that it judged passed: gatesim passed 24 of 24 runs (rls_long took up
