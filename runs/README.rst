@@ -791,6 +791,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``top-t13-grid.rst``
+   * - F04
+     - 05:13 to 05:23
+     - top (T13e)
+     - 96a6762
+     - flat timing, every mode and corner, skew and scan shift: equal to F03
+     - -19.0 ps / -25.9 ps (SS, func); 0.0 ps FF
+     - +0.8 ps SS, +5.2 ps FF
+     - \-
+     - \-
+     - \-
+     - ``top-t13-grid.rst``
 
 ==============
 3. Estimates

@@ -122,7 +122,10 @@ register (``u_part4/p_ceiling[6]``, 754.7 ps early at SS), because the
 partitions' 82,674 registers take part in the mean, while the sign-off slack
 check times the partitions by their views and takes the mean over the top's
 registers. S25's slack check passes both ports. The miss is listed in
-``signoff/pending`` under the key ``flat_timing``.
+``signoff/pending`` under the key ``flat_timing``. F04 repeated flat timing
+and skew on T13e from 05:13 to 05:23 with the same figures, and the scan
+shift passed all 32 chains of T13e's netlists, as did layout checks (10 of
+10) and the equivalence of T13e's netlist with the synthesized one.
 
 =====================
 6. Electrical miss
