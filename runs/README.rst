@@ -53,7 +53,7 @@ top with a dense M8 and M9 grid, S25 its whole sign-off run, and F03 its
 flat timing. T14 and T13e were built in a copy of that folder (``build-t14``)
 beside S25, so that S25's inputs stayed as they were: T14 tried a wire cut in
 the route stage and was not kept, and T13e is T13 with the routed ECO stage.
-The main build folder was brought to T13e once S25 had ended.
+The main build folder was brought to T13e once S25 had been stopped.
 
 ================
 2. Run table
@@ -781,10 +781,10 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - ``excerpts/s25-seaway.txt``
    * - S27
-     - from 04:36
+     - 04:36 to 06:42
      - top (T13e)
      - 96a6762
-     - drc and levels alone at 12 jobs: 1,056 windows, about six a minute; not ended at the landing
+     - drc and levels alone at 12 jobs: drc passes, 3 of 3 items (1,056 of 5,280 windows drawn), levels passes
      - \-
      - \-
      - \-
@@ -832,7 +832,8 @@ against 1.9%), gatesim (24 of 24), lvs, routing, equiv, rtl, coverage,
 crossings, clocks, sdc, constrained and exceptions. It failed electrical on
 one pin (``rebuffer10705/A``, 346 ps of slew against 320 ps at SS), which the
 routed ECO of T13e mends (S26). drc, mutants, levels and record had not
-ended. S27 runs drc and levels alone on T13e.
+ended. S27 ran drc and levels alone on T13e and passed both, so every check
+of the top has passed on T13 or T13e, but not in one whole run.
 
 S18, the whole sign-off run of P21, ended with SIGNOFF FAIL, but every
 check that it judged passed: gatesim passed 24 of 24 runs (rls_long took up

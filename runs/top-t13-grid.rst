@@ -172,6 +172,7 @@ electrical and slack groups alone are run S26: electrical passes 25 of 25
 items (worst slew 315.7 ps, at ``rebuffer26479/A``, against 320 ps) and
 slack 78 of 78. S25 was stopped at 04:33 during drc and mutants, because its
 drc had read 72 of 1,056 windows in two hours beside the other groups. S27
-runs drc and levels alone on T13e at twelve jobs, about six windows a
-minute, and had not ended at the landing. The mutants of the same RTL and
+ran drc and levels alone on T13e at twelve jobs from 04:36 to 06:42 and
+passed both (drc 3 of 3 items on 1,056 of the die's 5,280 windows, the
+sample that the command draws). The mutants of the same RTL and
 bench were caught 30 of 30 in S21, and S25 did not reach their end.
