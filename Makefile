@@ -180,39 +180,57 @@ CI_STEPS     := ci-function ci-cases ci-part-early ci-part-routed ci-top-early c
 
 .PHONY: ci $(CI_STEPS) ci-part-place ci-part-back ci-top-place ci-top-back
 
+# Each step leaves a mark in $(CI_STEPS_DIR) when all its commands pass, and
+# the last lines of the log say which steps did, since the steps' outputs
+# interleave.
+CI_STEPS_DIR := $(CI_OUT)/steps
+ci_passed     = @touch $(CI_STEPS_DIR)/$@
+
 ci:
-	$(MAKE) -j6 --keep-going $(CI_STEPS)
+	@rm -rf $(CI_STEPS_DIR) && mkdir -p $(CI_STEPS_DIR)
+	@$(MAKE) -j6 --keep-going $(CI_STEPS); status=$$?; \
+	  for step in $(CI_STEPS); do \
+	    if [ -f $(CI_STEPS_DIR)/$$step ]; then echo "PASS ci step $$step"; else echo "FAIL ci step $$step"; fi; \
+	  done; exit $$status
 
 ci-function:
 	signoff run signoff/seaway_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part-function -j $(FUNCTION_JOBS)
 	signoff run signoff/seaway.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(FUNCTION_JOBS)
+	$(ci_passed)
 
 ci-cases:
 	$(MAKE) -j1 check-cases
+	$(ci_passed)
 
 ci-part-place:
 	$(MAKE) -j1 part
 
 ci-part-early: ci-part-place
 	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(CI_JOBS)
+	$(ci_passed)
 
 ci-part-back: ci-part-place
 	$(MAKE) -j1 finish-part views-part check-part-route equiv-part-final
 
 ci-part-routed: ci-part-back
 	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(CI_JOBS)
+	$(ci_passed)
 
+# The top's early run reads the partition's typical view, which finish-top
+# would otherwise write only after the top is routed.
 ci-top-place: ci-part-back
-	$(MAKE) -j1 place-top
+	$(MAKE) -j1 place-top views-part-typical
 
 ci-top-early: ci-top-place
 	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(CI_JOBS)
+	$(ci_passed)
 
 ci-top-back: ci-top-place
 	$(MAKE) -j1 finish-top check-top-final equiv-top-synth equiv-top-final
 
 ci-top-routed: ci-top-back
 	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
+	$(ci_passed)
 
 # Every level from a clean build to GDS, the whole sign-off run of each, and
 # the project's own checks of the targets that the command does not measure.
