@@ -76,7 +76,7 @@
    "+test=pairing",
    "+test=bist",
    "+test=bist_fault +sram_fault=u_part3.u_",
-   "+test=tap",
+   "+test=tap +sram_fault=u_part",
    "+test=resets",
    "+test=apb"
   ],

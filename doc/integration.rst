@@ -234,8 +234,9 @@ are lost. ``tone_in_ready`` is low from the request to the end of the run.
 ---------------
 
 The procedures above are exercised by runs of the top-level testbench, whose
-results on the RTL of commit 73859d6 are listed in the following table. None
-has been run on a routed netlist yet.
+results on the RTL of commit 96a6762 are listed in the following table. The
+sign-off command's gate-level group runs the same tests on the synthesized and
+routed netlists of the top.
 
 ==============  ===========================================================  ======
 Run             Content                                                      RTL
@@ -243,7 +244,9 @@ Run             Content                                                      RTL
 ``bist``        BIST from APB and from the TAP in mid-traffic, after each    passes
                 beat of a tone
 ``bist_fault``  BIST flags exactly the nine corrupted macros of ``u_part3``   passes
-``tap``         IDCODE, BYPASS, BIST from the TAP, ``trst_n`` with TCK       passes
+``tap``         IDCODE, BYPASS, BIST from the TAP with all 54 macros         passes
+                corrupted (every flag in the TAP status, ``BIST_STATUS``,
+                ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``), ``trst_n`` with TCK
                 stopped and an IDCODE scan from the first edge after it
 ``resets``      each reset alone in mid-traffic, and an access in the first  passes
                 cycle after each release

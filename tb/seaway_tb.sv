@@ -2174,9 +2174,11 @@ module seaway_tb;
   task automatic run_tap();
     logic [63:0] value;
     logic [63:0] pattern;
+    logic [53:0] wanted;
     int          start;
     bit          tdo;
     start_up();
+    wanted = fault_flags(fault_pattern);
 
     // IDCODE after the power-on reset, then by instruction
     tap_idle_step();
@@ -2208,7 +2210,8 @@ module seaway_tb;
     tap_reset_by_tms();
     tap_read_idcode("tap idcode");
 
-    // BIST through the TAP, with APB reading the same controller
+    // BIST through the TAP, with APB reading the same controller. The tap
+    // run corrupts every macro through +sram_fault, so all 54 flags must rise.
     tap_instruction(IR_BIST);
     tap_scan_dr(56, 64'h0, value);
     expect_equal("tap bist", "status before any run", value[55:0], 64'h0);
@@ -2218,8 +2221,10 @@ module seaway_tb;
       wait_cycles(400);
       tap_scan_dr(56, 64'h0, value);
     end while (!(value[1] && !value[0]) && cycle - start < 40000);
-    expect_equal("tap bist", "status after the run", value[55:0], 64'h2);
-    expect_register("tap bist", "BIST_STATUS", REG_BIST_STATUS, 32'h2);
+    expect_equal("tap bist", "status after the run", value[55:0], {8'h0, wanted, 2'b10});
+    expect_register("tap bist", "BIST_STATUS", REG_BIST_STATUS, {29'h0, |wanted, 2'b10});
+    expect_register("tap bist", "BIST_FAIL_LO", REG_BIST_FAIL_LO, wanted[31:0]);
+    expect_register("tap bist", "BIST_FAIL_HI", REG_BIST_FAIL_HI, 32'(wanted[53:32]));
 
     // trst_n with TCK stopped in Shift-DR. TMS 0, 1, 0, 0 from the first
     // rising edge after the release reaches Shift-DR for an IDCODE scan.
