@@ -802,6 +802,39 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``top-t13-grid.rst``
+   * - C01
+     - 08:05 to 09:25
+     - both
+     - 96a6762
+     - the steps of make ci beside the layouts, on the main build: function groups, check cases and early runs of both levels all pass; the top's early run stops on a missing typical view when that view is taken away
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - S28
+     - 08:10 to 11:21
+     - top (T13e)
+     - 96a6762
+     - whole sign-off run at 8 jobs: SIGNOFF FAIL, 29 checks pass, record fails (no row of the top in ``signoff.csv``); drc 1,056 windows, mutants 30 of 30 and control 16 of 20
+     - 0 ps worst, no end fails in any mode or corner
+     - +9.3 ps (FF)
+     - \-
+     - 0
+     - 15,591 um2 cells
+     - ``excerpts/s28-seaway.txt``
+   * - S29
+     - 09:57 to 10:38
+     - both
+     - 96a6762
+     - lock, design, bench, coverage and mutants of the bench of 8fbaa33: all pass, mutants 30 of 30 and control 18 of 20 at the top, bench and coverage of the partition pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ==============
 3. Estimates
@@ -824,6 +857,22 @@ paths, which do not touch a memory.
 =================
 4. Ends of runs
 =================
+
+S28, the whole sign-off run of T13e, ended with SIGNOFF FAIL on the record
+check alone: ``runs/signoff.csv`` held no row of the top, which only a run
+with ``--record`` writes. Its other 29 checks passed, drc on the 1,056
+windows drawn (3 h 17 min at eight jobs, most of the run) and mutants 30 of
+30. Its mutant group left four control mutants alive (16 of 20, at least 14
+needed). The tap run of the bench now corrupts every macro and checks all 54
+BIST flags, which catches two of them (S29). The reset value of
+``bist_write`` in ``seaway_sram_64x256`` is seen by no port, because the
+register is read only while ``bist_mode``, which shares its reset, is set.
+A property check of the good against the changed memory collar, run once on
+a scratch copy that the project does not keep, found no difference at the
+macro pins, ``bist_fail`` or ``rdata``.
+The early ``init_done`` of one partition (``u_part2``) only moves the
+increments of ``OBS_DROPPED`` by up to five cycles, since ``tone_in_ready``
+waits for every partition. Both are left as survivors.
 
 S25, the whole sign-off run of T13, was stopped at 04:33 during drc and
 mutants. By then 24 checks had passed, among them slack in every mode and
