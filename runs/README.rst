@@ -835,6 +835,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - \-
+   * - S30
+     - 11:38 to 13:46
+     - top (T13e)
+     - 96a6762
+     - whole sign-off run at 12 jobs with ``--record`` on the bench of 8fbaa33: SIGNOFF PASS, 29 checks pass, record writes the top's 18 figures
+     - 0 ps worst, no end fails in any mode or corner
+     - +9.3 ps (FF)
+     - \-
+     - 0
+     - 15,591 um2 cells
+     - ``excerpts/s30-seaway.txt``
 
 ==============
 3. Estimates
@@ -857,6 +868,12 @@ paths, which do not touch a memory.
 =================
 4. Ends of runs
 =================
+
+S30, the whole sign-off run of T13e with ``--record``, ended with SIGNOFF
+PASS: 29 checks passed, and record wrote the top's figures to
+``runs/signoff.csv`` in place of comparing them. Its drc took 2 h 7 min
+at twelve jobs, and its mutant group caught 30 of 30 and 18 of 20 in control
+logic on the bench of 8fbaa33.
 
 S28, the whole sign-off run of T13e, ended with SIGNOFF FAIL on the record
 check alone: ``runs/signoff.csv`` held no row of the top, which only a run
