@@ -112,3 +112,9 @@ min = 92.0
 figure = "latency_overhead_cycles"
 value = "bench_max_latency_cycles - 256.0 / bench_lanes"
 max = 26.0
+
+# outline: the L around six partitions of the 63% outline, with 12 um
+# channels and the notch at 70% of the width and 60% of the height
+[[goal]]
+figure = "die_area_um2"
+max = 505500.0

@@ -26,3 +26,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 63% utilization: the routed cells (10,954 um2) and memories
+# (11,008 um2) of the frozen RTL over 0.63 give 34,860 um2
+[[goal]]
+figure = "die_area_um2"
+min = 34300.0
+max = 35000.0
