@@ -118,7 +118,7 @@ $(TOP)/cell_counts.rst: $(TOP)/synth/seaway.v scripts/cell_counts.py
 
 # Floorplan, scan and size targets on the placed partition
 check-part: $(PART)/2_place.odb
-	$(PYTHON) scripts/check_layout.py floorplan,slvt,hold --level seaway_part \
+	$(PYTHON) scripts/check_layout.py floorplan,slvt,hold --placed --level seaway_part \
 	  --def $(PART)/2_place.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --chains $(PART)/reports/scan_chains.txt
 

@@ -17,10 +17,16 @@ from collections import defaultdict
 UTILIZATION_PCT = 63.0
 
 # The floorplan sizes the core for the synthesized cells, their scan growth
-# and 12% more for tree, hold and repair buffers, and rounds the side up to
-# 0.54 um. The allowance is about 3.4 points of the core and the rounding
-# 0.4, so a placed or routed partition stays within 4 points of the target.
-UTILIZATION_TOLERANCE = 4.0
+# and the measured growth to the routed cells, and rounds the side up to
+# 0.54 um, which lowers the routed share by up to 0.36 points. Repair moved
+# the routed cells by 0.14 points of the core between two layouts of one
+# netlist, so the routed partition must lie within half a point.
+UTILIZATION_TOLERANCE = 0.5
+
+# Placement holds all but the tree, hold and repair cells of the later
+# stages, 2.5% of the routed cells (10,637 of 10,904 um2 in layout P22), or
+# 0.8 points of the core.
+UTILIZATION_PLACED_PCT = 62.2
 
 CHANNEL_MAX_UM = 12.0
 NOTCH_PCT = (70.0, 60.0)
@@ -325,11 +331,11 @@ def utilization(design, lef, results, target, tolerance, flow_dir):
     share = 100.0 * (cells + macros) / core
     beside = 100.0 * cells / (core - macros)
     faults = []
-    if setting is None or abs(100.0 * setting - target) > 1e-6:
+    if setting is None or abs(100.0 * setting - UTILIZATION_PCT) > 1e-6:
         faults.append(f"the floorplan aims at {setting} in {flow_dir}")
     results.report("utilization", abs(share - target) <= tolerance and not faults,
                    f"{share:.1f}% (cells {cells:.0f} + macros {macros:.0f} um2 over core {core:.0f} um2) "
-                   f"against {target:.0f}% +/- {tolerance:.0f}; cells beside the macros {beside:.1f}%", faults)
+                   f"against {target:.1f}% +/- {tolerance:.1f}; cells beside the macros {beside:.1f}%", faults)
 
 
 def keepouts(design, lef, results, flow_dir):
@@ -842,7 +848,8 @@ def main():
     parser.add_argument("--chain-count", type=int)
     parser.add_argument("--flow", help="stage scripts of the level (default flow/LEVEL)")
     parser.add_argument("--hold-pattern", default=HOLD_NAME, help="names of the hold buffers")
-    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT)
+    parser.add_argument("--utilization", type=float, help="target share in percent")
+    parser.add_argument("--placed", action="store_true", help="a placed layout: the placed share is the target")
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE)
     args = parser.parse_args()
 
@@ -871,7 +878,8 @@ def main():
         if check not in checks:
             continue
         if check == "utilization":
-            utilization(design, lef, results, args.utilization, args.tolerance, flow_dir)
+            target = args.utilization or (UTILIZATION_PLACED_PCT if args.placed else UTILIZATION_PCT)
+            utilization(design, lef, results, target, args.tolerance, flow_dir)
         elif check == "outline":
             outline(design, lef, results)
         elif check == "keepouts":

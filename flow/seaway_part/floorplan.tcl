@@ -19,10 +19,13 @@ set dbu [$block getDefUnits]
 # ============================================================================
 
 # The side follows from the netlist: its cells, the growth of every flip-flop
-# into its scan twin, 12% for tree, hold and repair buffers (a fifth of the
-# instances, but small ones), and the memories, all at 63% of the core.
+# into its scan twin, an allowance for the tree, hold and repair cells that
+# the flow adds, and the memories, all at 63% of the core. The allowance is
+# the growth measured from the synthesized cells with their scan growth
+# (10,208 um2) to the routed cells (10,954 um2) of layout P21, 7.3%
+# (specification, Floorplan, Partition).
 set target_utilization 0.63
-set buffer_allowance   0.12
+set buffer_allowance   0.073
 
 set cell_area  0.0
 set macro_area 0.0

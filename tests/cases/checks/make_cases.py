@@ -80,11 +80,13 @@ class Layout:
 # ============================================================================
 
 # One 64x256 memory in FN on the west edge faces its pins east into a band
-# of 18.75 um. The memory alone fills 64% of the core.
+# of 19.75 um. The memory and the cells fill 63% of the core.
 
 
 def partition(fault=None):
-    width = 80.0 if fault == "sparse" else 52.0
+    # A loose partition is sized as the old rule gave it, 1.5 points under
+    # the target, which passes a tolerance of 4 points.
+    width = {"sparse": 80.0, "loose": 54.3}.get(fault, 53.0)
     layout = Layout("seaway_part", [(0, 0), (width, 0), (width, 46.8), (0, 46.8)])
     layout.cell("u_ram", "fakeram7_64x256", 0, 0, "N" if fault == "rotated" else "FN")
 
@@ -323,7 +325,7 @@ def main():
     write("part.def", good)
     write("part_truncated.def", good[:6])
     write("part_chains.txt", chains)
-    for fault in ("sparse", "halo", "rotated", "pins", "layers", "slvt", "hold", "cut", "no_lockup",
+    for fault in ("sparse", "loose", "halo", "rotated", "pins", "layers", "slvt", "hold", "cut", "no_lockup",
                   "synchronizer", "unbalanced"):
         text, chains = partition(fault)
         write(f"part_{fault}.def", text)

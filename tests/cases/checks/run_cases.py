@@ -17,6 +17,7 @@ CASES = [
     ("part_missing", "seaway_part", "missing.def", None, "utilization", "inputs"),
     ("part_truncated", "seaway_part", "part_truncated.def", None, "utilization", "inputs"),
     ("part_sparse", "seaway_part", "part_sparse.def", None, "utilization", "utilization"),
+    ("part_loose", "seaway_part", "part_loose.def", None, "utilization", "utilization"),
     ("part_halo", "seaway_part", "part_halo.def", None, "keepouts", "keep-outs"),
     ("part_rotated", "seaway_part", "part_rotated.def", None, "macros", "macros"),
     ("part_pins", "seaway_part", "part_pins.def", None, "pins", "pin sides"),
