@@ -34,6 +34,9 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 write_timing_model -library_name seaway_part_$corner -cell_name seaway_part \
     $views/seaway_part_$corner.lib
 
+source flow/common/insertion.tcl
+write_insertion $views/seaway_part_$corner.clock
+
 # ============================================================================
 # Physical view
 # ============================================================================

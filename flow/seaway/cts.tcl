@@ -27,9 +27,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 stage_hook constraints
 
-# The platform prices clock wires at 51 ohm/um, but the trees run on M5 and
-# above, so M5's own values are taken.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated as extraction will find them (constraints hook).
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -47,39 +45,22 @@ proc database_units {value} {
 # Partition insertion delay
 # ============================================================================
 
-# Each view states the partition's own tree from its clk pin to its
-# registers as a clock tree path, in a table over the pin's slew. The
-# partition drivers give the pin about 20 ps of slew, where it is read.
-set pin_slew 20.0
-
-proc tree_insertion {library} {
-    set channel [open $library]
+# A partition's registers see the clock at its pin plus the mean insertion
+# of its own tree, which the views give for each corner beside the timing
+# view.
+proc view_insertion {library} {
+    set channel [open [file rootname $library].clock]
     set text [read $channel]
     close $channel
-    set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
-    if {![regexp $pattern $text -> template values]} {
-        error "cts: no clock tree path in $library"
+    if {![regexp {mean_ps\s+(-?[0-9.]+)} $text -> mean] || $mean <= 0} {
+        error "cts: no mean insertion beside $library"
     }
-    set values [split $values ,]
-    if {[llength $values] == 1} {
-        return [lindex $values 0]
-    }
-    set template_pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template]
-    if {![regexp $template_pattern $text -> index]} {
-        error "cts: no template $template in $library"
-    }
-    set index [split $index ,]
-    for {set k 1} {$k < [llength $index] - 1 && [lindex $index $k] < $::pin_slew} {incr k} {}
-    set x0 [lindex $index [expr {$k - 1}]]
-    set x1 [lindex $index $k]
-    set y0 [lindex $values [expr {$k - 1}]]
-    set y1 [lindex $values $k]
-    expr {$y0 + ($y1 - $y0) * ($::pin_slew - $x0) / ($x1 - $x0)}
+    return $mean
 }
 
 set insertion [dict create \
-    slow [tree_insertion $::env(PART_LIB)] \
-    fast [tree_insertion $::env(PART_FAST_LIB)]]
+    slow [view_insertion $::env(PART_LIB)] \
+    fast [view_insertion $::env(PART_FAST_LIB)]]
 puts [format "cts: partition insertion %.1f ps slow, %.1f ps fast" \
           [dict get $insertion slow] [dict get $insertion fast]]
 
@@ -112,7 +93,6 @@ clock_tree_synthesis \
     -max_skew 40
 
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # The tree's entry: every load of the port's net
@@ -320,6 +300,18 @@ for {set round 0} {$round < $most_delays} {incr round} {
 }
 puts [format "cts: %d delay buffers after %d rounds" [llength $delays] $round]
 
+# The registers that launch to the tone, observation and register ports go
+# to the mean arrival, which the output budgets count from.
+source flow/common/port_clock.tcl
+set register_mean [mean [register_arrivals $register_pins slow]]
+clock_port_registers $block [expr {$register_mean - 10.0}] 5.0 20.0
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+source flow/seaway/scan_order.tcl
+
 # ----------------------------------------------------------------------------
 # APB and TAP clocks
 # ----------------------------------------------------------------------------
@@ -376,7 +368,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
 read_sdc $::env(SDC_FILE)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 

@@ -46,14 +46,13 @@ report_worst_slack -min -digits 1 >> $reports/route_global_wns.txt
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Hold is only repaired where it fails here, with the buffers capped at 1%
-# of the cells. Uncapped, a few ends within a picosecond of the limit took
-# 10,000 buffers along the collector's scan chains. The repair on the
-# extracted wires after detailed routing closes what is left.
+# Hold is left to the repair on the extracted wires after detailed routing.
+# On global routes the fast corner read the tone input registers' clock
+# late, and hold buffers added here left those inputs up to 30 ps over
+# their hold limit and 8 ps short of setup once extracted.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0 -max_buffer_percent 1 -warn_on_max_buffer_count
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 

@@ -359,5 +359,8 @@ close $part_report
 close $lockup_report
 close $report
 
+# The clock tree stage reorders the chains from this order.
+file copy -force $::env(BUILD_DIR)/reports/scan_chains.txt $::env(BUILD_DIR)/reports/scan_chains_place.txt
+
 set lengths [lmap members $chains {llength $members}]
 puts "scan_stitch: $chain_count top chains of [join $lengths {, }] flops, $domain_lockups lockup latches between clocks"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 TOP_FLOW       := flow/seaway
-TOP_COMMON     := $(addprefix flow/common/,read_kit.tcl dont_use.tcl scan_swap.tcl) tools/layout_stage.tcl
+TOP_COMMON     := $(addprefix flow/common/,read_kit.tcl dont_use.tcl scan_swap.tcl port_clock.tcl) tools/layout_stage.tcl
 
 # ============================================================================
 # Partition views
@@ -35,6 +35,8 @@ PART_LEF       := $(PART_VIEWS)/seaway_part.lef
 PART_SLOW_LIB  := $(PART_VIEWS)/seaway_part_slow.lib
 PART_FAST_LIB  := $(PART_VIEWS)/seaway_part_fast.lib
 PART_TYP_LIB   := $(TYP_VIEWS)/seaway_part_typical.lib
+PART_SLOW_CLOCK := $(PART_SLOW_LIB:.lib=.clock)
+PART_FAST_CLOCK := $(PART_FAST_LIB:.lib=.clock)
 
 # view_libs VT,CORNER
 view_libs       = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
@@ -47,7 +49,7 @@ TYP_LIBS       := $(foreach vt,$(VT_FLAVOURS),$(call view_libs,$(vt),TT))
 
 .PHONY: views-part-early views-part-typical
 
-views-part-early: $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_TYP_LIB)
+views-part-early: $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_TYP_LIB) $(PART_SLOW_CLOCK) $(PART_FAST_CLOCK)
 views-part-typical: $(PART_TYP_LIB)
 
 # The views are written from constraints without the input driver, which a
@@ -57,7 +59,7 @@ $(TYP_VIEWS)/seaway_part.sdc: $(PART_SDC)
 	grep -v '^ *set_driving_cell' $< > $@
 
 $(TYP_VIEWS)/views.stamp: $(PART_VIEW_DB) $(TYP_VIEWS)/seaway_part.sdc FORCE
-	$(call stamp,$@,$< $(TYP_VIEWS)/seaway_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/clip_lef.tcl $(TOP_COMMON) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS),$(TOOL_VERSIONS) $(PART_VIEW_SOURCE))
+	$(call stamp,$@,$< $(TYP_VIEWS)/seaway_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/clip_lef.tcl flow/common/insertion.tcl $(TOP_COMMON) $(SLOW_LIBS) $(FAST_LIBS) $(TYP_LIBS),$(TOOL_VERSIONS) $(PART_VIEW_SOURCE))
 
 # The typical view, which the partition's back end does not write
 $(PART_TYP_LIB): $(TYP_VIEWS)/views.stamp
@@ -67,7 +69,7 @@ $(PART_TYP_LIB): private export ABSTRACT_CORNER := typical
 $(PART_TYP_LIB): private export ABSTRACT_LIBS = $(TYP_LIBS) $(MACRO_LIBS)
 $(PART_TYP_LIB): private export ABSTRACT_SPEF = $(if $(filter final,$(PART_VIEW_SOURCE)),$(PART_SPEF))
 
-VIEW_FILES     := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_TYP_LIB)
+VIEW_FILES     := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_TYP_LIB) $(PART_SLOW_CLOCK) $(PART_FAST_CLOCK)
 $(VIEW_FILES): private export ABSTRACT_SOURCE = $(PART_VIEW_DB)
 $(VIEW_FILES): private export ABSTRACT_DIR = $(TYP_VIEWS)
 $(VIEW_FILES): private export ABSTRACT_TREE = $(if $(and $(filter early,$(PART_VIEW_SOURCE)),$(filter 2_place,$(ABSTRACT_STAGE))),0,1)
@@ -83,17 +85,17 @@ $(PART_LEF): $(PART_VIEWS)/seaway_part.lef $(TOP_FLOW)/clip_lef.tcl
 	tclsh $(TOP_FLOW)/clip_lef.tcl $< $@
 else
 # One session a corner, so that neither view takes the other's delays.
-$(PART_LEF) $(PART_SLOW_LIB) &: $(PART_VIEWS)/views.stamp
+$(PART_LEF) $(PART_SLOW_LIB) $(PART_SLOW_CLOCK) &: $(PART_VIEWS)/views.stamp
 	$(call run_layout,seaway,views_slow,$(TOP_FLOW)/abstract.tcl,$(PART_VIEWS)/seaway_part.sdc)
 
-$(PART_LEF) $(PART_SLOW_LIB): private export ABSTRACT_CORNER := slow
-$(PART_LEF) $(PART_SLOW_LIB): private export ABSTRACT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+$(PART_LEF) $(PART_SLOW_LIB) $(PART_SLOW_CLOCK): private export ABSTRACT_CORNER := slow
+$(PART_LEF) $(PART_SLOW_LIB) $(PART_SLOW_CLOCK): private export ABSTRACT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
-$(PART_FAST_LIB): $(PART_VIEWS)/views.stamp
+$(PART_FAST_LIB) $(PART_FAST_CLOCK) &: $(PART_VIEWS)/views.stamp
 	$(call run_layout,seaway,views_fast,$(TOP_FLOW)/abstract.tcl,$(PART_VIEWS)/seaway_part.sdc)
 
-$(PART_FAST_LIB): private export ABSTRACT_CORNER := fast
-$(PART_FAST_LIB): private export ABSTRACT_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
+$(PART_FAST_LIB) $(PART_FAST_CLOCK): private export ABSTRACT_CORNER := fast
+$(PART_FAST_LIB) $(PART_FAST_CLOCK): private export ABSTRACT_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
 endif
 
 # ============================================================================
@@ -102,7 +104,7 @@ endif
 
 TOP_NETLIST    := $(TOP)/synth/seaway.v
 stage_hooks     = $(sort $(wildcard tools/hooks/$(1).*.tcl))
-TOP_VIEWS      := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
+TOP_VIEWS      := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_SLOW_CLOCK) $(PART_FAST_CLOCK)
 TOP_FINAL      := $(TOP)/final
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top finish-top bumps-top
@@ -144,7 +146,7 @@ $(TOP)/2_place.odb: $(TOP)/place.stamp
 # ============================================================================
 
 $(TOP)/cts.stamp: $(TOP)/2_place.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(call stage_hooks,3_cts),$(TOOL_VERSIONS) $(THREADS))
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/scan_order.tcl $(call stage_hooks,3_cts),$(TOOL_VERSIONS) $(THREADS))
 
 $(TOP)/3_cts.odb: $(TOP)/cts.stamp
 	$(call run_layout,seaway,3_cts,$(TOP_FLOW)/cts.tcl,$(TOP_SDC))

@@ -31,7 +31,7 @@ LAYER_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 cts-part: $(PART)/3_cts.odb
 route-part: $(PART)/4_route.odb
 finish-part: $(PART_FINAL)/seaway_part.def $(PART_FINAL)/seaway_part.gds
-views-part: $(PART_OUT_VIEWS)/seaway_part.lef $(foreach corner,slow fast typical,$(PART_OUT_VIEWS)/seaway_part_$(corner).lib)
+views-part: $(PART_OUT_VIEWS)/seaway_part.lef $(foreach corner,slow fast typical,$(PART_OUT_VIEWS)/seaway_part_$(corner).lib $(PART_OUT_VIEWS)/seaway_part_$(corner).clock)
 
 # ============================================================================
 # Clock tree
@@ -122,21 +122,21 @@ $(PART_OUT_VIEWS)/seaway_part.sdc: $(PART_SDC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib &: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl
+$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib $(PART_OUT_VIEWS)/seaway_part_slow.clock &: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl flow/common/insertion.tcl
 	$(call run_layout,seaway_part,views_slow,$(PART_BACK)/views.tcl,$(PART_OUT_VIEWS)/seaway_part.sdc)
 
-$(PART_OUT_VIEWS)/seaway_part_fast.lib: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl
+$(PART_OUT_VIEWS)/seaway_part_fast.lib $(PART_OUT_VIEWS)/seaway_part_fast.clock &: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl flow/common/insertion.tcl
 	$(call run_layout,seaway_part,views_fast,$(PART_BACK)/views.tcl,$(PART_OUT_VIEWS)/seaway_part.sdc)
 
-$(PART_OUT_VIEWS)/seaway_part_typical.lib: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl
+$(PART_OUT_VIEWS)/seaway_part_typical.lib $(PART_OUT_VIEWS)/seaway_part_typical.clock &: $(PART_FINAL)/seaway_part.def $(PART_OUT_VIEWS)/seaway_part.sdc $(PART_BACK)/views.tcl flow/common/insertion.tcl
 	$(call run_layout,seaway_part,views_typical,$(PART_BACK)/views.tcl,$(PART_OUT_VIEWS)/seaway_part.sdc)
 
-$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib: private export VIEW_CORNER := slow
-$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib: private export VIEW_LIBS = $(PART_SLOW_LIBS)
-$(PART_OUT_VIEWS)/seaway_part_fast.lib: private export VIEW_CORNER := fast
-$(PART_OUT_VIEWS)/seaway_part_fast.lib: private export VIEW_LIBS = $(PART_FAST_LIBS)
-$(PART_OUT_VIEWS)/seaway_part_typical.lib: private export VIEW_CORNER := typical
-$(PART_OUT_VIEWS)/seaway_part_typical.lib: private export VIEW_LIBS = $(PART_TYP_LIBS)
+$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib $(PART_OUT_VIEWS)/seaway_part_slow.clock: private export VIEW_CORNER := slow
+$(PART_OUT_VIEWS)/seaway_part.lef $(PART_OUT_VIEWS)/seaway_part_slow.lib $(PART_OUT_VIEWS)/seaway_part_slow.clock: private export VIEW_LIBS = $(PART_SLOW_LIBS)
+$(PART_OUT_VIEWS)/seaway_part_fast.lib $(PART_OUT_VIEWS)/seaway_part_fast.clock: private export VIEW_CORNER := fast
+$(PART_OUT_VIEWS)/seaway_part_fast.lib $(PART_OUT_VIEWS)/seaway_part_fast.clock: private export VIEW_LIBS = $(PART_FAST_LIBS)
+$(PART_OUT_VIEWS)/seaway_part_typical.lib $(PART_OUT_VIEWS)/seaway_part_typical.clock: private export VIEW_CORNER := typical
+$(PART_OUT_VIEWS)/seaway_part_typical.lib $(PART_OUT_VIEWS)/seaway_part_typical.clock: private export VIEW_LIBS = $(PART_TYP_LIBS)
 $(PART_OUT_VIEWS)/%: export VIEW_DIR = $(abspath $(PART_OUT_VIEWS))
 $(PART_OUT_VIEWS)/%: export VIEW_SOURCE = $(PART)/5_finish.odb
 $(PART_OUT_VIEWS)/%: export VIEW_SPEF = $(PART_FINAL)/seaway_part.spef

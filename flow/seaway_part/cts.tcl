@@ -252,6 +252,13 @@ estimate_parasitics -placement
 set_dont_touch [get_cells $tap_buffers]
 
 # ============================================================================
+# Output port registers
+# ============================================================================
+
+source flow/common/port_clock.tcl
+clock_port_registers $block [expr {$register_mean - 10.0}] 5.0 20.0
+
+# ============================================================================
 # Repair against the tree
 # ============================================================================
 

@@ -28,6 +28,9 @@ file mkdir $views
 write_timing_model -library_name seaway_part_$corner -cell_name seaway_part \
     $views/seaway_part_$corner.lib
 
+source flow/common/insertion.tcl
+write_insertion $views/seaway_part_$corner.clock
+
 # ============================================================================
 # Physical view
 # ============================================================================
