@@ -165,18 +165,20 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 # each level's routed netlist. Misses listed in signoff/pending and
 # tb/pending leave a run open, not failed.
 #
-# The function groups, the check cases, each early run and the partition's
-# routed checks run beside the layout stages that do not need them, so that
-# the top's layout and its routed checks set the time. The early runs cover
-# the constraints (constrained, exceptions, sdc), which routing leaves as
-# they were, so the routed runs take the layout's checks only.
+# The function groups, the check cases, each early run, each level's layout
+# checks and equivalence and the partition's routed checks run beside the
+# layout stages that do not need them, so that only the layouts of both
+# levels and the top's routed checks lie on the longest path. The early runs
+# cover the constraints (constrained, exceptions, sdc), which routing leaves
+# as they were, so the routed runs take the layout's checks only.
 # Two whole sign-off runs, or one at more than four jobs, can fill 47 GB.
 SIGNOFF_JOBS ?= 4
 CI_JOBS      ?= 2
 FUNCTION_JOBS ?= 3
 CI_OUT       := $(BUILD)/signoff-ci
 ROUTED_CHECKS := macros,grid,routing,slack
-CI_STEPS     := ci-function ci-cases ci-part-early ci-part-routed ci-top-early ci-top-routed
+CI_STEPS     := ci-function ci-cases ci-part-early ci-part-checks ci-part-routed \
+                ci-top-early ci-top-checks ci-top-routed
 
 .PHONY: ci $(CI_STEPS) ci-part-place ci-part-back ci-top-place ci-top-back
 
@@ -188,7 +190,7 @@ ci_passed     = @touch $(CI_STEPS_DIR)/$@
 
 ci:
 	@rm -rf $(CI_STEPS_DIR) && mkdir -p $(CI_STEPS_DIR)
-	@$(MAKE) -j6 --keep-going $(CI_STEPS); status=$$?; \
+	@$(MAKE) -j8 --keep-going $(CI_STEPS); status=$$?; \
 	  for step in $(CI_STEPS); do \
 	    if [ -f $(CI_STEPS_DIR)/$$step ]; then echo "PASS ci step $$step"; else echo "FAIL ci step $$step"; fi; \
 	  done; exit $$status
@@ -210,7 +212,11 @@ ci-part-early: ci-part-place
 	$(ci_passed)
 
 ci-part-back: ci-part-place
-	$(MAKE) -j1 finish-part views-part check-part-route equiv-part-final
+	$(MAKE) -j1 finish-part views-part
+
+ci-part-checks: ci-part-back
+	$(MAKE) -j1 check-part-route equiv-part-final
+	$(ci_passed)
 
 ci-part-routed: ci-part-back
 	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(CI_JOBS)
@@ -226,7 +232,11 @@ ci-top-early: ci-top-place
 	$(ci_passed)
 
 ci-top-back: ci-top-place
-	$(MAKE) -j1 finish-top check-top-final equiv-top-synth equiv-top-final
+	$(MAKE) -j1 finish-top
+
+ci-top-checks: ci-top-back
+	$(MAKE) -j1 check-top-final equiv-top-synth equiv-top-final
+	$(ci_passed)
 
 ci-top-routed: ci-top-back
 	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
