@@ -254,4 +254,4 @@ clean:
 FORCE:
 
 # Later stages of each level
--include flow/seaway_part/back.mk flow/seaway/top.mk scripts/checks.mk
+-include flow/seaway_part/back.mk flow/seaway/top.mk scripts/checks.mk flow/handoff.mk
