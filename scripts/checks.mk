@@ -62,3 +62,8 @@ check-cases:
 	SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan $(CHECK_CASES)/scan_part.v
 	! SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan_cut $(CHECK_CASES)/scan_part_cut.v
 	! tools/sim_reset.sh netlist $(CHECK_RUNS)/cases/reset_unknown $(CHECK_CASES)/reset_unknown.v
+	mkdir -p $(CHECK_RUNS)/cases/chains
+	$(PYTHON) scripts/scan_chains.py --level seaway_part --chains tests/cases/handoff/chain_good.txt \
+	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/good.txt
+	! $(PYTHON) scripts/scan_chains.py --level seaway_part --chains tests/cases/handoff/chain_swapped.txt \
+	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/swapped.txt
