@@ -21,27 +21,98 @@ the Seaway-SIC interface specification.
 2. Hand-off views
 ===================
 
-The Makefile builds the views of the following table for the partition and
-the top. Each is built from a routed database of the repository's own flow
-and is never committed.
+2.1 Views and sources
+---------------------
 
-============================  =============================================================
-View                          Content
-============================  =============================================================
-GDS                           the top with the six partitions merged, and the partition
-LEF                           abstract of the top, and of the partition
-Liberty                       timing views of the top and the partition, one a corner,
-                              SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-netlist                       Verilog of the top and the partition, with scan stitched
-SPEF                          parasitics of the top and the partition, one a corner
-SDC                           one a level and mode (``func``, ``shift``, ``capture``,
-                              ``bist``)
-scan chain definition         the 32 chains (section 6)
-============================  =============================================================
+``make handoff`` builds the views of both levels into ``build/seaway/handoff``
+and ``build/seaway_part/handoff`` (``make handoff-top`` and ``make
+handoff-part`` build one level). The views are read from the finish outputs
+of the routed and repaired layouts alone (the ``5_finish.odb`` database and
+the ``final/`` folder of each level, with the layout's chain reports), so an
+earlier stage is never rebuilt. Each target fails when an input or a view is
+missing or empty. The views are never committed. The files of the top are
+listed in the following table, and the partition has the same set under the
+name ``seaway_part``.
 
-The memories have a typical view only. Timing that rests on them is derated by
-10% and marked as an estimate. None of these views has been built
-yet.
+==============================  ==============================================  ====================================
+File                            Content                                         Built from
+==============================  ==============================================  ====================================
+``seaway.gds``                  the top with the six partitions merged          ``final/seaway.gds`` of the finish
+                                                                                stage, checked cell by cell
+``seaway.lef``                  abstract of the L-shaped block                  ``5_finish.odb``
+``seaway_part.lef``             the partition as the top reads it, cut back to  ``5_finish.odb`` of the partition,
+(partition folder)              its outline                                     in the SS session
+``seaway_ss.lib`` and so on     timing model at SS, FF and TT, ``func`` mode    ``5_finish.odb`` with the SPEF of
+                                                                                the same corner
+``seaway.v``                    routed, scan-stitched netlist of the top and    ``final/seaway.v`` and
+                                the partition module in one file                ``final/seaway_part.v``
+``seaway_ss.spef`` and so on    parasitics, one file a corner                   ``final/seaway.spef``
+``seaway_func.sdc`` and so on   constraints in ``func``, ``shift``,             ``constraints/seaway.sdc`` with the
+                                ``capture`` and ``bist``                        mode selected, on ``5_finish.odb``
+``seaway_scan_chains.txt``      the 32 chains (section 6)                       the chain reports, traced through
+                                                                                both routed netlists
+==============================  ==============================================  ====================================
+
+2.2 Layout and abstracts
+------------------------
+
+The GDS of the top contains the six partitions by reference, and each
+partition contains its nine memories. The kit has no layout for the memories,
+so they stay empty cells with no shapes at all. Their outline and pins are
+given only by the kit's memory LEF files, which the chip must read with the
+block. The build checks that ``seaway`` is the only top cell, that
+``seaway_part`` has content and that no cell other than the three memory
+masters is empty.
+
+The top's abstract has the 820 signal pins of the block, the ``VDD`` and
+``VSS`` pins with all their straps on M8 and M9, and a routing blockage on M1
+to M7. The blockage covers the L exactly, in two rectangles, so the notch
+stays open to the chip. LEF has no L-shaped outline, so ``SIZE`` gives the
+bounding box. The chip routes no signal over the block.
+
+2.3 Timing views
+----------------
+
+Each Liberty file is written by a session of its own in which only that
+corner's cell libraries are loaded, because with several corners in one
+session every view takes the slow corner's clock-to-output. The corners are
+listed in the following table.
+
+======  ================  ==============================================
+Corner  Conditions        Cell libraries
+======  ================  ==============================================
+SS      0.63 V, 100 C     ``*_SS_nldm``, RVT and LVT
+FF      0.77 V, 0 C       ``*_FF_nldm``, RVT and LVT
+TT      0.70 V, 25 C      ``*_TT_nldm``, RVT and LVT
+======  ================  ==============================================
+
+The views are written in ``func`` mode from copies of the constraints without
+``set_driving_cell``, because the timing model would otherwise count the input
+driver into every arc. The top's view at a corner reads the partition's view
+of the same corner. The timer warns that the model leaves out exceptions with
+``-through`` or ``-to`` (the false setup paths to ``scan_out`` and the hold
+exceptions of the clock crossings), so the model is tighter than the block's
+own constraints on those paths.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``) with no
+corners in it, so the block is extracted once at nominal RC. The three SPEF
+files of a level are the same extraction, and the line after the header of
+each says so. Only the cell libraries change with the corner.
+
+2.4 Estimates
+-------------
+
+The memories have a typical Liberty view only, at 0.7 V and 25 C. The
+following figures rest on it and are estimates:
+
+* every arc of the SS and FF views that passes through a memory, which the
+  partition's constraints derate by 10% each way in place of a corner model;
+* the partition's memory read and hold paths, and the top's ports that they
+  reach;
+* the block's power of 582 mW at TT on the workload (section 4).
+
+The BIST results and cycle counts of section 7 are functional and do not
+depend on the memories' timing.
 
 ======================
 3. Outline and pins
@@ -51,24 +122,23 @@ yet.
 -----------
 
 The outline is an L around the uplink front-end, with the notch at the
-north-east corner taking 70% of the width and 60% of the height. Its size
-follows from the partition's side by the rule of section 8.2 of the
-Seaway-SIC specification. The following table gives it for the planned side
-and for the side of the trial floorplan, with the origin at the south-west
-corner. Both are derivations, and the outline of the routed top will replace
-them.
+north-east corner taking 70% of the width and 60% of the height, and the
+origin at the south-west corner. Its size follows from the partition's side
+by the rule of section 8.2 of the Seaway-SIC specification.
 
-==============================  ==========================  ==========================
-Item                            Partition side 169 um       Partition side 189 um
-==============================  ==========================  ==========================
-bounding box                    723.6 x 584.55 um           792.18 x 650.7 um
-notch corner                    (217.08, 233.82)            (237.65, 260.28)
-area                            0.245 mm2                   0.299 mm2
-==============================  ==========================  ==========================
+**Placeholder, to be filled from the final build.** The final outline is being
+rebuilt with a partition side of 186.84 um. By the floorplan rule the width
+is then 783.54 um (set by the south row, 4 x 186.84 + 36 = 783.36 um rounded
+up to the 0.54 um grid) and the height 643.95 um (set by the west arm,
+(2 x 186.84 + 12) / 0.6 = 642.8 um rounded up to 1.35 um), with the notch
+corner at (235.062, 257.58) um. The outline, the notch corner and the pin
+coordinates will be taken from ``seaway.lef`` of that build. The views built
+so far come from layout T13e, whose outline is 792.18 x 650.7 um with the
+notch corner at (237.654, 260.28) um, and must not be used for the chip's
+floorplan.
 
 The top routes signals on M2 to M7, with M7 vertical over the partitions, and
-carries its power mesh on M8 and M9. The chip routes no signal over the
-block.
+carries its power mesh on M8 and M9.
 
 3.2 Pin sides
 -------------
@@ -162,8 +232,40 @@ chains 24 to 31 through the top's own logic.
 Chains are balanced within 3% in each partition and in the top. Lockup
 latches stand at every change of clock domain and at the start of every
 partition chain. The scan flops have only an inverting output, and the data
-of a chain leaves inverted when its length is odd. The chain definition file
-gives each chain's ports, length, clock domains in order and flops in order.
+of a chain leaves inverted when its length is odd.
+
+The chain definition file ``seaway_scan_chains.txt`` is generated by
+``scripts/scan_chains.py`` from the layout's chain reports, and its header
+names that script and the reports. Each chain is also traced through the
+routed netlists, across buffers, inverters, lockup latches and the partition
+pins, and the file is written only if the trace gives the same order and
+length as the reports. A summary table opens the file, and then each chain
+gives its level and partition instance, ``scan_in`` and ``scan_out``, its
+length, whether its output is inverted, every lockup latch with its clock, a
+``clock`` line wherever the chain changes clock or edge, and its flops in
+shift order from ``scan_in``.
+
+The chains of the snapshot of layout T13e are summarized in the following
+table.
+
+=============  ============  ======  ============================================  ========
+Chains         Level         Length  Clocks in shift order                         Inverted
+=============  ============  ======  ============================================  ========
+4p             ``u_partp``   3,444   ``clk``                                       no
+4p+1 to 4p+3   ``u_partp``   3,445   ``clk``                                       yes
+24             ``seaway``    2,985   ``clk``, ``pclk``, ``tck``, ``tck`` falling,  yes
+                                     ``clk``
+25 to 31       ``seaway``    2,986   ``clk``                                       no
+=============  ============  ======  ============================================  ========
+
+Each chain starts with a lockup latch on ``clk``, and chain 24 has three more,
+one at each change of clock. That makes 35 latches and 106,561 flops.
+
+The chain report of the partition is rewritten by every placement. The
+report that matches the routed partition must therefore be named with
+``PART_CHAIN_REPORT`` when the build folder's partition has been placed again
+since it was routed. The snapshot of T13e was in that state, and its report
+failed the trace at the second element of chain 0.
 
 The chip tests the block in the following steps.
 
@@ -177,32 +279,76 @@ The chip tests the block in the following steps.
 7. BIST and TAP
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``IDCODE`` is
-0001, ``BIST`` is 1000 and ``BYPASS`` is 1111. The ``BIST`` data register is
-56 bits, with busy in bit 0, done in bit 1 and fail flag f in bit 2 + f.
-Registers shift toward ``tap_tdo``, bit 0 first. TMS and TDI are driven to be
-sampled on the rising edge of ``tck``, and TDO is sampled on the rising edge.
-Fail flag 9p + k belongs to memory k of partition p, in the order
-``u_rls0`` to 3 (k = 0 to 3), ``u_coef0`` to 2 (4 to 6), ``u_tbuf`` (7) and
-``u_pbuf`` (8). Their full wrapper paths are listed in section 5.2 of the
-Seaway-SIC interface specification.
+7.1 Registers and numbering
+---------------------------
 
-7.1 IDCODE read
----------------
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Its
+instructions are listed in the following table.
 
-#. Pulse ``trst_n`` low, or clock five times with TMS high. The TAP is in
-   Test-Logic-Reset with ``IDCODE`` selected.
+===========  ======  ==============  ===========================================
+Instruction  Code    Data register   Content
+===========  ======  ==============  ===========================================
+``IDCODE``   0001    32 bits         0x05EA7001
+``BIST``     1000    56 bits         [0] busy, [1] done, [55:2] fail flags 0 to 53
+``BYPASS``   1111    1 bit           captures 0
+===========  ======  ==============  ===========================================
+
+Registers shift toward ``tap_tdo``, bit 0 first. TMS and TDI are changed on
+the falling edge of ``tck`` and sampled by the block on the rising edge, and
+``tap_tdo`` changes on the falling edge, so the tester samples it before the
+next rising edge.
+
+The BIST registers on APB are listed in the following table.
+
+=========  ==================  ======================================================
+Offset     Register            Fields
+=========  ==================  ======================================================
+0x020      ``BIST_CTRL``       [0] ``START``, write only
+0x024      ``BIST_STATUS``     [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL_ANY``
+0x028      ``BIST_FAIL_LO``    fail flags 0 to 31 on bits 0 to 31
+0x02C      ``BIST_FAIL_HI``    fail flags 32 to 53 on bits 0 to 21
+=========  ==================  ======================================================
+
+A failing memory is named from its flag f. It is memory k = f mod 9 of
+partition p = f div 9, read as bit 2 + f of the TAP's ``BIST`` register, or
+as bit f of ``BIST_FAIL_LO`` (f below 32) or bit f - 32 of ``BIST_FAIL_HI``.
+The memories of one partition are numbered as in the following table.
+
+=====  =======================================  ======================
+k      Wrapper in ``u_partp``                   Macro
+=====  =======================================  ======================
+0-3    ``u_rls.u_memory.u_rls0`` to 3           ``fakeram_256x128``
+4-6    ``u_coef0`` to 2                         ``fakeram7_64x256``
+7      ``u_tbuf``                               ``fakeram7_128x64``
+8      ``u_rls.u_probe_store.u_pbuf``           ``fakeram7_128x64``
+=====  =======================================  ======================
+
+For example, flag 23 is memory 5 of partition 2, the macro ``u_ram`` of
+``u_part2.u_coef1``. It reads as bit 25 of the TAP register and bit 23 of
+``BIST_FAIL_LO``. Flag 53 is ``u_part5.u_rls.u_probe_store.u_pbuf``, bit 55
+of the TAP register and bit 21 of ``BIST_FAIL_HI``.
+
+7.2 IDCODE and BYPASS
+---------------------
+
+#. Pulse ``trst_n`` low, with ``tck`` running or stopped, or clock five
+   times with TMS high. The TAP is in Test-Logic-Reset with ``IDCODE``
+   selected.
 #. Clock TMS 0, 1, 0, 0 to pass Run-Test/Idle, Select-DR-Scan and
-   Capture-DR into Shift-DR.
+   Capture-DR into Shift-DR. The first of these edges may be the first rising
+   edge of ``tck`` after ``trst_n`` rises, provided the release comes at
+   least half a ``tck`` period before it.
 #. Clock 32 times in Shift-DR, with TMS high on the last, and sample
-   ``tap_tdo`` at each rising edge. The first bit is bit 0.
+   ``tap_tdo`` after each falling edge. The first bit is bit 0, and the value
+   must be 0x05EA7001.
 #. Clock TMS 1, 0 to pass Update-DR into Run-Test/Idle.
-#. The value read must be 0x05EA7001.
+#. From Run-Test/Idle, clock TMS 1, 1, 0, 0 into Shift-IR, shift in 1, 1, 1,
+   1 with TMS high on the last bit, and clock TMS 1, 0 into Run-Test/Idle.
+   ``BYPASS`` is selected.
+#. Scan the data register with any pattern. The first bit out is 0, and
+   every later bit is the bit shifted in one ``tck`` cycle before.
 
-The sequence may start on the first rising edge of ``tck`` after ``trst_n``
-rises.
-
-7.2 BIST from the TAP
+7.3 BIST from the TAP
 ---------------------
 
 #. From Run-Test/Idle, clock TMS 1, 1, 0, 0 into Shift-IR, shift in 0, 0, 0,
@@ -211,46 +357,100 @@ rises.
 #. Clock TMS 1, 0, 0 into Shift-DR and shift in 56 bits, a 1 first and then
    55 zeros, with TMS high on the last. Clock TMS 1, 0. The Update-DR requests
    the run.
-#. Wait at least 5,000 core cycles (about 210 ``tck`` cycles) and for any
-   tones in the block to leave. ``tone_out_ready`` must not stay low.
+#. Wait at least 4,600 cycles of ``clk`` (3.9 us, about 200 ``tck`` cycles at
+   50 MHz), and longer while tones are still in the block. ``tone_out_ready``
+   must not stay low, because the run starts only when the block has drained.
 #. Scan the data register again shifting in zeros only, so that bit 0 does
-   not request a new run. Repeat until busy is 0 and done is 1.
-#. The memories passed when bits 2 to 55 are all 0.
+   not request a new run. Repeat until busy (bit 0) is 0 and done (bit 1) is
+   1. The register lags the core by up to three ``tck`` cycles.
+#. The memories passed when bits 2 to 55 are all 0. Each bit that is 1 names
+   a failing memory by section 7.1.
 
-7.3 BIST from APB
+7.4 BIST from APB
 -----------------
 
-#. Write 0x00000001 to ``BIST_CTRL`` (offset 0x020).
-#. Read ``BIST_STATUS`` (0x024) until ``BUSY`` is 0 and ``DONE`` is 1. The
-   registers answer normally during the run and the re-initialization.
-#. Read ``BIST_FAIL_LO`` (0x028) and ``BIST_FAIL_HI`` (0x02C), which hold fail
-   flags 0 to 31 and 32 to 53. ``FAIL_ANY`` in ``BIST_STATUS`` is their OR.
+#. After ``rst_n`` rises, read ``ID`` (0x000) until the access completes
+   without ``apb_pslverr``. The value is 0x5EA70001.
+#. Write 0x00000001 to ``BIST_CTRL``.
+#. Read ``BIST_STATUS`` until ``BUSY`` is 0 and ``DONE`` is 1. The registers
+   answer normally during the run and the re-initialization.
+#. Read ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``. The memories passed when both
+   read 0 and ``FAIL_ANY`` is 0. Each bit that is 1 names a failing memory by
+   section 7.1.
 
 A run drains the block first and re-initializes it at the end, so the
 coefficient estimates start again from their initial values and kept probes
-are lost. ``tone_in_ready`` is low from the request to the end of the run.
+are lost. ``tone_in_ready`` is low from the request until the partitions have
+initialized, about 245 cycles after ``DONE``.
 
-7.4 Simulations
+7.5 Run time
+------------
+
+The simulations of section 7.6 count the cycles of ``clk`` listed in the
+following table, on an idle block. The March C- pass is the time that
+``bist_en`` is high at the partitions, which covers the three memory groups'
+4,480 operations, the flag clear and the settle time for the last compares.
+
+=========================================  =========  ==========
+Interval                                   Cycles     At 1.2 GHz
+=========================================  =========  ==========
+``rst_n`` release to an ``ID`` read        298        0.25 us
+without error
+March C- pass (``bist_en`` high)           4,502      3.75 us
+``BIST_CTRL`` write to ``DONE`` read,      4,556      3.80 us
+polled every 100 cycles
+=========================================  =========  ==========
+
+The last figure includes up to about 130 cycles of polling and the APB
+crossing. A run in traffic takes longer by the time to drain the block.
+
+7.6 Simulations
 ---------------
 
-The procedures above are exercised by runs of the top-level testbench, whose
-results on the RTL of commit 96a6762 are listed in the following table. The
-sign-off command's gate-level group runs the same tests on the synthesized and
-routed netlists of the top.
+The procedures above were simulated on the routed netlist of layout T13e, the
+top with its six routed partitions (``final/seaway.v`` and
+``final/seaway_part.v``), the kit's cell models with path delays off and the
+memory models of ``sim/``. The testbench is ``tests/sim/handoff_tb.sv``, and
+``make sim-handoff`` runs every line of ``tests/cases/handoff/runs.txt``. A
+memory is corrupted by ``+sram_fault``, whose model then inverts bit 0 of every
+read, or in the APB run by setting the same model's fault bit between two
+runs. The runs on good inputs are listed in the following table.
 
-==============  ===========================================================  ======
-Run             Content                                                      RTL
-==============  ===========================================================  ======
-``bist``        BIST from APB and from the TAP in mid-traffic, after each    passes
-                beat of a tone
-``bist_fault``  BIST flags exactly the nine corrupted macros of ``u_part3``   passes
-``tap``         IDCODE, BYPASS, BIST from the TAP with all 54 macros         passes
-                corrupted (every flag in the TAP status, ``BIST_STATUS``,
-                ``BIST_FAIL_LO`` and ``BIST_FAIL_HI``), ``trst_n`` with TCK
-                stopped and an IDCODE scan from the first edge after it
-``resets``      each reset alone in mid-traffic, and an access in the first  passes
-                cycle after each release
-==============  ===========================================================  ======
+==================  ===================================================  ========  ======  ====
+Run                 Content                                              Result    Cycles  Time
+==================  ===================================================  ========  ======  ====
+``idcode``          IDCODE from the first ``tck`` edge after ``trst_n``  passes    2,701   14 s
+                    with ``tck`` stopped, BYPASS one-bit delay
+``tap_bist``        BIST from the TAP, all 54 memories pass, flags       passes    9,535   15 s
+                    read through the TAP
+``tap_bist_fault``  the same with ``u_part2.u_coef1`` corrupted, flag    passes    9,535   18 s
+                    23 alone reported
+``apb_bist``        BIST from APB passing, then with                     passes    9,867   14 s
+                    ``u_part5.u_rls.u_probe_store.u_pbuf`` corrupted,
+                    flag 53 alone reported
+==================  ===================================================  ========  ======  ====
+
+Each check was also seen to fail on a bad input, as listed in the following
+table. ``make sim-handoff`` passes only when each of these runs fails the
+named check.
+
+=================  ===================  ================================================
+Run                Check that fails     Bad input
+=================  ===================  ================================================
+``bad_id``         ``start_up``         ``ID`` expected as 0x5EA70002
+``bad_idcode``     ``idcode``           IDCODE expected as 0x05EA7002
+``bad_bypass``     ``bypass``           a delay of two bits expected
+``bad_tap_done``   ``tap_bist_done``    polling given up after 1,000 cycles
+``bad_tap_flags``  ``tap_bist_flags``   flag 23 expected, no memory corrupted
+``bad_apb_done``   ``apb_clean_done``   polling given up after 1,000 cycles
+``bad_apb_clean``  ``apb_clean_flags``  ``u_part0.u_tbuf`` corrupted in the clean run
+``bad_apb_late``   ``apb_late_flags``   no memory corrupted for the second run
+=================  ===================  ================================================
+
+The runs on the RTL of commit 96a6762 cover BIST in mid-traffic after each
+beat of a tone, BIST with all 54 memories corrupted, Pause-DR and the TAP
+resets. Those runs were not repeated on the full routed netlist here, and
+neither were scan shift or traffic.
 
 =============================
 8. Sizing and update budget
