@@ -94,6 +94,25 @@ of the same corner. The timer warns that the model leaves out exceptions with
 exceptions of the clock crossings), so the model is tighter than the block's
 own constraints on those paths.
 
+The arcs count from the block's clock ports, so they include the clock
+tree inside the block. Each view also gives that insertion delay from
+``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
+port budgets of section 9.2 of the Seaway-SIC specification hold only when the
+chip's tree delivers the clock at the block's registers. The figures of the
+``clk`` pin, read from the views of T13e at zero input slew, are listed in the
+following table.
+
+======  ==============  =================  =================
+Corner  Minimum period  Clock tree, least  Clock tree, most
+======  ==============  =================  =================
+SS      832.3 ps        665 ps             824 ps
+FF      486.7 ps        381 ps             462 ps
+TT      588.0 ps        494 ps             590 ps
+======  ==============  =================  =================
+
+The least insertion is that of the memories' clock pins, which run about
+50 ps early by design (section 6.4 of the specification).
+
 The kit has one set of extraction rules (``rcx_patterns.rules``) with no
 corners in it, so the block is extracted once at nominal RC. The three SPEF
 files of a level are the same extraction, and the line after the header of

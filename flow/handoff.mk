@@ -85,9 +85,9 @@ $(HANDOFF_PART)/seaway_part.gds: $(HANDOFF_PART)/work/inputs.stamp
 	@test -s $@
 
 $(HANDOFF_TOP)/seaway.gds: $(HANDOFF_TOP)/work/inputs.stamp scripts/gds_cells.py
+	$(STREAM_PYTHON) scripts/gds_cells.py $(TOP_FINAL)/seaway.gds --top seaway --block seaway_part \
+	  --empty $(MACROS) > $(HANDOFF_TOP)/work/gds_cells.txt || { tail -5 $(HANDOFF_TOP)/work/gds_cells.txt; exit 1; }
 	cp $(TOP_FINAL)/seaway.gds $@
-	$(STREAM_PYTHON) scripts/gds_cells.py $@ --top seaway --block seaway_part --empty $(MACROS) \
-	  > $(HANDOFF_TOP)/work/gds_cells.txt
 	@test -s $@
 
 $(HANDOFF_PART)/seaway_part.v: $(HANDOFF_PART)/work/inputs.stamp
