@@ -486,6 +486,7 @@ module seaway_tb;
     bit             precancel;
     int             accept_cycle;
     bit             partition_free;
+    bit             block_empty;
     int             version_floor;
     int             epoch;
   } expected_t;
@@ -529,6 +530,7 @@ module seaway_tb;
       entry.precancel      = precancel_on;
       entry.accept_cycle   = cycle;
       entry.partition_free = (in_flight[partition] == 0);
+      entry.block_empty    = (expected_queue.size() == 0);
       entry.version_floor  = version_floor[source_tone.subband];
       entry.epoch          = epoch;
       in_flight[partition]++;
@@ -710,6 +712,11 @@ module seaway_tb;
   int            latency_max         = 0;
   int            latency_free_max    = 0;
   int            latency_free_count  = 0;
+  int            latency_empty_max   = 0;
+  int            latency_behind_max  = 0;
+  int            latency_last        = 0;
+  int            latency_held        [$];
+  int            accept_held         [$];
   int            stall_old_version   = -1;
   int            stall_old_tones     = 0;
 
@@ -801,10 +808,21 @@ module seaway_tb;
     if (latency > latency_max) begin
       latency_max = latency;
     end
+    latency_last = latency;
+    if (entry.tone.group == "held latency") begin
+      latency_held.push_back(latency);
+      accept_held.push_back(entry.accept_cycle);
+    end
     if (entry.partition_free) begin
       latency_free_count++;
       if (latency > latency_free_max) begin
         latency_free_max = latency;
+      end
+      if (entry.block_empty && latency > latency_empty_max) begin
+        latency_empty_max = latency;
+      end
+      if (!entry.block_empty && latency > latency_behind_max) begin
+        latency_behind_max = latency;
       end
     end
 
@@ -1347,6 +1365,8 @@ module seaway_tb;
     end
     $display("NOTE latency over %0d tones with a free partition, largest of all tones %0d cycles", latency_free_count,
              latency_max);
+    $display("NOTE latency with the block empty %0d cycles, with older tones of other partitions %0d cycles",
+             latency_empty_max, latency_behind_max);
   endtask
 
   function automatic real tones_per_microsecond(input int tones, input int cycles);
@@ -1473,6 +1493,82 @@ module seaway_tb;
       wait_cycles(5 + index % 7);
     end
     print_latency();
+    latency_behind_burst();
+    latency_after_pause();
+    latency_behind_pause();
+  endtask
+
+  // ==========================================================================
+  // Latency next to pauses of partition 1
+  // ==========================================================================
+
+  localparam int PAUSE_TONES_EMPTY  = 17;
+  localparam int PAUSE_TONES_HELD   = 9;
+
+  // Back-to-back tones for partition 1 while an update of the subband runs
+  task automatic pause_burst(input int subband, input int tones);
+    if (subband >= 0) begin
+      queue_probe(subband, 0, 0, 8);
+    end
+    while (pending_words > 0 || word_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int index = 0; index < tones; index++) begin
+      queue_data_tone(1 + PARTITIONS * (index % 3));
+      tag_last_tone("pause latency");
+    end
+  endtask
+
+  function automatic int pause_latency_limit();
+    // Lowered limit, only to show that these checks can fail
+    return (inject == "pause_latency") ? 60 : LATENCY_LIMIT;
+  endfunction
+
+  // A tone for partition 1 offered as soon as the burst has left
+  task automatic latency_after_pause();
+    pause_burst(1, PAUSE_TONES_EMPTY);
+    wait_drained();
+    queue_data_tone(7);
+    tag_last_tone("pause latency");
+    wait_drained();
+    $display("NOTE pause latency: tone after a burst of %0d, %0d cycles", PAUSE_TONES_EMPTY, latency_last);
+    if (!checked("pause latency", latency_last <= pause_latency_limit())) begin
+      report("pause latency", $sformatf("tone after the burst took %0d cycles against %0d", latency_last,
+                                        pause_latency_limit()));
+    end
+  endtask
+
+  // Tones for free partitions 2 and 0 behind the last two tones of partition 1
+  task automatic latency_behind_burst();
+    pause_burst(-1, PAUSE_TONES_HELD);
+    while (send_queue.size() > 0 || source_loaded || expected_queue.size() > 2) begin
+      @(negedge clk);
+    end
+    queue_data_tone(2);
+    queue_data_tone(0);
+    wait_drained();
+    $display("NOTE held latency: with no update, tone behind partition 1 %0d cycles", latency_last);
+  endtask
+
+  task automatic latency_behind_pause();
+    pause_burst(7, PAUSE_TONES_HELD);
+    while (send_queue.size() > 0 || source_loaded || expected_queue.size() > 2) begin
+      @(negedge clk);
+    end
+    queue_data_tone(2);
+    tag_last_tone("held latency");
+    queue_data_tone(0);
+    tag_last_tone("held latency");
+    wait_drained();
+    foreach (latency_held[index]) begin
+      $display("NOTE held latency: tone %0d behind partition 1, accepted at cycle %0d, %0d cycles", index,
+               accept_held[index], latency_held[index]);
+      if (!checked("held latency", latency_held[index] <= pause_latency_limit())) begin
+        report("held latency", $sformatf("tone %0d behind partition 1 took %0d cycles against %0d", index,
+                                         latency_held[index], pause_latency_limit()));
+      end
+    end
+    expect_equal("held latency", "tones measured", 64'(latency_held.size()), 64'd2);
   endtask
 
   // ==========================================================================
@@ -2129,6 +2225,53 @@ module seaway_tb;
     end
     wait_drained();
     check_update_counters("update counters", 0, 0);
+    drops_during_init();
+  endtask
+
+  // Words for partition 2 while it initializes after a BIST run. The top
+  // holds them back from the partition until its first credit, and a counter
+  // includes an event within 16 cycles, so a read begun 16 cycles after the
+  // last word must count all of them.
+  localparam int INIT_WORDS_AT   = 100;
+  localparam int INIT_WORDS      = 4;
+  localparam int COUNTER_LATENCY = 16;
+
+  task automatic drops_during_init();
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] value;
+    int          released;
+    int          polls;
+    read_register(REG_OBS_DROPPED, dropped_before);
+    write_register(REG_BIST_CTRL, 32'h1);
+    bist_requested();
+    polls = 0;
+    do begin
+      read_register(REG_BIST_STATUS, value);
+      polls++;
+    end while ((value[0] || !value[1]) && polls < 4000);
+    released = cycle;
+    expect_true("init drops", "BIST did not end", !value[0] && value[1]);
+
+    while (cycle < released + INIT_WORDS_AT) begin
+      @(negedge clk);
+    end
+    for (int index = 0; index < INIT_WORDS; index++) begin
+      queue_word(2, random_word(), cycle);
+    end
+    while (word_queue.size() > 0) begin
+      @(negedge clk);
+    end
+
+    wait_cycles(COUNTER_LATENCY);
+    read_register(REG_OBS_DROPPED, dropped_after);
+    $display("NOTE init drops: OBS_DROPPED %0d before, %0d read %0d cycles after the last word", dropped_before,
+             dropped_after, COUNTER_LATENCY);
+
+    // One word more, only to show that this check can fail
+    expect_equal("init drops", "OBS_DROPPED after words during initialization", 64'(dropped_after),
+                 64'(dropped_before + INIT_WORDS + ((inject == "init_drops") ? 1 : 0)));
+    wait_cycles(300);
   endtask
 
   // ==========================================================================
