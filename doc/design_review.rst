@@ -18,7 +18,9 @@ Only faults that could be shown with a failing case were reported. The plan
 was then fixed, and the fixed plan was reviewed a second time in the same way.
 
 Findings of the first review are numbered DR-1 to DR-13 and those of the
-second review R2-1 to R2-6. A finding is high when the block would lose or
+second review R2-1 to R2-6. Cases R3-1 to R3-3 were raised against the RLS
+pause from the requirements and the specification, without a run, and were
+then run on the RTL (section 4). A finding is high when the block would lose or
 corrupt data or miss a target of the specification, and medium when a budget
 or margin was wrong but the fix stays local.
 
@@ -73,12 +75,14 @@ The findings of the first review are listed in the following table.
        finds its partition free of tones. A pause starts only after 256
        cycles of waiting behind tones, holds tones under load for at most
        64 cycles, and ends as soon as the partition is empty.
-     - ``latency`` passes (88 cycles on idle lanes). ``workload`` passes
+     - ``latency`` measures 88 cycles on idle lanes. ``workload`` passes
        (89 cycles over the 217 tones that find their partition free, limit
-       90, and 92.10 M tones/s with every subband updating). A tone that
-       arrives just after a burst while a pause still runs would have waited
-       up to 151 cycles before the pause was made to end on an empty
-       partition. That case has no directed check yet.
+       90, and 92.10 M tones/s with every subband updating). In ``latency``,
+       check group ``pause latency``, a tone offered to partition 1 as soon
+       as a burst of 17 tones with four pauses has left takes 88 cycles.
+       Every pause of that burst ended on its beat count, so the window in
+       which a pause is still running as the partition empties was not
+       reached, over bursts of 12 to 26 tones.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by
@@ -284,8 +288,61 @@ the fix.
      - ``latency`` passes (88 cycles at L = 4, 24 of them outside issue). No
        run sets another value.
 
+==============================
+4. Cases against the RLS pause
+==============================
+
+The three cases against the pause were run on the RTL of commit 1920f72. The
+latency cases are checks of the ``latency`` run. The pause itself is watched
+by a monitor bound into each partition's scheduler, which the sign-off bench
+may not reach into, so ``tools/sim_pause.sh`` runs ``workload``, ``peak`` and
+``latency`` with it in the simulator. The monitor checks that each pause
+starts on at least 256 counted cycles and that tones are held for at most 64
+cycles in any 320. It counts the cycles of each pause in which tones are held
+and the engine takes no beat (held idle). The results are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 18 46
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covering run and result
+   * - R3-1
+     - A pause holds tones after the engine has nothing left to issue, such
+       as the end of an update or the C writes and solve request, because
+       none of its end conditions holds and it runs to 64 cycles.
+     - fix pending
+     - The case holds. In ``workload`` (pause monitor), the worst pause takes
+       2 beats in 64 cycles and leaves 62 held idle cycles, 59 of them with
+       no request from the engine (partitions 1, 2 and 4). Every partition
+       still empties between groups, at least 28 cycles before the next
+       tone arrives (partition 1), and the run carries 92.10 M tones/s.
+   * - R3-2
+     - A pause in one partition delays a tone whose own partition is free,
+       because the collector sends tones in arrival order.
+     - none yet, the condition of the latency limit is open
+     - The case holds, and ``latency`` fails in check group
+       ``held latency``. Tones for partitions 2 and 0, offered while only
+       the last two tones of a burst into partition 1 remain and a pause of
+       57 cycles holds them, take 185 cycles each against 90. The same
+       sequence with no update takes 129 cycles. In ``workload``, tones that
+       find the whole block empty take at most 89 cycles, as do those that
+       find only their own partition free.
+   * - R3-3
+     - A stage 2 that runs on into a pause leaves the wait count at up to 31,
+       so the next pause starts after 225 counted cycles.
+     - none
+     - The case does not hold. The count does not move during a pause, and
+       in ``workload`` no pause of any partition starts on fewer than 256
+       counted cycles, with at most 64 tone cycles held in any 320.
+       ``peak`` starts no update and no pause. Both checks fail when their
+       limits are raised (``inject=pause_spacing``, ``inject=pause_window``).
+
 =======================
-4. Budgets found sound
+5. Budgets found sound
 =======================
 
 The reviewers recomputed the following and found them sound: the memory
