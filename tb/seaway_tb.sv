@@ -193,6 +193,9 @@ module seaway_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (tone_out_ready !== 1'b1) begin
+      ready_low_edges = ready_low_edges + 1;
+    end
   end
 
   // ==========================================================================
@@ -487,6 +490,7 @@ module seaway_tb;
     int             accept_cycle;
     bit             partition_free;
     bit             block_empty;
+    int             ready_low_at_accept;
     int             version_floor;
     int             epoch;
   } expected_t;
@@ -531,6 +535,7 @@ module seaway_tb;
       entry.accept_cycle   = cycle;
       entry.partition_free = (in_flight[partition] == 0);
       entry.block_empty    = (expected_queue.size() == 0);
+      entry.ready_low_at_accept = ready_low_edges;
       entry.version_floor  = version_floor[source_tone.subband];
       entry.epoch          = epoch;
       in_flight[partition]++;
@@ -715,8 +720,14 @@ module seaway_tb;
   int            latency_empty_max   = 0;
   int            latency_behind_max  = 0;
   int            latency_last        = 0;
+  int            latency_clear_max   = 0;
+  int            latency_clear_count = 0;
+  int            ready_low_edges     = 0;
+  int            sink_first_cycle    = 0;
+  int            fourth_beat_cycle   = 0;
   int            latency_held        [$];
   int            accept_held         [$];
+  int            spacing_held        [$];
   int            stall_old_version   = -1;
   int            stall_old_tones     = 0;
 
@@ -812,6 +823,16 @@ module seaway_tb;
     if (entry.tone.group == "held latency") begin
       latency_held.push_back(latency);
       accept_held.push_back(entry.accept_cycle);
+      spacing_held.push_back(sink_first_cycle - fourth_beat_cycle);
+    end
+    fourth_beat_cycle = cycle;
+
+    // No contention: nothing older in the block and tone_out_ready high throughout
+    if (entry.block_empty && ready_low_edges == entry.ready_low_at_accept) begin
+      latency_clear_count++;
+      if (latency > latency_clear_max) begin
+        latency_clear_max = latency;
+      end
     end
     if (entry.partition_free) begin
       latency_free_count++;
@@ -837,8 +858,9 @@ module seaway_tb;
       if (!checked("output beats", sink_beat == 0)) begin
         report("output beats", $sformatf("tone_out_first on beat %0d of a tone", sink_beat));
       end
-      sink_beat    = 0;
-      sink_subband = sink_seen_subband;
+      sink_beat        = 0;
+      sink_subband     = sink_seen_subband;
+      sink_first_cycle = cycle;
     end else if (!checked("output beats", sink_beat != 0)) begin
       report("output beats", "a beat without tone_out_first where a tone should begin");
       return;
@@ -1496,6 +1518,7 @@ module seaway_tb;
     latency_behind_burst();
     latency_after_pause();
     latency_behind_pause();
+    check_clear_latency();
   endtask
 
   // ==========================================================================
@@ -1504,6 +1527,11 @@ module seaway_tb;
 
   localparam int PAUSE_TONES_EMPTY  = 17;
   localparam int PAUSE_TONES_HELD   = 9;
+  // No spacing of tones at tone_out is specified, only that each beat
+  // leaves once it is complete, so 4 cycles bound the turn to the next tone.
+  localparam int HELD_SPACING       = 4;
+
+  int            latency_no_pause   = 0;
 
   // Back-to-back tones for partition 1 while an update of the subband runs
   task automatic pause_burst(input int subband, input int tones);
@@ -1547,10 +1575,14 @@ module seaway_tb;
     queue_data_tone(2);
     queue_data_tone(0);
     wait_drained();
-    $display("NOTE held latency: with no update, tone behind partition 1 %0d cycles", latency_last);
+    latency_no_pause = latency_last;
   endtask
 
+  // Tones behind another partition's pause leave in arrival order, so their
+  // latency includes the pause and stays out of the limit. Only the spacing
+  // behind the tone ahead is checked.
   task automatic latency_behind_pause();
+    int spacing_limit;
     pause_burst(7, PAUSE_TONES_HELD);
     while (send_queue.size() > 0 || source_loaded || expected_queue.size() > 2) begin
       @(negedge clk);
@@ -1560,15 +1592,29 @@ module seaway_tb;
     queue_data_tone(0);
     tag_last_tone("held latency");
     wait_drained();
+
+    // Spacing of 0, only to show that this check can fail
+    spacing_limit = (inject == "held_spacing") ? 0 : HELD_SPACING;
     foreach (latency_held[index]) begin
-      $display("NOTE held latency: tone %0d behind partition 1, accepted at cycle %0d, %0d cycles", index,
-               accept_held[index], latency_held[index]);
-      if (!checked("held latency", latency_held[index] <= pause_latency_limit())) begin
-        report("held latency", $sformatf("tone %0d behind partition 1 took %0d cycles against %0d", index,
-                                         latency_held[index], pause_latency_limit()));
+      $display("NOTE held latency: tone %0d behind partition 1, accepted at cycle %0d, %0d cycles, %0d without the pause, first beat %0d cycles after the tone ahead",
+               index, accept_held[index], latency_held[index], latency_no_pause, spacing_held[index]);
+      if (!checked("held latency", spacing_held[index] >= 1 && spacing_held[index] <= spacing_limit)) begin
+        report("held latency", $sformatf("tone %0d behind partition 1 began %0d cycles after the tone ahead, against %0d",
+                                         index, spacing_held[index], spacing_limit));
       end
     end
     expect_equal("held latency", "tones measured", 64'(latency_held.size()), 64'd2);
+  endtask
+
+  // Every tone that met no contention, against the limit
+  task automatic check_clear_latency();
+    $display("NOTE held latency: %0d tones met no contention, largest %0d cycles", latency_clear_count,
+             latency_clear_max);
+    expect_true("held latency", "no tone met no contention", latency_clear_count > 0);
+    if (!checked("held latency", latency_clear_max <= pause_latency_limit())) begin
+      report("held latency", $sformatf("a tone with no contention took %0d cycles against %0d", latency_clear_max,
+                                       pause_latency_limit()));
+    end
   endtask
 
   // ==========================================================================
@@ -1662,6 +1708,7 @@ module seaway_tb;
       end
     end
     print_latency();
+    check_clear_latency();
 
     // Every subband ends on its newest version.
     wait_updates_done();
