@@ -657,6 +657,7 @@ module seaway_tb;
 
   word_t       word_queue        [$];
   int          words_sent        = 0;
+  int          last_word_cycle   = 0;
 
   always @(negedge clk) begin : observation_source
     int chosen;
@@ -672,6 +673,7 @@ module seaway_tb;
       obs_subband = word_queue[chosen].subband;
       word_queue.delete(chosen);
       words_sent++;
+      last_word_cycle = cycle + 1;
     end else begin
       obs_valid   = 1'b0;
     end
@@ -1018,12 +1020,15 @@ module seaway_tb;
   // APB master
   // ==========================================================================
 
+  int          apb_start_cycle   = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, input bit at_once = 1'b0);
     int waited;
     if (!at_once) begin
       @(negedge pclk);
     end
+    apb_start_cycle = cycle;
     apb_paddr   = address;
     apb_pwrite  = write;
     apb_pwdata  = write ? write_data : 32'h0;
@@ -2275,20 +2280,98 @@ module seaway_tb;
     drops_during_init();
   endtask
 
-  // Words for partition 2 while it initializes after a BIST run. The top
-  // holds them back from the partition until its first credit, and a counter
-  // includes an event within 16 cycles, so a read begun 16 cycles after the
-  // last word must count all of them.
+  // ==========================================================================
+  // Counter read timing
+  // ==========================================================================
+
+  // The interface leaves open the cycle at which a read samples a counter.
+  // The bench finds it as the last tone_in edge, counted from the pclk edge
+  // that starts the read, whose tone TONES_IN still includes. The count of
+  // clk edges does not move with the slow drift between the two clocks, but
+  // it can move by one where their edges meet, so it is taken before and
+  // after the checked read.
+  localparam int READ_LEAD    = 4;
+  localparam int READ_EARLY   = -12;
+  localparam int READ_LATE    = 30;
+
+  int            read_offset  = 0;
+
+  // Offset of the tone actually accepted, and whether the read counted it
+  task automatic read_tone_count(input int offset, input int subband, output int seen_offset, output bit counted);
+    logic [31:0] value;
+    bit          error;
+    int          start;
+    int          count_before;
+    int          accepted;
+    wait_cycles(40);
+    count_before = tones_accepted;
+    @(negedge pclk);
+    start = cycle + 6 * READ_LEAD;
+    queue_data_tone(subband, start + offset - 1);
+    repeat (READ_LEAD) @(negedge pclk);
+    apb_transfer(1'b0, REG_TONES_IN, 32'h0, value, error, 1'b1);
+    while (tones_accepted == count_before) begin
+      @(negedge clk);
+    end
+    accepted    = expected_queue[expected_queue.size() - 1].accept_cycle;
+    seen_offset = accepted - apb_start_cycle;
+    counted     = (value == 32'(tones_accepted));
+    expect_true("read timing", $sformatf("TONES_IN read %0d with %0d tones before the test tone", value, count_before),
+                !error && (value == 32'(count_before) || value == 32'(count_before + 1)));
+  endtask
+
+  task automatic calibrate_read(output int offset);
+    int  early;
+    int  late;
+    int  seen;
+    bit  counted;
+    int  steps;
+    read_tone_count(READ_EARLY, 0, seen, counted);
+    expect_true("read timing", $sformatf("a tone %0d cycles after the read start was not counted", seen), counted);
+    early = seen;
+    read_tone_count(READ_LATE, 1, seen, counted);
+    expect_true("read timing", $sformatf("a tone %0d cycles after the read start was counted", seen), !counted);
+    late  = seen;
+    steps = 0;
+    while (late - early > 1 && steps < 12) begin
+      read_tone_count((early + late) / 2, (steps % 2 == 0) ? 3 : 4, seen, counted);
+      if (counted && seen > early) begin
+        early = seen;
+      end else if (!counted && seen < late) begin
+        late = seen;
+      end
+      steps++;
+    end
+    expect_true("read timing", "the read's sampling cycle was not found", late - early == 1);
+    offset = early;
+    wait_drained();
+  endtask
+
+  // Words for partition 2 while it initializes after a BIST run, which it
+  // drops. The read of OBS_DROPPED is started so that it counts tones up to
+  // 16 cycles after the last word and none later. Any delay of TONES_IN to
+  // its own count moves the sample that much later. The last word arrives
+  // as the first leaves the partition's queue, so a partition that takes
+  // words while it initializes drops it behind three others.
   localparam int INIT_WORDS_AT   = 100;
-  localparam int INIT_WORDS      = 4;
+  localparam int INIT_WORDS      = 5;
+  localparam int INIT_LAST_GAP   = 2;
   localparam int COUNTER_LATENCY = 16;
 
   task automatic drops_during_init();
     logic [31:0] dropped_before;
     logic [31:0] dropped_after;
     logic [31:0] value;
+    bit          error;
     int          released;
     int          polls;
+    int          start;
+    int          last_word;
+    int          offset_after;
+    int          lead;
+
+    calibrate_read(read_offset);
+    $display("NOTE init drops: a read counts tones accepted up to %0d cycles after its pclk edge", read_offset);
     read_register(REG_OBS_DROPPED, dropped_before);
     write_register(REG_BIST_CTRL, 32'h1);
     bist_requested();
@@ -2300,25 +2383,42 @@ module seaway_tb;
     released = cycle;
     expect_true("init drops", "BIST did not end", !value[0] && value[1]);
 
+    // Words placed against a read start planned whole pclk cycles ahead
     while (cycle < released + INIT_WORDS_AT) begin
       @(negedge clk);
     end
-    for (int index = 0; index < INIT_WORDS; index++) begin
-      queue_word(2, random_word(), cycle);
+    @(negedge pclk);
+    lead = 2;
+    while (6 * lead + read_offset - COUNTER_LATENCY - INIT_LAST_GAP - INIT_WORDS < 2) begin
+      lead++;
     end
-    while (word_queue.size() > 0) begin
-      @(negedge clk);
+    start     = cycle + 6 * lead;
+    last_word = start + read_offset - COUNTER_LATENCY;
+    for (int index = 0; index < INIT_WORDS - 1; index++) begin
+      queue_word(2, random_word(), last_word - INIT_LAST_GAP - INIT_WORDS + 1 + index);
     end
-
-    wait_cycles(COUNTER_LATENCY);
-    read_register(REG_OBS_DROPPED, dropped_after);
-    $display("NOTE init drops: OBS_DROPPED %0d before, %0d read %0d cycles after the last word", dropped_before,
-             dropped_after, COUNTER_LATENCY);
+    queue_word(2, random_word(), last_word - 1);
+    repeat (lead) @(negedge pclk);
+    apb_transfer(1'b0, REG_OBS_DROPPED, 32'h0, dropped_after, error, 1'b1);
+    expect_true("init drops", "read of OBS_DROPPED failed", !error);
+    expect_true("init drops", $sformatf("read started at cycle %0d after the last word at %0d, not %0d cycles before the sample",
+                                        apb_start_cycle, last_word_cycle, COUNTER_LATENCY),
+                word_queue.size() == 0 && apb_start_cycle + read_offset - last_word_cycle == COUNTER_LATENCY);
+    $display("NOTE init drops: OBS_DROPPED %0d before, %0d read at the last word's cycle + %0d", dropped_before,
+             dropped_after, apb_start_cycle + read_offset - last_word_cycle);
 
     // One word more, only to show that this check can fail
-    expect_equal("init drops", "OBS_DROPPED after words during initialization", 64'(dropped_after),
+    expect_equal("init drops", "OBS_DROPPED 16 cycles after words during initialization", 64'(dropped_after),
                  64'(dropped_before + INIT_WORDS + ((inject == "init_drops") ? 1 : 0)));
-    wait_cycles(300);
+
+    // Sampling cycle again, once the partitions take tones
+    while (tone_in_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    calibrate_read(offset_after);
+    // Offset moved by one, only to show that this check can fail
+    expect_equal("read timing", "sampling offset after the check", 64'(offset_after),
+                 64'(read_offset + ((inject == "read_timing") ? 1 : 0)));
   endtask
 
   // ==========================================================================
