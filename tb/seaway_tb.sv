@@ -193,6 +193,9 @@ module seaway_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (tone_out_ready !== 1'b1) begin
+      ready_low_edges = ready_low_edges + 1;
+    end
   end
 
   // ==========================================================================
@@ -486,6 +489,8 @@ module seaway_tb;
     bit             precancel;
     int             accept_cycle;
     bit             partition_free;
+    bit             block_empty;
+    int             ready_low_at_accept;
     int             version_floor;
     int             epoch;
   } expected_t;
@@ -529,6 +534,8 @@ module seaway_tb;
       entry.precancel      = precancel_on;
       entry.accept_cycle   = cycle;
       entry.partition_free = (in_flight[partition] == 0);
+      entry.block_empty    = (expected_queue.size() == 0);
+      entry.ready_low_at_accept = ready_low_edges;
       entry.version_floor  = version_floor[source_tone.subband];
       entry.epoch          = epoch;
       in_flight[partition]++;
@@ -650,6 +657,7 @@ module seaway_tb;
 
   word_t       word_queue        [$];
   int          words_sent        = 0;
+  int          last_word_cycle   = 0;
 
   always @(negedge clk) begin : observation_source
     int chosen;
@@ -665,6 +673,7 @@ module seaway_tb;
       obs_subband = word_queue[chosen].subband;
       word_queue.delete(chosen);
       words_sent++;
+      last_word_cycle = cycle + 1;
     end else begin
       obs_valid   = 1'b0;
     end
@@ -710,6 +719,17 @@ module seaway_tb;
   int            latency_max         = 0;
   int            latency_free_max    = 0;
   int            latency_free_count  = 0;
+  int            latency_empty_max   = 0;
+  int            latency_behind_max  = 0;
+  int            latency_last        = 0;
+  int            latency_clear_max   = 0;
+  int            latency_clear_count = 0;
+  int            ready_low_edges     = 0;
+  int            sink_first_cycle    = 0;
+  int            fourth_beat_cycle   = 0;
+  int            latency_held        [$];
+  int            accept_held         [$];
+  int            spacing_held        [$];
   int            stall_old_version   = -1;
   int            stall_old_tones     = 0;
 
@@ -801,10 +821,31 @@ module seaway_tb;
     if (latency > latency_max) begin
       latency_max = latency;
     end
+    latency_last = latency;
+    if (entry.tone.group == "held latency") begin
+      latency_held.push_back(latency);
+      accept_held.push_back(entry.accept_cycle);
+      spacing_held.push_back(sink_first_cycle - fourth_beat_cycle);
+    end
+    fourth_beat_cycle = cycle;
+
+    // No contention: nothing older in the block and tone_out_ready high throughout
+    if (entry.block_empty && ready_low_edges == entry.ready_low_at_accept) begin
+      latency_clear_count++;
+      if (latency > latency_clear_max) begin
+        latency_clear_max = latency;
+      end
+    end
     if (entry.partition_free) begin
       latency_free_count++;
       if (latency > latency_free_max) begin
         latency_free_max = latency;
+      end
+      if (entry.block_empty && latency > latency_empty_max) begin
+        latency_empty_max = latency;
+      end
+      if (!entry.block_empty && latency > latency_behind_max) begin
+        latency_behind_max = latency;
       end
     end
 
@@ -819,8 +860,9 @@ module seaway_tb;
       if (!checked("output beats", sink_beat == 0)) begin
         report("output beats", $sformatf("tone_out_first on beat %0d of a tone", sink_beat));
       end
-      sink_beat    = 0;
-      sink_subband = sink_seen_subband;
+      sink_beat        = 0;
+      sink_subband     = sink_seen_subband;
+      sink_first_cycle = cycle;
     end else if (!checked("output beats", sink_beat != 0)) begin
       report("output beats", "a beat without tone_out_first where a tone should begin");
       return;
@@ -978,12 +1020,15 @@ module seaway_tb;
   // APB master
   // ==========================================================================
 
+  int          apb_start_cycle   = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, input bit at_once = 1'b0);
     int waited;
     if (!at_once) begin
       @(negedge pclk);
     end
+    apb_start_cycle = cycle;
     apb_paddr   = address;
     apb_pwrite  = write;
     apb_pwdata  = write ? write_data : 32'h0;
@@ -1347,6 +1392,8 @@ module seaway_tb;
     end
     $display("NOTE latency over %0d tones with a free partition, largest of all tones %0d cycles", latency_free_count,
              latency_max);
+    $display("NOTE latency with the block empty %0d cycles, with older tones of other partitions %0d cycles",
+             latency_empty_max, latency_behind_max);
   endtask
 
   function automatic real tones_per_microsecond(input int tones, input int cycles);
@@ -1473,6 +1520,106 @@ module seaway_tb;
       wait_cycles(5 + index % 7);
     end
     print_latency();
+    latency_behind_burst();
+    latency_after_pause();
+    latency_behind_pause();
+    check_clear_latency();
+  endtask
+
+  // ==========================================================================
+  // Latency next to pauses of partition 1
+  // ==========================================================================
+
+  localparam int PAUSE_TONES_EMPTY  = 17;
+  localparam int PAUSE_TONES_HELD   = 9;
+  // No spacing of tones at tone_out is specified, only that each beat
+  // leaves once it is complete, so 4 cycles bound the turn to the next tone.
+  localparam int HELD_SPACING       = 4;
+
+  int            latency_no_pause   = 0;
+
+  // Back-to-back tones for partition 1 while an update of the subband runs
+  task automatic pause_burst(input int subband, input int tones);
+    if (subband >= 0) begin
+      queue_probe(subband, 0, 0, 8);
+    end
+    while (pending_words > 0 || word_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    for (int index = 0; index < tones; index++) begin
+      queue_data_tone(1 + PARTITIONS * (index % 3));
+      tag_last_tone("pause latency");
+    end
+  endtask
+
+  function automatic int pause_latency_limit();
+    // Lowered limit, only to show that these checks can fail
+    return (inject == "pause_latency") ? 60 : LATENCY_LIMIT;
+  endfunction
+
+  // A tone for partition 1 offered as soon as the burst has left
+  task automatic latency_after_pause();
+    pause_burst(1, PAUSE_TONES_EMPTY);
+    wait_drained();
+    queue_data_tone(7);
+    tag_last_tone("pause latency");
+    wait_drained();
+    $display("NOTE pause latency: tone after a burst of %0d, %0d cycles", PAUSE_TONES_EMPTY, latency_last);
+    if (!checked("pause latency", latency_last <= pause_latency_limit())) begin
+      report("pause latency", $sformatf("tone after the burst took %0d cycles against %0d", latency_last,
+                                        pause_latency_limit()));
+    end
+  endtask
+
+  // Tones for free partitions 2 and 0 behind the last two tones of partition 1
+  task automatic latency_behind_burst();
+    pause_burst(-1, PAUSE_TONES_HELD);
+    while (send_queue.size() > 0 || source_loaded || expected_queue.size() > 2) begin
+      @(negedge clk);
+    end
+    queue_data_tone(2);
+    queue_data_tone(0);
+    wait_drained();
+    latency_no_pause = latency_last;
+  endtask
+
+  // Tones behind another partition's pause leave in arrival order, so their
+  // latency includes the pause and stays out of the limit. Only the spacing
+  // behind the tone ahead is checked.
+  task automatic latency_behind_pause();
+    int spacing_limit;
+    pause_burst(7, PAUSE_TONES_HELD);
+    while (send_queue.size() > 0 || source_loaded || expected_queue.size() > 2) begin
+      @(negedge clk);
+    end
+    queue_data_tone(2);
+    tag_last_tone("held latency");
+    queue_data_tone(0);
+    tag_last_tone("held latency");
+    wait_drained();
+
+    // Spacing of 0, only to show that this check can fail
+    spacing_limit = (inject == "held_spacing") ? 0 : HELD_SPACING;
+    foreach (latency_held[index]) begin
+      $display("NOTE held latency: tone %0d behind partition 1, accepted at cycle %0d, %0d cycles, %0d without the pause, first beat %0d cycles after the tone ahead",
+               index, accept_held[index], latency_held[index], latency_no_pause, spacing_held[index]);
+      if (!checked("held latency", spacing_held[index] >= 1 && spacing_held[index] <= spacing_limit)) begin
+        report("held latency", $sformatf("tone %0d behind partition 1 began %0d cycles after the tone ahead, against %0d",
+                                         index, spacing_held[index], spacing_limit));
+      end
+    end
+    expect_equal("held latency", "tones measured", 64'(latency_held.size()), 64'd2);
+  endtask
+
+  // Every tone that met no contention, against the limit
+  task automatic check_clear_latency();
+    $display("NOTE held latency: %0d tones met no contention, largest %0d cycles", latency_clear_count,
+             latency_clear_max);
+    expect_true("held latency", "no tone met no contention", latency_clear_count > 0);
+    if (!checked("held latency", latency_clear_max <= pause_latency_limit())) begin
+      report("held latency", $sformatf("a tone with no contention took %0d cycles against %0d", latency_clear_max,
+                                       pause_latency_limit()));
+    end
   endtask
 
   // ==========================================================================
@@ -1566,6 +1713,7 @@ module seaway_tb;
       end
     end
     print_latency();
+    check_clear_latency();
 
     // Every subband ends on its newest version.
     wait_updates_done();
@@ -2129,6 +2277,148 @@ module seaway_tb;
     end
     wait_drained();
     check_update_counters("update counters", 0, 0);
+    drops_during_init();
+  endtask
+
+  // ==========================================================================
+  // Counter read timing
+  // ==========================================================================
+
+  // The interface leaves open the cycle at which a read samples a counter.
+  // The bench finds it as the last tone_in edge, counted from the pclk edge
+  // that starts the read, whose tone TONES_IN still includes. The count of
+  // clk edges does not move with the slow drift between the two clocks, but
+  // it can move by one where their edges meet, so it is taken before and
+  // after the checked read.
+  localparam int READ_LEAD    = 4;
+  localparam int READ_EARLY   = -12;
+  localparam int READ_LATE    = 30;
+
+  int            read_offset  = 0;
+
+  // Offset of the tone actually accepted, and whether the read counted it
+  task automatic read_tone_count(input int offset, input int subband, output int seen_offset, output bit counted);
+    logic [31:0] value;
+    bit          error;
+    int          start;
+    int          count_before;
+    int          accepted;
+    wait_cycles(40);
+    count_before = tones_accepted;
+    @(negedge pclk);
+    start = cycle + 6 * READ_LEAD;
+    queue_data_tone(subband, start + offset - 1);
+    repeat (READ_LEAD) @(negedge pclk);
+    apb_transfer(1'b0, REG_TONES_IN, 32'h0, value, error, 1'b1);
+    while (tones_accepted == count_before) begin
+      @(negedge clk);
+    end
+    accepted    = expected_queue[expected_queue.size() - 1].accept_cycle;
+    seen_offset = accepted - apb_start_cycle;
+    counted     = (value == 32'(tones_accepted));
+    expect_true("read timing", $sformatf("TONES_IN read %0d with %0d tones before the test tone", value, count_before),
+                !error && (value == 32'(count_before) || value == 32'(count_before + 1)));
+  endtask
+
+  task automatic calibrate_read(output int offset);
+    int  early;
+    int  late;
+    int  seen;
+    bit  counted;
+    int  steps;
+    read_tone_count(READ_EARLY, 0, seen, counted);
+    expect_true("read timing", $sformatf("a tone %0d cycles after the read start was not counted", seen), counted);
+    early = seen;
+    read_tone_count(READ_LATE, 1, seen, counted);
+    expect_true("read timing", $sformatf("a tone %0d cycles after the read start was counted", seen), !counted);
+    late  = seen;
+    steps = 0;
+    while (late - early > 1 && steps < 12) begin
+      read_tone_count((early + late) / 2, (steps % 2 == 0) ? 3 : 4, seen, counted);
+      if (counted && seen > early) begin
+        early = seen;
+      end else if (!counted && seen < late) begin
+        late = seen;
+      end
+      steps++;
+    end
+    expect_true("read timing", "the read's sampling cycle was not found", late - early == 1);
+    offset = early;
+    wait_drained();
+  endtask
+
+  // Words for partition 2 while it initializes after a BIST run, which it
+  // drops. The read of OBS_DROPPED is started so that it counts tones up to
+  // 16 cycles after the last word and none later. Any delay of TONES_IN to
+  // its own count moves the sample that much later. The last word arrives
+  // as the first leaves the partition's queue, so a partition that takes
+  // words while it initializes drops it behind three others.
+  localparam int INIT_WORDS_AT   = 100;
+  localparam int INIT_WORDS      = 5;
+  localparam int INIT_LAST_GAP   = 2;
+  localparam int COUNTER_LATENCY = 16;
+
+  task automatic drops_during_init();
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] value;
+    bit          error;
+    int          released;
+    int          polls;
+    int          start;
+    int          last_word;
+    int          offset_after;
+    int          lead;
+
+    calibrate_read(read_offset);
+    $display("NOTE init drops: a read counts tones accepted up to %0d cycles after its pclk edge", read_offset);
+    read_register(REG_OBS_DROPPED, dropped_before);
+    write_register(REG_BIST_CTRL, 32'h1);
+    bist_requested();
+    polls = 0;
+    do begin
+      read_register(REG_BIST_STATUS, value);
+      polls++;
+    end while ((value[0] || !value[1]) && polls < 4000);
+    released = cycle;
+    expect_true("init drops", "BIST did not end", !value[0] && value[1]);
+
+    // Words placed against a read start planned whole pclk cycles ahead
+    while (cycle < released + INIT_WORDS_AT) begin
+      @(negedge clk);
+    end
+    @(negedge pclk);
+    lead = 2;
+    while (6 * lead + read_offset - COUNTER_LATENCY - INIT_LAST_GAP - INIT_WORDS < 2) begin
+      lead++;
+    end
+    start     = cycle + 6 * lead;
+    last_word = start + read_offset - COUNTER_LATENCY;
+    for (int index = 0; index < INIT_WORDS - 1; index++) begin
+      queue_word(2, random_word(), last_word - INIT_LAST_GAP - INIT_WORDS + 1 + index);
+    end
+    queue_word(2, random_word(), last_word - 1);
+    repeat (lead) @(negedge pclk);
+    apb_transfer(1'b0, REG_OBS_DROPPED, 32'h0, dropped_after, error, 1'b1);
+    expect_true("init drops", "read of OBS_DROPPED failed", !error);
+    expect_true("init drops", $sformatf("read started at cycle %0d after the last word at %0d, not %0d cycles before the sample",
+                                        apb_start_cycle, last_word_cycle, COUNTER_LATENCY),
+                word_queue.size() == 0 && apb_start_cycle + read_offset - last_word_cycle == COUNTER_LATENCY);
+    $display("NOTE init drops: OBS_DROPPED %0d before, %0d read at the last word's cycle + %0d", dropped_before,
+             dropped_after, apb_start_cycle + read_offset - last_word_cycle);
+
+    // One word more, only to show that this check can fail
+    expect_equal("init drops", "OBS_DROPPED 16 cycles after words during initialization", 64'(dropped_after),
+                 64'(dropped_before + INIT_WORDS + ((inject == "init_drops") ? 1 : 0)));
+
+    // Sampling cycle again, once the partitions take tones
+    while (tone_in_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    calibrate_read(offset_after);
+    // Offset moved by one, only to show that this check can fail
+    expect_equal("read timing", "sampling offset after the check", 64'(offset_after),
+                 64'(read_offset + ((inject == "read_timing") ? 1 : 0)));
   endtask
 
   // ==========================================================================
