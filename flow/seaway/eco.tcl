@@ -25,7 +25,8 @@ stage_hook constraints
 set block [ord::get_db_block]
 set changes {}
 set resized {}
-set channel [open $::env(ECO_LIST)]
+foreach list_file $::env(ECO_LIST) {
+set channel [open $list_file]
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} {
         continue
@@ -50,6 +51,7 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+}
 global_connect
 
 # ============================================================================

@@ -159,12 +159,47 @@ $(TOP)/4_route.odb: $(TOP)/route.stamp
 
 # The last violations are mended on the routed database from the ECO list.
 $(TOP)/eco.stamp: $(TOP)/4_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,eco.tcl eco.txt) $(call stage_hooks,4_eco),$(TOOL_VERSIONS) $(THREADS))
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(addprefix $(TOP_FLOW)/,eco.tcl eco.txt eco_hold.txt) $(call stage_hooks,4_eco),$(TOOL_VERSIONS) $(THREADS))
 
 $(TOP)/4_eco.odb: $(TOP)/eco.stamp
 	$(call run_layout,seaway,4_eco,$(TOP_FLOW)/eco.tcl,$(TOP_SDC))
 
-$(TOP)/4_eco.odb: export ECO_LIST = $(TOP_FLOW)/eco.txt
+$(TOP)/4_eco.odb: export ECO_LIST = $(TOP_FLOW)/eco.txt $(TOP_FLOW)/eco_hold.txt
+
+# The hold-cell list is written from the finished top as it stands, with the
+# list then in force, from its paths at both corners, each in a session of
+# its own, and committed. Its lines apply to the layout it was written from.
+ECO_WORK       := $(TOP)/eco_hold
+ECO_SETUP_MARGIN ?= 5
+
+.PHONY: eco-hold-list
+
+eco-hold-list: $(ECO_WORK)/hold_paths.txt
+	$(PYTHON) scripts/eco_hold.py --setup $(ECO_WORK)/setup_paths.txt --hold $< --list $(TOP_FLOW)/eco_hold.txt
+
+$(ECO_WORK)/setup_paths.txt: $(TOP_FLOW)/eco_paths.tcl FORCE
+	test -s $(TOP_FINAL)/seaway.def
+	mkdir -p $(ECO_WORK)
+	$(call run_layout,seaway,eco_paths_slow,$(TOP_FLOW)/eco_paths.tcl,$(TOP_SDC))
+
+$(ECO_WORK)/ends.txt: $(ECO_WORK)/setup_paths.txt scripts/eco_hold.py
+	$(PYTHON) scripts/eco_hold.py --setup $< --ends $@
+
+$(ECO_WORK)/hold_paths.txt: $(ECO_WORK)/ends.txt $(TOP_FLOW)/eco_paths.tcl FORCE
+	$(call run_layout,seaway,eco_paths_fast,$(TOP_FLOW)/eco_paths.tcl,$(TOP_SDC))
+
+$(ECO_WORK)/%_paths.txt: export REPORT_SOURCE = $(TOP)/5_finish.odb
+$(ECO_WORK)/%_paths.txt: export REPORT_SPEF = $(TOP_FINAL)/seaway.spef
+$(ECO_WORK)/%_paths.txt: export SIGNOFF_MODE = func
+$(ECO_WORK)/%_paths.txt: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
+$(ECO_WORK)/%_paths.txt: export ECO_ENDS = $(ECO_WORK)/ends.txt
+$(ECO_WORK)/%_paths.txt: export ECO_PATHS = $(abspath $@)
+$(ECO_WORK)/%_paths.txt: export PART_LEF := $(PART_LEF)
+$(ECO_WORK)/setup_paths.txt: export REPORT_CORNER = slow
+$(ECO_WORK)/setup_paths.txt: export REPORT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS) $(PART_SLOW_LIB)
+$(ECO_WORK)/hold_paths.txt: export REPORT_CORNER = fast
+$(ECO_WORK)/hold_paths.txt: export REPORT_LIBS = $(FAST_LIBS) $(MACRO_LIBS) $(PART_FAST_LIB)
+
 
 $(TOP)/finish.stamp: $(TOP)/4_eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/finish.tcl $(call stage_hooks,5_finish),$(TOOL_VERSIONS) $(THREADS))

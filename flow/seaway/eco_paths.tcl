@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# eco_paths.tcl  Routed paths for the hold-cell ECO, one corner
+# ----------------------------------------------------------------------------
+
+# At the slow corner: the full setup paths of every end within the margin.
+# At the fast corner: the full hold paths of the ends listed by the slow run.
+
+set corner $::env(REPORT_CORNER)
+
+foreach lef [regexp -all -inline {\S+} "$::env(TECH_LEF) $::env(CELL_LEFS) $::env(PART_LEF)"] {
+    read_lef $lef
+}
+foreach library [regexp -all -inline {\S+} $::env(REPORT_LIBS)] {
+    read_liberty $library
+}
+read_db $::env(REPORT_SOURCE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(REPORT_SPEF)
+
+if {$corner eq "slow"} {
+    report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_MARGIN) -digits 1 > $::env(ECO_PATHS)
+} else {
+    set channel [open $::env(ECO_ENDS)]
+    set ends [lsearch -all -inline -not [split [read $channel] \n] ""]
+    close $channel
+    set output [open $::env(ECO_PATHS) w]
+    close $output
+    foreach end $ends {
+        report_checks -path_delay min -to [get_pins $end] -digits 1 >> $::env(ECO_PATHS)
+    }
+}
