@@ -57,6 +57,33 @@ proc output_port_registers {block} {
     return [lsort -unique $found]
 }
 
+# The first driver behind a net that is not a buffer: the clock gate or the
+# port that the net's registers hang from
+proc clock_gate_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Nets of the register tree: those driven by the tree builder's buffers
 proc register_tree_nets {block dbu} {
     set nets {}
@@ -79,7 +106,7 @@ proc register_tree_nets {block dbu} {
                 lappend places [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
             }
         }
-        lappend nets [list $net $arrival $places]
+        lappend nets [list $net $arrival $places [clock_gate_root $net]]
     }
     return $nets
 }
@@ -117,10 +144,12 @@ proc clock_port_registers {block target tolerance reach} {
             }
         }
 
+        # Only a net behind the same clock gate keeps the register's enable.
+        set root [clock_gate_root $old_net]
         set best ""
         foreach entry_net $tree_nets {
-            lassign $entry_net net net_arrival places
-            if {$net eq $old_net} {
+            lassign $entry_net net net_arrival places net_root
+            if {$net eq $old_net || $root eq "" || $net_root ne $root} {
                 continue
             }
             set distance 1e9
