@@ -41,7 +41,9 @@ def main():
     parser.add_argument("--hold", help="fast-corner hold paths of the same ends")
     parser.add_argument("--ends", help="write the ends with hold cells here")
     parser.add_argument("--list", help="write the ECO list here")
-    parser.add_argument("--hold-keep", type=float, default=10.0, help="hold slack to keep at the fast corner, ps")
+    # The layout's own timing of these input paths read hold at FF up to
+    # 14 ps above the sign-off command's (T17e, run S36), so 25 ps are kept.
+    parser.add_argument("--hold-keep", type=float, default=25.0, help="hold slack to keep at the fast corner, ps")
     args = parser.parse_args()
 
     setup = [p for p in paths(args.setup) if p["cells"] and not p["port"]]
