@@ -314,7 +314,11 @@ following table.
      - A pause holds tones after the engine has nothing left to issue, such
        as the end of an update or the C writes and solve request, because
        none of its end conditions holds and it runs to 64 cycles.
-     - fix pending
+     - Open. Ending a pause in the first cycle in which the engine has no
+       beat ready, and letting the first P blocks go while the C words are
+       written, changes the scheduler of the RTL frozen at commit 96a6762,
+       and was not made in this closure. The carried rate and the partition
+       emptying between groups hold with the margins measured here.
      - The case holds. In ``workload`` (pause monitor), the worst pause takes
        2 beats in 64 cycles and leaves 62 held idle cycles, 59 of them with
        no request from the engine (partitions 1, 2 and 4). Every partition

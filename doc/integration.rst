@@ -12,8 +12,8 @@ Seaway-SIC chip integration
 
 Seaway-SIC (top module ``seaway``) is delivered as one hard block for each
 100 MHz carrier. It contains six hardened partitions (``seaway_part``,
-instances ``u_part0`` to ``u_part5``) and 54 SRAMs, about 336,000 placed
-instances in all, in ASAP7 at 1.2 GHz. Its function, floorplan and clocking
+instances ``u_part0`` to ``u_part5``) and 54 SRAMs, 510,975 placed
+standard cells in all, in ASAP7 at 1.2 GHz. Its function, floorplan and clocking
 are specified in the Seaway-SIC specification, and its ports and registers in
 the Seaway-SIC interface specification.
 
@@ -99,15 +99,15 @@ tree inside the block. Each view also gives that insertion delay from
 ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 port budgets of section 9.2 of the Seaway-SIC specification hold only when the
 chip's tree delivers the clock at the block's registers. The figures of the
-``clk`` pin, read from the views of T13e at zero input slew, are listed in the
+``clk`` pin, read from the views of T17e at zero input slew, are listed in the
 following table.
 
 ======  ==============  =================  =================
 Corner  Minimum period  Clock tree, least  Clock tree, most
 ======  ==============  =================  =================
-SS      832.3 ps        665 ps             824 ps
-FF      486.7 ps        381 ps             462 ps
-TT      588.0 ps        494 ps             590 ps
+SS      814.4 ps        677 ps             824 ps
+FF      516.1 ps        377 ps             475 ps
+TT      599.7 ps        494 ps             594 ps
 ======  ==============  =================  =================
 
 The least insertion is that of the memories' clock pins, which run about
@@ -145,16 +145,14 @@ north-east corner taking 70% of the width and 60% of the height, and the
 origin at the south-west corner. Its size follows from the partition's side
 by the rule of section 8.2 of the Seaway-SIC specification.
 
-**Placeholder, to be filled from the final build.** The final outline is being
-rebuilt with a partition side of 186.84 um. By the floorplan rule the width
-is then 783.54 um (set by the south row, 4 x 186.84 + 36 = 783.36 um rounded
-up to the 0.54 um grid) and the height 643.95 um (set by the west arm,
-(2 x 186.84 + 12) / 0.6 = 642.8 um rounded up to 1.35 um), with the notch
-corner at (235.062, 257.58) um. The outline, the notch corner and the pin
-coordinates will be taken from ``seaway.lef`` of that build. The views built
-so far come from layout T13e, whose outline is 792.18 x 650.7 um with the
-notch corner at (237.654, 260.28) um, and must not be used for the chip's
-floorplan.
+The routed top (layout T17f) measures 783.54 x 643.95 um, a bounding box of
+504,561 um2, and the notch corner stands at (235.062, 257.580) um, so the
+notch measures 548.478 x 386.370 um (70.0% x 60.0%). The six partitions of
+186.84 um stand in the south row at x = 0, 198.72, 397.44 and 596.16 um
+(mirrored about x, ports facing north) and in the west arm at
+(36.288, 258.27) and (36.288, 457.11) um. ``seaway.lef`` of ``make handoff``
+gives the outline and every pin's shape; 422 pins stand on the west edge,
+264 on the east edge of the south arm and 134 on the notch edges.
 
 The top routes signals on M2 to M7, with M7 vertical over the partitions, and
 carries its power mesh on M8 and M9.
@@ -264,7 +262,7 @@ length, whether its output is inverted, every lockup latch with its clock, a
 ``clock`` line wherever the chain changes clock or edge, and its flops in
 shift order from ``scan_in``.
 
-The chains of the snapshot of layout T13e are summarized in the following
+The chains of layout T17e with partition P22 are summarized in the following
 table.
 
 =============  ============  ======  ============================================  ========
@@ -283,8 +281,9 @@ one at each change of clock. That makes 35 latches and 106,561 flops.
 The chain report of the partition is rewritten by every placement. The
 report that matches the routed partition must therefore be named with
 ``PART_CHAIN_REPORT`` when the build folder's partition has been placed again
-since it was routed. The snapshot of T13e was in that state, and its report
-failed the trace at the second element of chain 0.
+since it was routed. A snapshot of T13e taken while its partition was being
+placed again was in that state, and its report failed the trace at the
+second element of chain 0.
 
 The chip tests the block in the following steps.
 
@@ -426,25 +425,30 @@ crossing. A run in traffic takes longer by the time to drain the block.
 7.6 Simulations
 ---------------
 
-The procedures above were simulated on the routed netlist of layout T13e, the
+The procedures above were simulated on the routed netlist of layout T17e, the
 top with its six routed partitions (``final/seaway.v`` and
 ``final/seaway_part.v``), the kit's cell models with path delays off and the
 memory models of ``sim/``. The testbench is ``tests/sim/handoff_tb.sv``, and
 ``make sim-handoff`` runs every line of ``tests/cases/handoff/runs.txt``. A
 memory is corrupted by ``+sram_fault``, whose model then inverts bit 0 of every
 read, or in the APB run by setting the same model's fault bit between two
-runs. The runs on good inputs are listed in the following table.
+runs. The runs were made on partition P22 and top T17e at commit c84f0b5
+(run H01 of the run table, excerpt ``runs/excerpts/h01-handoff-t17e.txt``).
+The final top T17f differs from T17e only in the sizes of hold cells on
+input paths, which a simulation without path delays does not see, and the
+views of this document's figures were built from T17e as well. The runs on
+good inputs are listed in the following table.
 
 ==================  ===================================================  ========  ======  ====
 Run                 Content                                              Result    Cycles  Time
 ==================  ===================================================  ========  ======  ====
-``idcode``          IDCODE from the first ``tck`` edge after ``trst_n``  passes    2,701   14 s
+``idcode``          IDCODE from the first ``tck`` edge after ``trst_n``  passes    2,701   11 s
                     with ``tck`` stopped, BYPASS one-bit delay
-``tap_bist``        BIST from the TAP, all 54 memories pass, flags       passes    9,535   15 s
+``tap_bist``        BIST from the TAP, all 54 memories pass, flags       passes    9,535   22 s
                     read through the TAP
-``tap_bist_fault``  the same with ``u_part2.u_coef1`` corrupted, flag    passes    9,535   18 s
+``tap_bist_fault``  the same with ``u_part2.u_coef1`` corrupted, flag    passes    9,535   26 s
                     23 alone reported
-``apb_bist``        BIST from APB passing, then with                     passes    9,867   14 s
+``apb_bist``        BIST from APB passing, then with                     passes    9,867   24 s
                     ``u_part5.u_rls.u_probe_store.u_pbuf`` corrupted,
                     flag 53 alone reported
 ==================  ===================================================  ========  ======  ====

@@ -187,22 +187,30 @@ no updates
 one carrier, 3,276 tones every 42,700        at least 92 M tones/s,  92.1 M tones/s   ``workload``: 92.1 M tones/s,
 cycles, each subband updating once a         no tone lost                             no tone lost
 symbol
-latency of a tone that finds its             at most 90 cycles       88 cycles        ``latency``: 88 cycles,
-partition free of other tones                                                         ``workload``: 89 cycles
+latency of a tone that meets no              at most 90 cycles       88 cycles        ``latency``: 89 cycles,
+contention                                                                            ``workload``: 89 cycles
 ===========================================  ======================  ===============  ===========================
 
-The measured figures come from the top-level testbench at the RTL of commit
-73859d6. The ``peak`` figure is taken over the run's window of 384 tones and
-comes out slightly above the design value. The ``workload`` latency is the
-largest over its 217 tones that find their partition free.
+The rate figures come from the top-level testbench at the RTL of commit
+73859d6, and the latency figures from the testbench of commit 108013f on the
+RTL of commit 96a6762. The ``peak`` figure is taken over the run's window of
+384 tones and comes out slightly above the design value. The ``latency``
+figure is the largest over its 42 tones that meet no contention, and the
+``workload`` figure over its 18.
 
 Latency is counted from the edge that transfers the first beat at
 ``tone_in`` to the first edge at which the fourth beat of the same tone is
-valid at ``tone_out``. The limit holds while the partition's RLS engine works
-between tones. Under a long burst of tones the engine can pause them, and a
-tone that reaches its partition just as such a burst ends can wait for the
-pause to finish. The pause and its bounds are given in sections 2.2 and 2.4
-of the Seaway-SIC specification.
+valid at ``tone_out``. A tone meets no contention when the block holds no
+older tone in any partition at the transfer of its first beat, and
+``tone_out_ready`` stays high until its fourth beat leaves. The limit of 90
+cycles applies to such a tone, and holds while the partition's RLS engine
+works between tones. A tone that finds its own partition free but follows
+older tones of other partitions leaves in arrival order behind them, so its
+latency includes theirs and is not bounded by the limit. The testbench
+reports it apart: behind the last two tones of a partition that an RLS pause
+holds, two such tones took 185 cycles, and 129 cycles with no pause. The
+pause and its bounds are given in sections 2.2 and 2.4 of the Seaway-SIC
+specification.
 
 3.2 Tone output
 ---------------

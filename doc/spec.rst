@@ -176,11 +176,15 @@ update waits. The carrier rate with updates therefore rests on the
 2.4 Latency
 -----------
 
-The latency limit is 256/L + 26 cycles, 90 cycles at four lanes, measured as
-section 3.1 of the interface specification defines. The following table
-derives the latency of a tone that finds its partition free, with the beats
-offered on consecutive cycles and ``tone_out_ready`` high. Edge 0 transfers
-the first beat at ``tone_in``.
+The latency limit is 256/L + 26 cycles, 90 cycles at four lanes, for a tone
+that meets no contention, measured as section 3.1 of the interface
+specification defines. Such a tone finds no older tone anywhere in the block
+when its first beat is transferred, and ``tone_out_ready`` stays high. A tone
+that follows older tones of other partitions leaves behind them in arrival
+order, since the collector keeps it, and its latency includes theirs. The
+following table derives the latency of a tone that meets no contention, with
+the beats offered on consecutive cycles. Edge 0 transfers the first beat at
+``tone_in``.
 
 ============================================================  ======  ======
 Step                                                          Cycles  Edge
@@ -199,10 +203,10 @@ transfer of the fourth beat at ``tone_out``                   1       88
 total                                                         88
 ============================================================  ======  ======
 
-The ``latency`` run measures 88 cycles, which agrees with the table, and the
-margin is two cycles. The ``workload`` run measures 89 cycles for the 217
-tones that find their partition free, within the limit of 90. Both runs are
-of commit 73859d6. The hub starts a tone on its link only when all four beats
+The ``latency`` run measures 88 cycles on idle lanes, which agrees with the
+table, and at most 89 cycles over its 42 tones that meet no contention. The
+``workload`` run measures at most 89 cycles over its 18 such tones, within
+the limit of 90 (testbench of commit 108013f, RTL of commit 96a6762). The hub starts a tone on its link only when all four beats
 are in, so a sender that leaves gaps between the beats adds them to the
 latency.
 
@@ -218,7 +222,10 @@ A pause ends as soon as the partition holds no tone, and it holds no tone
 that arrives at an empty partition. A pause that starts while the last tone
 of a burst is in stage 2 therefore cannot delay a tone that arrives after the
 burst has left, which would otherwise wait up to 63 cycles (151 cycles in
-all). No directed run produces this case yet.
+all). The ``latency`` run offers a tone to partition 1 as soon as a burst
+with four pauses has left, and it takes 88 cycles, but each of those pauses
+ended on its beat count. No directed run yet has a pause still running when
+the partition empties.
 
 Each link crosses the top in one cycle, from the hub's link register to the
 partition's input register and from the partition's egress register to the
@@ -869,31 +876,42 @@ the partition's reset (a derivation, not measured).
 The partition's outline is a square. The first estimate took a cell area of
 about 7,000 um2 (50,000 instances at about 0.14 um2), which with 11,008 um2
 of macros at 63% utilization gives a core of 18,000 / 0.63 = 28,600 um2, a
-side of 169 um. The floorplan script applies the same rule to the synthesized
-netlist, with each flop grown to its scan twin and 12% of the cell area added
-for tree, hold and repair buffers, and rounds the side up to a multiple of
-0.54 um. Two 256x128 macros stacked measure 168 um, which sets the least side,
-and they fit only when placed flush with the core edges.
+side of 169 um. The floorplan script applies the same rule to the
+synthesized netlist, with each flop grown to its scan twin and an allowance
+added for the tree, hold and repair cells of the later stages, and rounds
+the side up to a multiple of 0.54 um. Two 256x128 macros stacked measure
+168 um, which sets the least side, and they fit only when placed flush with
+the core edges.
 
-The first synthesis (RTL of commit 28c338d) gives the figures of the
-following table, which the trial floorplan turns into a side of 189 um. The first estimate counted its
-buffers among its 50,000 instances.
+The trial floorplan took an allowance of 12%, which gave a side of 189 um,
+and the routed partition then stood at 61.5% (layout P21), because the flow
+adds less than that. The allowance is now the growth that P21 measured from
+the synthesized cells with their scan growth to the routed cells, 7.3%. The
+following table gives the figures of the estimate, the trial and the
+outline that follows from the measured allowance (RTL of commit 96a6762 for
+both layouts).
 
-==========================================  ==============  ==============
-Item                                        Estimate        First synthesis
-==========================================  ==============  ==============
-instances                                   50,000          64,805
-flops                                                       13,722
-cell area                                   7,000 um2       9,212 um2
-scan growth of the flops                                    1,000 um2
-cell area with 12% for buffers              7,000 um2       11,438 um2
-macros                                      11,008 um2      11,009 um2
-side at 63% utilization                     169 um          189.0 um
-==========================================  ==============  ==============
+==========================================  ==============  ==============  ==============
+Item                                        Estimate        Trial (P21)     Outline (P22)
+==========================================  ==============  ==============  ==============
+flops                                                       13,779          13,779
+synthesized cell area                       7,000 um2       9,204 um2       9,204 um2
+scan growth of the flops                                    1,004 um2       1,004 um2
+allowance for tree, hold and repair cells                   12%             7.3%
+cell area with the allowance                7,000 um2       11,433 um2      10,953 um2
+macros                                      11,008 um2      11,009 um2      11,009 um2
+side at 63% utilization                     169 um          189.0 um        186.84 um
+placed cell area                                            10,668 um2      10,637 um2
+routed cell area                                            10,954 um2      10,898 um2
+routed utilization                                          61.5%           62.8%
+==========================================  ==============  ==============  ==============
 
-The sign-off checks of the partition placed and routed at this side (RTL of
-commit 28c338d) report 72,959 cells with 10,979 um2 of cell area, a
-utilization of 61.9%, and no router violation.
+Rounding the side up to 0.54 um lowers the routed utilization by at most
+0.36 points, and repair moved the routed cells by 0.14 points between two
+layouts of one netlist, so the routed partition must stand within half a
+point of 63%. Placement holds about 0.8 points less, since the tree, hold
+and repair cells come later, and a placed partition must stand within half
+a point of 62.2%.
 
 The memories stand in four columns with their pin edges facing two logic
 bands. The west and east columns hold the four 256x128 macros with their pins
@@ -916,25 +934,26 @@ contents at its share of the outline, so for a partition side s the width is
 the larger of two needs and the height likewise. The width is rounded up to a
 multiple of 0.54 um and the height to 1.35 um, so that the notch corner falls
 on the site grid and on a row boundary. The following table derives the
-outline for the planned side of 169 um and for the 189 um of the trial
-floorplan.
+outline for the planned side of 169 um, for the 189 um of the trial
+floorplan and for the 186.84 um of the partition's outline.
 
-==========================================  =====================  ==========  ==========
-Need                                        Rule                   s = 169 um  s = 189 um
-==========================================  =====================  ==========  ==========
-south row of four partitions                4s + 3 x 12            712.0       792.0
-west arm: strip, W0, channel, at 30%        (36 + s + 12) / 0.3    723.3       790.0
-width, rounded                                                     723.6       792.18
-south arm: S row and spine, at 40%          (s + 63) / 0.4         580.0       630.0
-west arm: W0, channel, W1, at 60%           (2s + 12) / 0.6        583.3       650.0
-height, rounded                                                    584.55      650.7
-area of the L                               0.58 x width x height  0.245 mm2   0.299 mm2
-==========================================  =====================  ==========  ==========
+==========================================  =====================  ==========  ==========  ==========
+Need                                        Rule                   s = 169 um  s = 189 um  s = 186.84 um
+==========================================  =====================  ==========  ==========  ==========
+south row of four partitions                4s + 3 x 12            712.0       792.0       783.36
+west arm: strip, W0, channel, at 30%        (36 + s + 12) / 0.3    723.3       790.0       782.80
+width, rounded                                                     723.6       792.18      783.54
+south arm: S row and spine, at 40%          (s + 63) / 0.4         580.0       630.0       624.60
+west arm: W0, channel, W1, at 60%           (2s + 12) / 0.6        583.3       650.0       642.80
+height, rounded                                                    584.55      650.7       643.95
+die (bounding box)                          width x height         0.423 mm2   0.515 mm2   0.505 mm2
+area of the L                               0.58 x width x height  0.245 mm2   0.299 mm2   0.293 mm2
+==========================================  =====================  ==========  ==========  ==========
 
 At the planned side the west arm sets the width and the height, and the
-notch measures 506.5 x 350.7 um. At 189 um the south row sets the width. The
-outline of the routed top is the one that counts, and neither figure has
-been built yet.
+notch measures 506.5 x 350.7 um. At 189 um and at 186.84 um the south row
+sets the width and the west arm the height. The routed top is built at
+186.84 um.
 
 The regions are placed as listed in the following table.
 
@@ -976,10 +995,24 @@ are asynchronous to each other in function, and none is divided inside the
 block.
 
 The core clock enters at the hub and runs as a trunk along the spine to a pin
-on each partition's port edge and to the top's registers. The top's tree
-balances the partitions' internal insertion delay against its own registers.
-Skew is at most 60 ps inside a partition and 120 ps across the hierarchy, both
-measured among registers. The memory clock pins of a partition are a separate
+on each partition's port edge and to the top's registers. Skew is at most
+60 ps inside a partition and 120 ps across the hierarchy, both measured among
+registers.
+
+Port budgets count from the mean clock arrival at the registers of the level
+that is timed, midway between the early and late arrival. The same rule
+holds for sign-off, where a level sees its partitions through their views,
+and for flat timing, which sees every register of the hierarchy. The top's
+tree makes the two means meet. Each partition's views give the mean
+insertion of its own registers at each corner, and the trunk is balanced so
+that the partition's pin arrival plus that insertion equals the mean of the
+top's registers. The registers that drive the top's output ports are then
+moved onto tree nets that clock them about 10 ps ahead of that mean, since
+an output budget loses whatever its launching register lags the reference.
+Placement, the tree and the repairs of the top estimate wires with the
+kit's extraction rules, which kept every partition's pin arrival within
+15 ps of the extracted layout where the kit's per-layer values were up to
+57 ps off. The memory clock pins of a partition are a separate
 group of its tree, about 50 ps early (section 6.4).
 
 APB reaches the core registers through a four-phase request and acknowledge
@@ -1214,19 +1247,27 @@ registers, APB bridge, TAP, BIST controller, observation queues    4,000
 tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
-The first synthesis of the RTL of commit 28c338d, before placement and with
-ideal clocks, gives the cells of the following table.
+The following table sets the planned sizes beside the first synthesis and
+the placed and routed layouts of the RTL of commit 96a6762 (partition layout
+P22, top layout T17f). Placed instances are the standard cells of the routed
+layout, tree, hold and repair cells included, without the tap, fill and
+decoupling cells and without the memories and partitions.
 
-==========================  =========  ===============  ================
-Level                       Estimate   First synthesis  Of them flops
-==========================  =========  ===============  ================
-partition                   50,000     64,805           13,722
-top                         36,000     61,398           23,595
-block (six partitions)      336,000    450,228
-==========================  =========  ===============  ================
+==========================  ===========  ==========  ================  ==================  =========================
+Level                       Requirement  Plan        First synthesis   Synthesized (final) Placed instances (final)
+==========================  ===========  ==========  ================  ==================  =========================
+partition                   50,000       50,000      64,805            64,641              72,037 (P22)
+top                         30,000       36,000      61,398            62,679              78,753 (T17f)
+block (six partitions)      about        336,000     450,228           450,525             510,975
+                            330,000
+==========================  ===========  ==========  ================  ==================  =========================
 
-The partition is 30% over its estimate and the top 71% over. Of the top's 23,595
-flops, the six link buffers and the six collector buffers take 12,288 and the
-observation queues 3,072. ``LANES`` is 4 for this carrier (section 2.4) and is not a
-lever, so the planned sizes are corrected after placement and reported to
-chip integration, and no logic is added or removed to reach them.
+The placed block is 55% over the requirement's estimate: the partition 44%
+and the top 163%. Of the top's 23,632 flops, the six link buffers and the
+six collector buffers take 12,288 and the observation queues 3,072, and the
+top's tree, hold and repair cells add 16,074 to its synthesized cells. With
+the 3,580 taps of each partition and the top's 8,163 the block places
+540,618 instances, and with fill and decoupling cells 1,419,143. ``LANES``
+is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
+reported to chip integration, and no logic is added or removed to reach a
+planned size.

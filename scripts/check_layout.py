@@ -24,7 +24,7 @@ UTILIZATION_PCT = 63.0
 UTILIZATION_TOLERANCE = 0.5
 
 # Placement holds all but the tree, hold and repair cells of the later
-# stages, 2.5% of the routed cells (10,637 of 10,904 um2 in layout P22), or
+# stages, 2.4% of the routed cells (10,637 of 10,898 um2 in layout P22), or
 # 0.8 points of the core.
 UTILIZATION_PLACED_PCT = 62.2
 
