@@ -1251,16 +1251,15 @@ The following table sets the planned sizes beside the first synthesis and
 the placed and routed layouts of the RTL of commit 96a6762 (partition layout
 P22, top layout T17f). Placed instances are the standard cells of the routed
 layout, tree, hold and repair cells included, without the tap, fill and
-decoupling cells and without the memories and partitions.
+decoupling cells and without the memories and partitions (placed cells).
 
-==========================  ===========  ==========  ================  ==================  =========================
-Level                       Requirement  Plan        First synthesis   Synthesized (final) Placed instances (final)
-==========================  ===========  ==========  ================  ==================  =========================
-partition                   50,000       50,000      64,805            64,641              72,037 (P22)
-top                         30,000       36,000      61,398            62,679              78,753 (T17f)
-block (six partitions)      about        336,000     450,228           450,525             510,975
-                            330,000
-==========================  ===========  ==========  ================  ==================  =========================
+======================  =============  =======  ===============  ===================  ====================
+Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
+======================  =============  =======  ===============  ===================  ====================
+partition               50,000         50,000   64,805           64,641               72,037 (P22)
+top                     30,000         36,000   61,398           62,679               78,753 (T17f)
+block (six partitions)  about 330,000  336,000  450,228          450,525              510,975
+======================  =============  =======  ===============  ===================  ====================
 
 The placed block is 55% over the requirement's estimate: the partition 44%
 and the top 163%. Of the top's 23,632 flops, the six link buffers and the

@@ -55,6 +55,12 @@ beside S25, so that S25's inputs stayed as they were: T14 tried a wire cut in
 the route stage and was not kept, and T13e is T13 with the routed ECO stage.
 The main build folder was brought to T13e once S25 had been stopped.
 
+From 17:44 the partition was laid out again on the outline that the measured
+allowance gives (P22) and the top on its views (T15 to T17e), as
+``closure-p22-t17.rst`` records. T17 and T17e were built in a second build
+folder (``build2``) with a worktree of the same commit, and the final runs
+S35, S36 and F06 and the hand-off run H01 read that folder.
+
 ================
 2. Run table
 ================
@@ -846,6 +852,193 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 0
      - 15,591 um2 cells
      - ``excerpts/s30-seaway.txt``
+   * - P22
+     - 18:17 to 18:25
+     - part
+     - 96a6762
+     - side 186.84 um from the measured allowance, output port registers clocked ahead of the mean (flow 44b92e6)
+     - -28.1 ps / -363 ps (GR); -16.8 ps / -2,480 ps (ext., with the 8 ps port margin)
+     - +6.7 ps FF (ext.)
+     - 2 edges
+     - 0
+     - 62.8% routed, 34,909 um2 die; hold cells 1.18%
+     - ``closure-p22-t17.rst``
+   * - S31
+     - 18:29 to 18:50
+     - part (P22)
+     - 96a6762
+     - slack and electrical alone: 72 of 72 and 25 of 25 (folder ``signoff-p22d``)
+     - 0 ps worst, no end fails
+     - +3.4 ps
+     - \-
+     - \-
+     - \-
+     - ``closure-p22-t17.rst``
+   * - T15
+     - 18:29 to 18:45
+     - top
+     - 96a6762
+     - on P22: trunk balanced to the partitions' mean insertion, estimates by the extraction rules, chains ordered by clock leaf
+     - -154.9 ps / -9,351 ps (GR); -7.9 ps / -657 ps (ext.)
+     - +12.7 ps FF (ext.)
+     - 3 edges
+     - 0
+     - 783.54 x 643.95 um die; hold cells 1.27%
+     - ``closure-p22-t17.rst``
+   * - S32
+     - 18:45 to 20:23 (stopped)
+     - top (T15)
+     - 96a6762
+     - slack, electrical and clocks: slack 78 of 78 and electrical 25 of 25 pass; stopped before clocks ended, T15 being superseded
+     - 0 ps worst, no end fails
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-p22-t17.rst``
+   * - T16
+     - 19:02 to 19:18
+     - top
+     - 96a6762
+     - T15 with no hold repair on global routes
+     - -154.9 ps / -9,351 ps (GR); -8.9 ps / -423 ps (ext.)
+     - +12.5 ps FF (ext.)
+     - 3 edges
+     - 0
+     - hold cells 1.12%
+     - ``closure-p22-t17.rst``
+   * - T16e
+     - 19:24 to 19:42
+     - top
+     - 96a6762
+     - T16 with the routed ECO lists: 97 hold cells shrunk, two swapped to LVT (commit 25f5c7b)
+     - 0.0 ps / 0 (ext.) in all four modes
+     - +7.3 ps FF (ext.)
+     - \-
+     - 0
+     - 14,631 um2 cells; hold cells 1.10%
+     - ``closure-p22-t17.rst``
+   * - F05
+     - 19:43 to 19:55
+     - top (T16e)
+     - 96a6762
+     - flat timing in every mode and corner, skew across the hierarchy
+     - 0.0 ps in every mode at SS and FF
+     - +19.5 ps SS, +7.0 ps FF (func)
+     - \-
+     - \-
+     - spread 58.4 ps across levels, 29.3 ps in a partition
+     - ``closure-p22-t17.rst``
+   * - S33
+     - 19:11 to 20:45 (stopped)
+     - part (P22)
+     - beaa069
+     - whole run with ``--record``: 24 checks passed (among them slack, electrical, ir, clocks, rtl, equiv, bench, coverage), stopped before drc, gatesim and mutants when the port clocking script changed
+     - 0 ps worst, no end fails
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-p22-t17.rst``
+   * - S34
+     - 19:50 to 20:40 (stopped)
+     - top (T16e)
+     - 731fd34
+     - whole run with ``--record``: rtl and equiv FAIL, 52 registers' next states differ (output port registers moved behind other clock gates); stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-p22-t17.rst``
+   * - T17
+     - 20:27 to 21:05
+     - top
+     - 96a6762
+     - port registers moved only behind their own clock gate (flow 1c5e0fb), built in ``build2``
+     - -121.9 ps / -6,220 ps (GR); -13.4 ps / -1,369 ps (ext.)
+     - +12.8 ps FF (ext.)
+     - 3 edges
+     - 0
+     - \-
+     - ``closure-p22-t17.rst``
+   * - T17e
+     - 21:05 to 21:19
+     - top
+     - 96a6762
+     - T17 with its routed ECO lists (commit c84f0b5); routed netlist equivalent to the synthesized one; scan shift 32 of 32 chains
+     - -3.1 ps / -3.1 ps (ext., func, capture, bist)
+     - +5.0 ps FF (ext.)
+     - \-
+     - 0
+     - 14,548 um2 cells; hold cells 1.11%; 78,753 cells placed
+     - ``closure-p22-t17.rst``
+   * - H01
+     - 21:22 to 21:31
+     - both (P22, T17e)
+     - c84f0b5
+     - ``make handoff`` (28 views) and ``make sim-handoff``: 12 of 12 runs, BIST from the TAP and APB, IDCODE and BYPASS on the routed netlist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/h01-handoff-t17e.txt``
+   * - S35
+     - 20:54 to (running)
+     - part (P22)
+     - 1c5e0fb
+     - whole run with ``--record``, read from ``build2``: 24 checks passed by 23:00 (slack, electrical, ir, clocks, sdc, constrained, exceptions, rtl, equiv, lvs, bench, coverage, routing, macros among them); gatesim, mutants and drc still running
+     - +6.6 ps (SS), no end fails
+     - +3.4 ps (FF)
+     - \-
+     - \-
+     - IR 0.33% VDD, 0.43% VSS
+     - \-
+   * - S36
+     - 21:20 to 22:25 (stopped)
+     - top (T17e)
+     - c84f0b5
+     - whole run with ``--record``: slack FAIL on hold at FF (4 tone input ends, -3.9 ps worst, every mode); 17 other checks passed (rtl, equiv, lvs, electrical, bench, coverage, crossings, grid, power, macros among them); stopped
+     - +13.9 ps (SS)
+     - -3.9 ps (FF)
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s36-seaway.txt``
+   * - T17f
+     - 22:22 to 22:27
+     - top
+     - 96a6762
+     - T17 with the ECO list keeping 25 ps of hold (112 cells shrunk) and eco.txt (commit 1f2ba9d); routed netlist equivalent to the synthesized one
+     - -8.1 ps / -140 ps (ext., tone inputs)
+     - +12.8 ps FF (ext.)
+     - \-
+     - 0
+     - 14,551 um2 cells; hold cells 1.14%; 78,753 cells placed
+     - ``closure-p22-t17.rst``
+   * - S37
+     - 22:27 to (running)
+     - top (T17f)
+     - 1f2ba9d
+     - whole run with ``--record``, read from ``build2``: 8 checks passed by 23:00 (lock, size, design, structure, placement, equiv, crossings, bench)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - F06
+     - 22:30 to 22:44
+     - top (T17f)
+     - 96a6762
+     - flat timing in every mode and corner, skew across the hierarchy, scan shift of 32 chains
+     - -4.1 ps / -4.1 ps (SS, func, capture, bist: tone_out_data[217]); 0 ps in shift and at FF
+     - +15.5 ps SS, +12.1 ps FF
+     - \-
+     - \-
+     - spread 58.1 ps across levels, 29.3 ps in a partition; hierarchy mean 800.8 ps, top 803.9 ps
+     - ``closure-p22-t17.rst``
 
 ==============
 3. Estimates
