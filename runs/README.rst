@@ -985,16 +985,16 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - ``excerpts/h01-handoff-t17e.txt``
    * - S35
-     - 20:54 to (running)
+     - 20:54 to 23:25
      - part (P22)
      - 1c5e0fb
-     - whole run with ``--record``, read from ``build2``: 24 checks passed by 23:00 (slack, electrical, ir, clocks, sdc, constrained, exceptions, rtl, equiv, lvs, bench, coverage, routing, macros among them); gatesim, mutants and drc still running
+     - whole run with ``--record``, read from ``build2``: SIGNOFF PASS, every check passed (drc, gatesim, mutants and levels among them), figures written to ``runs/signoff.csv``
      - +6.6 ps (SS), no end fails
      - +3.4 ps (FF)
      - \-
      - \-
-     - IR 0.33% VDD, 0.43% VSS
-     - \-
+     - IR 0.33% VDD, 0.43% VSS; die 34,909 um2
+     - ``excerpts/s35-seaway_part.txt``
    * - S36
      - 21:20 to 22:25 (stopped)
      - top (T17e)
@@ -1018,16 +1018,16 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 14,551 um2 cells; hold cells 1.14%; 78,753 cells placed
      - ``closure-p22-t17.rst``
    * - S37
-     - 22:27 to (running)
+     - 22:27 to 01:24
      - top (T17f)
      - 1f2ba9d
-     - whole run with ``--record``, read from ``build2``: 8 checks passed by 23:00 (lock, size, design, structure, placement, equiv, crossings, bench)
+     - whole run with ``--record``, read from ``build2``: SIGNOFF FAIL, 27 checks passed (slack 78 of 78, ir, electrical, gatesim, mutants, lvs, rtl, equiv, goals among them); drc fails on 3 V2 spacing markers at u_part4's south-west corner, and levels finds no partition run on the partition's GDS
+     - 0 ps worst, no end fails in any mode or corner
+     - +10.1 ps (FF)
      - \-
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps; die 504,561 um2
+     - ``excerpts/s37-seaway.txt``
    * - F06
      - 22:30 to 22:44
      - top (T17f)
