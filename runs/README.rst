@@ -1144,3 +1144,95 @@ Two of those rebuilds left no figures and are not listed, and T09 was
 stopped in its route stage. The function groups of the sign-off command
 (bench, gate simulation, coverage, mutants) have been run on the RTL and are
 not layout runs, so they are not listed here.
+
+4.1 Survivors of the partition's mutant group
+---------------------------------------------
+
+The mutant group of S35 left the five survivors that its excerpt lists. Each
+is kept as a patch to the RTL in ``tests/cases/mutantNN/``, and each passed
+the committed bench again on the run that exercises it (rls, peak or
+workload). Four are now caught by checks of their own and one is proved to
+change nothing. The checks read inside the design or drive the ingress
+alone, which the sign-off bench may not, so they stand beside it in
+``tests/sim/`` and are run by ``tools/sim_monitors.sh``. Nothing that the
+sign-off command reads was changed, and ``--only design,bench`` still passes
+(15 of 15 bench items). The sign-off's own mutant group will therefore still
+list these five.
+
+The survivors, the check or proof that answers each, and its result on the RTL
+and on the survivor's patch are listed in the following table. The RTL
+column covers the 12 runs of the bench with both monitors bound in, or the
+ingress testbench.
+
+========  ===============================  ================================  ==================  ===========================
+Survivor  Mutant                           Check or proof                    RTL                 Patch
+========  ===============================  ================================  ==================  ===========================
+13        ``u_divider.done`` inverted      RLS monitor, reciprocal flag      12 runs pass        rls fails at cycle 2940
+17        ``after_pop[1]`` stuck at 0 in   ``after_pop[1]`` never set        proved in 0.1 s     probe stream fails, step 5
+          the state stream's count         (``stream_count.sby``)
+22        ``bypass_data`` never loaded     ingress testbench                 976 reads pass      211 of 976 reads fail
+23        E results also load              RLS monitor, assembly register    12 runs pass        rls fails at cycle 3491
+          ``assembly[0]``
+108       ``tone_done`` inverted           tone-done monitor                 12 runs pass        workload fails at cycle 108
+========  ===============================  ================================  ==================  ===========================
+
+Survivor 13 keeps ``reciprocal_valid`` set from the first cycle after reset,
+so E no longer waits for the reciprocal. E issues its beats at the rate of
+the one-word state stream, and in every run its last beat came 34 or more
+cycles after the division ended (rls, after 26 normalizing shifts of a
+floored denominator), so K always read the final reciprocal. The RLS monitor
+fails a ``reciprocal_valid`` that is set while the denominator is captured,
+normalized or divided::
+
+    ERROR: tests/sim/seaway_rls_monitor.sv:42: RLS seaway_tb.dut.u_part1.u_rls.u_sequencer.u_rls_monitor: reciprocal_valid set at cycle 2940 while the reciprocal is still being formed
+
+Survivor 17 could act only if the state stream popped while empty. The
+stream holds one word and asks for a read only while it holds none and has
+none in flight. It is popped by a beat whose step waits for ``state_valid``,
+or by the coefficient write, whose register is loaded only from a valid word
+while no beat pops. The property that ``after_pop[1]`` stays 0 was proved on
+the sequencer with every input free, from any power-up state and one cycle
+of reset, by SymbiYosys with ABC's PDR. The same property on the two-word
+probe stream fails at step 5, which shows that the check can fail. The
+equivalence checker gave no answer on this module (Tools, section 6)::
+
+    [build/proof17_state] engine_0: Property proved.  Time =     0.10 sec
+    [build/proof17_probe] summary:   failed assertion seaway_rls_sequencer._witness_.check_321 at stream_count_check.sv:26.7-26.30 step 5
+
+Survivor 22 matters only when a stage-1 step finds its word at the head of
+the write FIFO. Through the scheduler this does not happen: stage 1 reads
+the words in the order of their arrival, at most every second cycle, and the
+cycle before each step has no read and writes the oldest waiting word, so
+the word that a step names is always written already. A probe in every ingress,
+used for this count and not kept, found no bypass in 178,615 stage-1 steps
+of ten bench runs. The
+ingress testbench names the word at the FIFO head in 211 of its 976 steps,
+and every one of them fails on the patch::
+
+    ERROR: tests/sim/seaway_ingress_tb.sv:156: INGRESS bypass read of 02 gave xxxxxxxxxxxxxxxx, expected 70558548b6312508 (cycle 16)
+    CHECK tone words                 976 checked   211 failed
+
+Survivor 23 is the item match of CODE_U, CODE_K and CODE_V held at 1 in the
+logic of ``assembly[0]``, where a P result keeps its priority, so an E
+result also loads its rounded word there. The K results rewrite the whole
+word before any scratch write reads it. The other reading of the sign-off's
+line, the match of the ``if`` inside that item, leaves ``assembly[0]`` without
+U, K and V results and fails rls at once, so it is not the survivor. The RLS
+monitor fails an E result that changes the assembly register::
+
+    ERROR: tests/sim/seaway_rls_monitor.sv:62: RLS seaway_tb.dut.u_part1.u_rls.u_sequencer.u_rls_monitor: an E result changed the assembly register at cycle 3491
+
+Survivor 108 inverts the ``tone_done`` flag. ``evt_tone_done`` is a port of
+the partition that the top leaves unread, and the bench checks no partition
+port. The tone-done monitor requires the pulse with the 16th beat of every
+tone on ``tout`` and in no other cycle::
+
+    ERROR: tests/sim/seaway_tone_done_monitor.sv:34: TONE DONE seaway_tb.dut.u_part0.u_tone_done_monitor: evt_tone_done is 1 at cycle 108 with tout idle
+
+The bypass of the specification's section 6.3 is reachable at the ingress
+but not through the scheduler, so the partition never uses it. The RTL is
+left as it is. A proof that the bypass never fires under the link's rules
+(16 consecutive words, starts 32 cycles apart, eight credits) was tried on
+the ingress and scheduler and had not finished after 15 minutes. The
+monitors are not run in CI, and the sign-off's mutant group was not run
+again.
