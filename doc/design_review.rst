@@ -184,7 +184,11 @@ The findings of the first review are listed in the following table.
        path from input to output with 833 - 417 - 417 - 25 = -26 ps of slack.
      - ``tone_in_ready`` comes only from the registered occupancy of a
        two-beat input skid, and the credit rule applies behind the skid.
-     - Open: slack of the ``tone_in_*`` paths in the routed top.
+     - The routed top T18 meets the budget with margin in its whole run
+       S39 (``func``, ``capture`` and ``bist``): ``tone_in_ready`` has
+       +153.3 ps of setup at SS and +88.0 ps of hold at FF, and the
+       ``tone_in_*`` inputs +5.5 ps of setup at SS (``tone_in_data[67]``)
+       and +12.4 ps of hold at FF (``tone_in_data[36]``).
    * - DR-12
      - medium
      - The top's estimate of 30,000 instances leaves out the drain and output
@@ -314,16 +318,27 @@ following table.
      - A pause holds tones after the engine has nothing left to issue, such
        as the end of an update or the C writes and solve request, because
        none of its end conditions holds and it runs to 64 cycles.
-     - Open. Ending a pause in the first cycle in which the engine has no
-       beat ready, and letting the first P blocks go while the C words are
-       written, changes the scheduler of the RTL frozen at commit 96a6762,
-       and was not made in this closure. The carried rate and the partition
-       emptying between groups hold with the margins measured here.
+     - Open in the signed-off RTL of commit 96a6762. The engine's request
+       drops for 3 to 5 cycles inside a chain while its state words refill,
+       so a pause that ended on the first cycle without a request would give
+       it a few beats at a time. The fix made on branch ``r3-1`` (commit
+       e48bce4) ends a pause when no beat waits and the sequencer's step has
+       issued its last beat. It is not merged, because the layouts signed
+       off here are of 96a6762. The P blocks are not started beside the C
+       writes, since both read the four RLS memories through one state
+       stream.
      - The case holds. In ``workload`` (pause monitor), the worst pause takes
        2 beats in 64 cycles and leaves 62 held idle cycles, 59 of them with
        no request from the engine (partitions 1, 2 and 4). Every partition
        still empties between groups, at least 28 cycles before the next
-       tone arrives (partition 1), and the run carries 92.10 M tones/s.
+       tone arrives (partition 1), and the run carries 92.10 M tones/s. The
+       monitor now fails a pause that holds tones more than 8 cycles in a
+       row with no request. On 96a6762 ``workload`` fails it 54 times
+       (longest run 59 cycles), and this miss stays listed. On branch
+       ``r3-1`` the longest run is 5 cycles, every partition empties at
+       least 48 cycles before its next group, held tone cycles fall from
+       17,517 to 14,723, the carried rate stays 92.10 M tones/s, and the
+       sign-off command's design and bench groups pass at both levels.
    * - R3-2
      - A pause in one partition delays a tone whose own partition is free,
        because the collector sends tones in arrival order.

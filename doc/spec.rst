@@ -1249,7 +1249,7 @@ tree, repair and shift hold buffers of the top                     6,000
 
 The following table sets the planned sizes beside the first synthesis and
 the placed and routed layouts of the RTL of commit 96a6762 (partition layout
-P22, top layout T17f). Placed instances are the standard cells of the routed
+P22, top layout T18). Placed instances are the standard cells of the routed
 layout, tree, hold and repair cells included, without the tap, fill and
 decoupling cells and without the memories and partitions (placed cells).
 
@@ -1257,7 +1257,7 @@ decoupling cells and without the memories and partitions (placed cells).
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
 partition               50,000         50,000   64,805           64,641               72,037 (P22)
-top                     30,000         36,000   61,398           62,679               78,753 (T17f)
+top                     30,000         36,000   61,398           62,679               78,753 (T18)
 block (six partitions)  about 330,000  336,000  450,228          450,525              510,975
 ======================  =============  =======  ===============  ===================  ====================
 

@@ -13,8 +13,8 @@ Seaway-SIC run table
 The partition ``seaway_part`` and the top ``seaway`` are laid out by the
 repository's flow, each in a build folder of its own, and the routed layouts
 that decided something are checked by the sign-off command. All runs were
-made on 2026-12-22 up to S23 and on 2026-12-23 from S24, and every time
-below is UTC.
+made on 2026-12-22 up to S23, on 2026-12-23 from S24 and on 2026-12-24
+from S38, and every time below is UTC.
 
 The synthesis of each level is P00 and T00. Layout runs of the partition are
 numbered P01 to P16 as in the partition's run log, layout runs of the top T01
@@ -60,6 +60,13 @@ allowance gives (P22) and the top on its views (T15 to T17e), as
 ``closure-p22-t17.rst`` records. T17 and T17e were built in a second build
 folder (``build2``) with a worktree of the same commit, and the final runs
 S35, S36 and F06 and the hand-off run H01 read that folder.
+
+On 2026-12-24 a new machine started from a clean checkout with an empty
+build folder. P22 and T17's stages were built again there from the
+committed files and gave the same reports; T18 is T17 with a changed routed
+ECO stage, as ``top-t18-signoff.rst`` records. S38, S39, S40, F07 and H02
+read that folder, and T18b is a second clean build in another folder that
+only served to compare files.
 
 ================
 2. Run table
@@ -1039,6 +1046,94 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - spread 58.1 ps across levels, 29.3 ps in a partition; hierarchy mean 800.8 ps, top 803.9 ps
      - ``closure-p22-t17.rst``
+   * - P22
+     - 03:44 to 03:49 (12-24)
+     - part
+     - 96a6762
+     - P22 again from a clean build folder (commit 882e7ce): synthesis to GDS and views
+     - -26.0 ps / -62.8 ps (GR, after repair), as P22
+     - \-
+     - \-
+     - 0
+     - 62.8% routed, 72,037 cells placed
+     - ``top-t18-signoff.rst``
+   * - T18
+     - 03:46 to 04:20
+     - top
+     - 96a6762
+     - T17's stages again (the same reports and names), then the routed ECO with the edge keep-out around the partitions (324 nets rerouted) and eco.txt's flat-timing upsizes (commits 2bb77a7, 6f56095)
+     - -121.9 ps / -6,220 ps (GR); -8.1 ps / -139.6 ps (ext., tone inputs)
+     - +17.0 ps (ext.)
+     - \-
+     - 0
+     - 14,552 um2 cells; hold cells 1.14%; 78,753 cells placed
+     - ``top-t18-signoff.rst``
+   * - F07
+     - 04:13 to 04:18
+     - top (T18)
+     - 96a6762
+     - flat timing in every mode and corner, skew across the hierarchy
+     - +4.4 ps (SS, func, capture, bist: tone_out_data[89]); 0 ps at lockup latches in shift and at FF
+     - +16.0 ps SS, +12.1 ps FF
+     - \-
+     - \-
+     - spread 56.3 ps across levels, 29.3 ps in a partition
+     - ``top-t18-signoff.rst``
+   * - S38
+     - 03:50 to 04:54
+     - part (P22)
+     - 882e7ce
+     - whole run with ``--release``: SIGNOFF PASS, 29 checks passed, record compared within 2% of S35's figures
+     - +6.6 ps (SS), no end fails
+     - +3.4 ps (FF)
+     - \-
+     - \-
+     - IR 0.33% VDD, 0.43% VSS; die 34,909 um2
+     - ``excerpts/s38-seaway_part.txt``
+   * - H02
+     - 04:25 to 04:30
+     - both (P22, T18)
+     - 23c4fa8
+     - ``make handoff`` (28 views) and ``make sim-handoff``: 12 of 12 runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/h02-handoff-t18.txt``
+   * - S39
+     - 04:20 to 06:11
+     - top (T18)
+     - 23c4fa8
+     - whole run with ``--release``: SIGNOFF FAIL on levels alone, since the run started while S38 was writing its report; drc passed on the windows where S37 had failed
+     - 0 ps worst, no end fails
+     - +10.4 ps (FF)
+     - \-
+     - \-
+     - record compared within 2% of S37's figures
+     - ``excerpts/s39-seaway.txt``
+   * - T18b
+     - 05:02 to 05:16
+     - both
+     - 96a6762
+     - a second clean build of commit 7b0ad19 in another folder (``make part finish-part views-part finish-top``): DEF and netlists of both levels equal to P22's and T18's byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top-t18-signoff.rst``
+   * - S40
+     - 06:12 to 07:36
+     - top (T18)
+     - 7b0ad19
+     - whole run with ``--release``, started after S38 had ended: SIGNOFF PASS, 30 checks passed (levels and drc among them), record compared within 2% of S37's figures
+     - 0 ps worst, no end fails
+     - +10.4 ps (FF)
+     - \-
+     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps; die 504,561 um2
+     - ``excerpts/s40-seaway.txt``
 
 ==============
 3. Estimates
