@@ -1134,6 +1134,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps; die 504,561 um2
      - ``excerpts/s40-seaway.txt``
+   * - S41
+     - 07:37 to 08:22
+     - top (T18)
+     - 7b0ad19
+     - ``--only drc --seed 2``: another draw of 1,027 of the die's 5,135 windows, drc PASS (SIGNOFF PARTIAL, as for any ``--only`` run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``excerpts/s41-seaway-drc-seed2.txt``
 
 ==============
 3. Estimates

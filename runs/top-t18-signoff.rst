@@ -32,6 +32,7 @@ H02           04:25 to 04:30  hand-off views and routed-netlist simulations on P
 S39           04:20 to 06:11  whole run of the top with ``--release``, started during S38
 T18b          05:02 to 05:16  a second clean build of commit 7b0ad19 in another folder
 S40           06:12 to 07:36  whole run of the top with ``--release``, started after S38
+S41           07:37 to 08:22  drc of the top alone with a second draw of windows
 ============  ==============  ================================================================
 
 Each stage of T18 before its routed ECO stage gave T17's figures again
@@ -91,17 +92,17 @@ The routed ECO list ``flow/seaway/eco.txt`` now makes these BUFx4f, BUFx6f
 and BUFx4f, and treats the paths of ``tone_out_data[177]`` and
 ``tone_out_data[219]`` alike. F07 reads T18 as follows.
 
-==============================  ==========================  ==========================
-Figure (flat, both netlists)    F06 (T17f)                  F07 (T18)
-==============================  ==========================  ==========================
-setup at SS, ``func``           -4.1 ps, tone_out_data[217]  +4.4 ps, tone_out_data[89]
-setup at SS, ``shift``          0 ps                        0 ps (lockup latches)
-setup at FF, every mode         0 ps                        0 ps (lockup latches)
-hold at SS                      +15.5 ps                    +16.0 ps
-hold at FF                      +12.1 ps                    +12.1 ps
-spread across the hierarchy     58.1 ps                     56.3 ps
-spread in a partition           29.3 ps                     29.3 ps
-==============================  ==========================  ==========================
+==============================  =============================  ============================
+Figure (flat, both netlists)    F06 (T17f)                     F07 (T18)
+==============================  =============================  ============================
+setup at SS, ``func``           -4.1 ps, tone_out_data[217]    +4.4 ps, tone_out_data[89]
+setup at SS, ``shift``          0 ps                           0 ps (lockup latches)
+setup at FF, every mode         0 ps                           0 ps (lockup latches)
+hold at SS                      +15.5 ps                       +16.0 ps
+hold at FF                      +12.1 ps                       +12.1 ps
+spread across the hierarchy     58.1 ps                        56.3 ps
+spread in a partition           29.3 ps                        29.3 ps
+==============================  =============================  ============================
 
 Setup in ``capture`` and ``bist`` equals ``func`` at SS. The worst setup
 ends other than lockup latches at FF are ``u_hub.ready_q`` with +166.6 ps.
@@ -186,6 +187,12 @@ drc on the windows where S37 had failed among them. No top run was made
 with ``--record`` on T18, since a release run cannot record; the record
 check compared S40 with S37's figures (T17f) and passed.
 
-The keep-out was not checked on other windows by the sign-off command's
-drc, which reads a fifth of the die with its default draw.
+The drc check reads a fifth of the die's windows with its default draw.
+S41 ran drc alone with a second draw (``--seed 2``, 07:37 to 08:22) on T18,
+and it passed as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2684 s
+           note: the deck ran on 1027 of the die's 5135 windows; --seed draws others
 
