@@ -1145,6 +1145,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``excerpts/s41-seaway-drc-seed2.txt``
+   * - S42
+     - 09:12 to 11:20
+     - top (T18)
+     - 49b2143
+     - whole run with ``--record`` on release 1.0, started after S38 had ended: SIGNOFF PASS, 29 checks passed (levels and drc among them), 18 figures written to ``runs/signoff.csv``
+     - 0 ps worst, no end fails
+     - +10.4 ps (FF)
+     - \-
+     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps (``rebuffer1379/A``); die 504,561 um2
+     - ``excerpts/s42-seaway.txt``
 
 ==============
 3. Estimates

@@ -3,20 +3,20 @@ seaway,bench_carried_mtps,92.1
 seaway,bench_lanes,4
 seaway,bench_latency_cycles,89
 seaway,bench_peak_mtps,113.5
-seaway,cell_area_um2,14551.4
+seaway,cell_area_um2,14551.7
 seaway,core_area_um2,356472
 seaway,die_area_um2,504561
 seaway,excepted_endpoints,2228
 seaway,exceptions,25
-seaway,hold_slack_ns,0.010137
+seaway,hold_slack_ns,0.010403
 seaway,latency_overhead_cycles,25
 seaway,max_delays_ns,18.333
 seaway,period_ns,0.833
-seaway,power_mw,581.717
+seaway,power_mw,581.72
 seaway,setup_slack_ns,0
 seaway,synth_cells,62679
 seaway,timed_endpoints,199398
-seaway,wire_length_um,1.22939e+06
+seaway,wire_length_um,1.22949e+06
 seaway_part,bench_carried_mtps,92.1
 seaway_part,bench_lanes,4
 seaway_part,bench_latency_cycles,89
