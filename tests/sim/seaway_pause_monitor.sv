@@ -19,6 +19,7 @@ module seaway_pause_monitor (
 
   int          spacing_limit  = 256;
   int          window_limit   = 64;
+  int          quiet_limit    = 8;
   string       inject         = "";
   bit          trace          = 1'b0;
 
@@ -33,9 +34,12 @@ module seaway_pause_monitor (
   int          pause_idle     = 0;
   int          pause_lane_idle = 0;
   int          pause_no_request = 0;
+  int          pause_quiet    = 0;
+  int          pause_longest_quiet = 0;
   int          pauses         = 0;
   int          worst_idle     = 0;
   int          worst_no_request = 0;
+  int          worst_quiet    = 0;
   int          least_margin   = -1;
   int          empty_since    = 0;
   bit [WINDOW-1:0] held_history = '0;
@@ -52,6 +56,9 @@ module seaway_pause_monitor (
     end
     if (inject == "pause_window") begin
       window_limit = 32;
+    end
+    if (inject == "pause_quiet") begin
+      quiet_limit = 2;
     end
   end
 
@@ -79,6 +86,8 @@ module seaway_pause_monitor (
         pause_idle       = 0;
         pause_lane_idle  = 0;
         pause_no_request = 0;
+        pause_quiet      = 0;
+        pause_longest_quiet = 0;
         busy_paused      = 1'b1;
       end
 
@@ -97,14 +106,28 @@ module seaway_pause_monitor (
             end
           end
         end
+
+        // Tones held for more than 8 cycles in a row without a request fail
+        // the run. A chain leaves at most 5 cycles between its beats while its
+        // state words refill behind the result writes, so a longer gap means
+        // that the engine has nothing left to issue.
+        pause_quiet = (hold_tones && !rls_req) ? pause_quiet + 1 : 0;
+        if (pause_quiet > pause_longest_quiet) begin
+          pause_longest_quiet = pause_quiet;
+        end
+        if (pause_quiet == quiet_limit + 1) begin
+          $error("PAUSE %m: pause %0d held tones for %0d cycles in a row with no engine request, at most %0d",
+                 pauses, pause_quiet, quiet_limit);
+        end
       end
 
       // Pause end
       if (!yielding && was_yielding) begin
-        if (trace || pause_idle > worst_idle || pause_no_request > worst_no_request) begin
-          $display("NOTE PAUSE %m: pause %0d at cycle %0d, %0d cycles, %0d held, %0d beats, %0d held idle, %0d lane idle, %0d with no request%s",
+        if (trace || pause_idle > worst_idle || pause_no_request > worst_no_request
+            || pause_longest_quiet > worst_quiet) begin
+          $display("NOTE PAUSE %m: pause %0d at cycle %0d, %0d cycles, %0d held, %0d beats, %0d held idle, %0d lane idle, %0d with no request, %0d in a row%s",
                    pauses, pause_start, cycle - pause_start, pause_held, pause_beats, pause_idle, pause_lane_idle,
-                   pause_no_request, partition_empty ? ", ended empty" : "");
+                   pause_no_request, pause_longest_quiet, partition_empty ? ", ended empty" : "");
         end
         if (held_in_window > worst_window) begin
           worst_window = held_in_window;
@@ -115,6 +138,9 @@ module seaway_pause_monitor (
         end
         if (pause_no_request > worst_no_request) begin
           worst_no_request = pause_no_request;
+        end
+        if (pause_longest_quiet > worst_quiet) begin
+          worst_quiet = pause_longest_quiet;
         end
       end
       if (yielding && partition_empty) begin
