@@ -155,6 +155,7 @@ module seaway_part #(
   logic [2:0]             upd_inflight;
 
   logic                   rls_req;
+  logic                   rls_step_issued;
   logic [LANES-1:0][31:0] rls_a;
   logic [LANES-1:0][31:0] rls_b;
   logic                   rls_conj;
@@ -303,6 +304,7 @@ module seaway_part #(
     .active_qexp     (active_qexp),
     .egress_credit   (egress_credit),
     .rls_req         (rls_req),
+    .rls_step_issued (rls_step_issued),
     .rls_take        (rls_take),
     .latch_valid     (latch_valid),
     .latch_subband   (latch_subband),
@@ -473,6 +475,7 @@ module seaway_part #(
     .solve_done             (solve_done),
     .solve_subband          (solve_subband),
     .rls_req                (rls_req),
+    .rls_step_issued        (rls_step_issued),
     .rls_a                  (rls_a),
     .rls_b                  (rls_b),
     .rls_conj               (rls_conj),

@@ -35,6 +35,7 @@ module seaway_rls #(
   input  logic [1:0]                solve_subband,
 
   output logic                      rls_req,
+  output logic                      rls_step_issued,
   output logic [LANES-1:0][31:0]    rls_a,
   output logic [LANES-1:0][31:0]    rls_b,
   output logic                      rls_conj,
@@ -233,7 +234,8 @@ module seaway_rls #(
     .cup_req_subband       (cup_req_subband),
     .evt_update_done       (evt_update_done),
     .evt_p_saturated       (evt_p_saturated),
-    .active                (engine_active)
+    .active                (engine_active),
+    .step_issued           (rls_step_issued)
   );
 
   // ==========================================================================

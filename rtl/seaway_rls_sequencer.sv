@@ -62,7 +62,8 @@ module seaway_rls_sequencer #(
 
   output logic                      evt_update_done,
   output logic                      evt_p_saturated,
-  output logic                      active
+  output logic                      active,
+  output logic                      step_issued
 );
 
   // ==========================================================================
@@ -390,7 +391,8 @@ module seaway_rls_sequencer #(
     end
   end
 
-  assign active = (step != STEP_IDLE);
+  assign active      = (step != STEP_IDLE);
+  assign step_issued = issue_done;
 
   // ==========================================================================
   // Read streams

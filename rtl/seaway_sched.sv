@@ -17,6 +17,7 @@ module seaway_sched (
   input  logic [3:0] active_qexp [3],
   input  logic       egress_credit,
   input  logic       rls_req,
+  input  logic       rls_step_issued,
   input  logic       rls_take,
 
   output logic       latch_valid,
@@ -149,7 +150,11 @@ module seaway_sched (
   // partition empty is through stage 1 long before a pause can start. A
   // pause also ends, and holds no tone, once the partition is empty, because
   // the engine then has the lanes anyway and a tone arriving at an empty
-  // partition must see its idle latency.
+  // partition must see its idle latency. A pause ends as well once no beat
+  // waits and the engine's step has issued its last one, because the next
+  // step must wait for results or the C writes. The request alone drops for
+  // up to 5 cycles inside a chain while state words refill, so it cannot
+  // show that the work has run out.
   assign partition_empty = (queued == 4'd0) & (inflight == 2'd0);
   assign hold_tones      = yielding & ~partition_empty;
 
@@ -162,7 +167,8 @@ module seaway_sched (
     end else if (yielding) begin
       yield_cycles <= yield_cycles + 6'd1;
       yield_beats  <= yield_beats + 5'(rls_take);
-      if (partition_empty || yield_cycles == 6'd63 || (rls_take && yield_beats == 5'd31)) begin
+      if (partition_empty || yield_cycles == 6'd63 || (rls_take && yield_beats == 5'd31)
+          || (!rls_req && rls_step_issued)) begin
         yielding <= 1'b0;
       end
     end else if (partition_empty) begin
