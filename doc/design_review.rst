@@ -297,9 +297,11 @@ latency cases are checks of the ``latency`` run. The pause itself is watched
 by a monitor bound into each partition's scheduler, which the sign-off bench
 may not reach into, so ``tools/sim_pause.sh`` runs ``workload``, ``peak`` and
 ``latency`` with it in the simulator. The monitor checks that each pause
-starts on at least 256 counted cycles and that tones are held for at most 64
-cycles in any 320. It counts the cycles of each pause in which tones are held
-and the engine takes no beat (held idle). The results are listed in the
+starts on at least 256 counted cycles, that tones are held for at most 64
+cycles in any 320, and that no pause holds tones for more than 8 cycles in a
+row with no request from the engine. It counts the cycles of each pause in
+which tones are held and the engine takes no beat (held idle). R3-1 was fixed
+afterwards in commit e48bce4 and run again. The results are listed in the
 following table.
 
 .. list-table::
@@ -314,16 +316,21 @@ following table.
      - A pause holds tones after the engine has nothing left to issue, such
        as the end of an update or the C writes and solve request, because
        none of its end conditions holds and it runs to 64 cycles.
-     - Open. Ending a pause in the first cycle in which the engine has no
-       beat ready, and letting the first P blocks go while the C words are
-       written, changes the scheduler of the RTL frozen at commit 96a6762,
-       and was not made in this closure. The carried rate and the partition
-       emptying between groups hold with the margins measured here.
-     - The case holds. In ``workload`` (pause monitor), the worst pause takes
-       2 beats in 64 cycles and leaves 62 held idle cycles, 59 of them with
-       no request from the engine (partitions 1, 2 and 4). Every partition
-       still empties between groups, at least 28 cycles before the next
-       tone arrives (partition 1), and the run carries 92.10 M tones/s.
+     - A pause also ends when no beat waits and the engine's current step
+       has issued its last beat, a flag that the sequencer gives the
+       scheduler (commit e48bce4). The request alone was not used, because it
+       drops for 3 to 5 cycles inside every chain. The first P blocks were
+       not started beside the C writes, because both read the four RLS
+       memories through one lockstep stream, and a pause now ends before the
+       C writes.
+     - The case held on the RTL of commit 96a6762 and is fixed on e48bce4
+       (table below). With the check of 8 cycles in a row (commit 2b8cb7f),
+       ``workload`` failed 54 times on the old RTL, with runs of up to 59
+       cycles, while ``peak`` and ``latency`` passed. On e48bce4 the longest
+       such run is 5 cycles over ``workload``, ``latency``, ``rls`` and
+       ``rls_long`` (``peak`` makes no pause), and ``inject=pause_quiet``
+       still makes the check fail. The sign-off bench passes all 12 runs at
+       both levels.
    * - R3-2
      - A pause in one partition delays a tone whose own partition is free,
        because the collector sends tones in arrival order.
@@ -351,6 +358,28 @@ following table.
        counted cycles, with at most 64 tone cycles held in any 320.
        ``peak`` starts no update and no pause. Both checks fail when their
        limits are raised (``inject=pause_spacing``, ``inject=pause_window``).
+
+The figures of R3-1 before and after the fix are compared in the following
+table. They come from the pause monitor in ``workload``, over all six
+partitions, and from the ``latency`` and ``peak`` runs. The held idle cycles
+left in the worst pauses lie inside the E and C chains, whose state words
+refill after every second beat.
+
+===============================================  ============  ============
+Figure                                           96a6762       e48bce4
+===============================================  ============  ============
+worst pause, held idle cycles                    62            44
+worst pause, held cycles with no request         59            40
+longest run held with no request                 59            5
+pauses                                           306           288
+pauses that run to 64 cycles                     117           43
+tone cycles held by pauses                       17,517        14,723
+least margin before the next group               28 cycles     48 cycles
+carried rate                                     92.10 M/s     92.10 M/s
+tones with no contention, largest latency        18, 89        37, 89
+``latency``, idle lanes and largest              88, 89        88, 89
+``peak``                                         113.50 M/s    113.50 M/s
+===============================================  ============  ============
 
 =======================
 5. Budgets found sound

@@ -115,10 +115,19 @@ during the pause   no stage-1 step issues, for a new tone or for one already
                    runs to its last step, because its chain has no save
                    register.
 pause end          when the engine has taken 32 beats in the pause, after 64
-                   cycles, or when the partition holds no tone, whichever
-                   comes first. A tone that arrives at a partition holding no
-                   tone is never held.
+                   cycles, when no beat waits and the engine's current step
+                   has issued its last beat, or when the partition holds no
+                   tone, whichever comes first. A tone that arrives at a
+                   partition holding no tone is never held.
 =================  ==========================================================
+
+A step has issued its last beat while its results drain (U, V, C and P) and
+while E waits for the reciprocal. A pause starts only while a beat waits, so
+it ends within the step in which it started, and never holds tones through
+the drain, the C writes and solve request that follow the C step, or the end
+of an update. The engine's request alone cannot mark the end of a step,
+because it drops for 3 to 5 cycles inside a chain while the state words
+refill.
 
 A stage 1 cut by a pause resumes from the tone save register, as after a
 stage-2 interruption. A tone that reaches a partition holding no tone finds
@@ -155,15 +164,16 @@ pauses. Pauses come from bursts, such as the groups of 91 tones that the
 tones, close to 1,000 cycles of work, at once. A pause takes at most 64 lane
 cycles from the tones, less the cycles in which a stage 2 runs on. The
 following table derives the cost for a symbol in which every pause ends on the
-engine's 32nd beat, with the update cost of section 3.2.
+engine's 32nd beat or at the end of a step, with the update cost of section
+3.2.
 
 =============================================  ==========================================
 Figure                                         Value
 =============================================  ==========================================
 beats of three updates                         3 x 658 = 1,974
-pauses, at most                                3 x ceil(658 / 32) = 63
-lane cycles taken from tones, at most          63 x 64 = 4,032
-lane cycles for tones and pauses               34,944 + 4,032 = 38,976 of 42,700
+pauses, at most                                3 x 22 = 66
+lane cycles taken from tones, at most          66 x 64 = 4,224
+lane cycles for tones and pauses               34,944 + 4,224 = 39,168 of 42,700
 =============================================  ==========================================
 
 A pause that ends on its 64-cycle limit gives the engine fewer beats, and the
@@ -293,10 +303,12 @@ updates a symbol take about 1,970 of the 7,756 spare lane cycles. The engine
 runs one update at a time, and at the carrier rate an update is estimated to
 take about 4,000 cycles. In a partition saturated with tones the engine takes
 its beats in pauses only (section 2.2), 32 at a time after each 256 counted
-cycles. An update then needs 21 pauses, and when each of them ends on its
-32nd beat it takes between 21 x 288 = 6,048 and 21 x 320 = 6,720 cycles.
-Three updates take about half a symbol. No run has measured these durations
-yet.
+cycles, and a pause that reaches the end of a step ends there. An update then
+needs at most 22 pauses (8 for U, 3 for S and E, 1 for K and V, 1 for C and
+9 for P). When each of them ends on its 32nd beat or at the end of a step,
+the update takes at most 22 x 320 = 7,040 cycles, plus the cycles in which
+its steps drain. Three updates take about half a symbol. No run has measured
+these durations yet.
 
 The shift and clamp that round each chain result are decoded a cycle ahead,
 from the tag of the result still in the lanes' sum stage, which keeps the tag
