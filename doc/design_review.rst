@@ -83,6 +83,13 @@ The findings of the first review are listed in the following table.
        Every pause of that burst ended on its beat count, so the window in
        which a pause is still running as the partition empties was not
        reached, over bursts of 12 to 26 tones.
+       On the scheduler of commit e48bce4 alone, with its inputs free, it
+       is proved without a depth bound that a tone arriving at an empty
+       partition starts stage 1 at once or one cycle later, pause or not,
+       and that no pause runs in the cycle after an empty cycle; a search
+       reaches the window at step 258 (``tests/cases/dr2``). No bench run
+       has reached it with the real engine, so the latency in that window
+       is shown by the proof and not measured.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by
@@ -331,6 +338,9 @@ following table.
        ``rls_long`` (``peak`` makes no pause), and ``inject=pause_quiet``
        still makes the check fail. The sign-off bench passes all 12 runs at
        both levels.
+       The partition laid out from it (P23) passes its whole sign-off run
+       S43. The top (T19) passes every check of S44 but slack, where one
+       partition input misses setup by 25.1 ps, and is not signed off.
    * - R3-2
      - A pause in one partition delays a tone whose own partition is free,
        because the collector sends tones in arrival order.

@@ -1145,6 +1145,105 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - ``excerpts/s41-seaway-drc-seed2.txt``
+   * - S42
+     - 09:12 to 11:20
+     - top (T18)
+     - 49b2143
+     - whole run with ``--record`` on release 1.0, started after S38 had ended: SIGNOFF PASS, 29 checks passed (levels and drc among them), 18 figures written to ``runs/signoff.csv``
+     - 0 ps worst, no end fails
+     - +10.4 ps (FF)
+     - \-
+     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps (``rebuffer1379/A``); die 504,561 um2
+     - ``excerpts/s42-seaway.txt``
+   * - P23
+     - 09:17 to 09:23
+     - part
+     - e48bce4
+     - synthesis to GDS and views in the ``r3-1`` worktree (commit 9d6bdfd)
+     - -37.9 ps / -4,007 ps (GR); -7.8 ps / -16.2 ps (GR, after repair)
+     - +2.0 ps (GR)
+     - \-
+     - 0
+     - 63.0% routed, 72,748 cells placed, hold cells 1.17%
+     - ``closure-r31-p23-t19.rst``
+   * - T19
+     - 09:24 to 10:24
+     - top
+     - e48bce4
+     - top on P23's views; T18's routed ECO list no longer applied, and was derived again (commit fc5ad7e)
+     - -141.2 ps / -6,462 ps (GR); +5.9 ps (ext., tone inputs)
+     - +13.5 ps (ext., FF)
+     - \-
+     - 0
+     - 14,452 um2 cells; hold cells 1.30%; 78,796 cells placed
+     - ``closure-r31-p23-t19.rst``
+   * - F08
+     - 09:41 to 09:44
+     - top (T19)
+     - e48bce4
+     - flat timing with an empty ECO list
+     - -23.5 ps / -83.0 ps (SS, func: tone_out_data[119])
+     - +24.4 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 59.0 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - F09
+     - 10:25 to 10:28
+     - top (T19)
+     - e48bce4
+     - flat timing with the ECO list of fc5ad7e
+     - +5.6 ps (SS: u_hub skid register); every output port over +15 ps
+     - +25.9 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 59.3 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - S43
+     - 09:30 to 10:43
+     - part (P23)
+     - 9d6bdfd
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks passed, 16 figures written
+     - +16.2 ps (SS, no latch), no end fails
+     - +3.0 ps (FF)
+     - \-
+     - \-
+     - IR 0.33% VDD, 0.39% VSS; the same five mutant survivors
+     - ``excerpts/s43-seaway_part.txt``
+   * - H03
+     - 10:36 to 10:40
+     - both (P23, T19)
+     - fc5ad7e
+     - scan flushes (4 and 32 chains), reset netlist check, flat skew, ``make handoff`` and ``make sim-handoff``: 12 of 12 runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-r31-p23-t19.rst``
+   * - S44
+     - 10:44 to 12:36
+     - top (T19)
+     - fc5ad7e
+     - whole run with ``--record``, started after S43: SIGNOFF FAIL on slack alone (one end), 28 checks passed, drc and levels among them; figures written although the run failed
+     - -25.1 ps (SS, func, capture, bist: u_part5/cin_data[3]), 1 end
+     - +11.2 ps (FF)
+     - \-
+     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 312.2 ps (``rebuffer4052/A``)
+     - ``excerpts/s44-seaway.txt``
+   * - T19a
+     - 14:34 to 14:36
+     - top
+     - e48bce4
+     - T19 with ``rebuffer3227`` upsized in the routed ECO list
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``closure-r31-p23-t19.rst``
 
 ==============
 3. Estimates
