@@ -1244,6 +1244,28 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 0
      - \-
      - ``closure-r31-p23-t19.rst``
+   * - F10
+     - 14:37 to 14:43
+     - top (T19a)
+     - e48bce4
+     - flat timing in every mode and corner, layout checks (10 of 10) and equivalence of the routed netlist
+     - +4.0 ps (SS: u_hub skid register)
+     - +24.6 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 58.9 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - S45
+     - 14:36 to 14:49
+     - top (T19a)
+     - 3a2e698
+     - ``--only slack,electrical``: both pass (SIGNOFF PARTIAL, as for any ``--only`` run)
+     - +5.5 ps (SS, no latch), no end fails
+     - +12.9 ps (FF)
+     - \-
+     - \-
+     - worst slew 312.2 ps (``rebuffer4052/A``)
+     - ``excerpts/s45-seaway-slack.txt``
 
 ==============
 3. Estimates

@@ -30,7 +30,8 @@ H03           10:36 to 10:40  scan flushes, reset netlist check, skew, hand-off 
 S43           09:30 to 10:43  whole run of the partition with ``--record``
 S44           10:44 to 12:36  whole run of the top with ``--record``, after S43
 T19a          14:34 to 14:36  T19 with one more line in the routed ECO list (section 5)
-S45           from 14:36      ``--only slack,electrical`` on T19a
+F10           14:37 to 14:43  flat timing, layout checks and equivalence of T19a
+S45           14:36 to 14:49  ``--only slack,electrical`` on T19a
 ============  ==============  ================================================================
 
 ===================
@@ -120,10 +121,25 @@ gatesim and mutants passed. The record check wrote S44's figures to
 5. Fix and what is open
 =========================
 
-``eco.txt`` makes ``rebuffer3227`` a BUFx4f. On S44's parasitics this gives
-the path +52.7 ps at SS and +141.3 ps of hold at FF, and leaves the other
-partition inputs as they were (setup +13.9 ps, hold +30.2 ps at FF). T19a
-is T19 with that line, and its ECO reroutes the cell's nets with no router
-marker. S45 runs slack and electrical alone on T19a. A whole run of the top
-on T19a with ``--record`` has not been made, so the top of the R3-1 RTL is
-not signed off, and the branch is not merged into the release.
+``eco.txt`` makes ``rebuffer3227`` a BUFx4f (commit 55ba2c5). On S44's
+parasitics this gives the path +52.7 ps at SS and +141.3 ps of hold at FF,
+and leaves the other partition inputs as they were (setup +13.9 ps, hold
++30.2 ps at FF). T19a is T19 with that line, and its ECO reroutes the
+cell's nets with no router marker. On T19a the layout checks pass 10 of
+10, the routed netlist is equivalent to the synthesized one, and flat
+timing F10 reads setup +4.0 ps at SS (``u_hub`` skid register), hold
++24.6 ps at SS and +11.4 ps at FF, and 58.9 ps of spread across the
+hierarchy. S45, slack and electrical alone on T19a, passes both:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed, 751 s
+   PASS  slack        78 of 78 items passed, 755 s
+
+Its worst setup end other than a lockup latch is +5.5 ps at SS, hold is
++12.9 ps at FF, and the worst slew is 312.2 ps at ``rebuffer4052/A``. S45
+is a partial run. A whole run of the top on T19a with ``--record`` has not
+been made, so the top of the R3-1 RTL is not signed off, and the branch is
+not merged into the release. The pictures of P23 and T19a are
+``doc/images/seaway_part_final_p23.png`` and
+``doc/images/seaway_final_t19a.png``.
