@@ -1258,7 +1258,7 @@ worst hold slack over all corners. Figures marked (E) are estimates
    * - S45
      - 14:36 to 14:49
      - top (T19a)
-     - 3a2e698
+     - 55ba2c5
      - ``--only slack,electrical``: both pass (SIGNOFF PARTIAL, as for any ``--only`` run)
      - +5.5 ps (SS, no latch), no end fails
      - +12.9 ps (FF)

@@ -117,6 +117,15 @@ input at SS has +13.9 ps on S44's parasitics. Its drc, levels, lvs, ir,
 gatesim and mutants passed. The record check wrote S44's figures to
 ``runs/signoff.csv`` although the run failed.
 
+The worst pin slew of T18 (314.4 ps against 320 ps at ``rebuffer1379/A``,
+S40 and S42) was traced in S42's layout. Its net runs 181 um on M7 from a
+BUFx10 (``rebuffer9775``) that ``u_part5``'s ``tout_data[13]`` reaches
+through a hold cell, down the 12 um channel east of ``u_part4`` and
+``u_part5``, to a single HB1xp67 at the corner, with no repeater on the
+way. The channel has rows, so a repeater could stand at its middle. None
+was added, since T19's worst slew is 312.2 ps at ``rebuffer4052/A`` (S44)
+on another net, within the limit.
+
 =========================
 5. Fix and what is open
 =========================
