@@ -122,8 +122,8 @@ S40 and S42) was traced in S42's layout. Its net runs 181 um on M7 from a
 BUFx10 (``rebuffer9775``) that ``u_part5``'s ``tout_data[13]`` reaches
 through a hold cell, down the 12 um channel east of ``u_part4`` and
 ``u_part5``, to a single HB1xp67 at the corner, with no repeater on the
-way. The channel has rows, so a repeater could stand at its middle. None
-was added, since T19's worst slew is 312.2 ps at ``rebuffer4052/A`` (S44)
+way. Whether a repeater can stand in that channel was not checked, and
+none was added, since T19's worst slew is 312.2 ps at ``rebuffer4052/A`` (S44)
 on another net, within the limit.
 
 =========================
