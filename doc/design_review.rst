@@ -191,7 +191,12 @@ The findings of the first review are listed in the following table.
        path from input to output with 833 - 417 - 417 - 25 = -26 ps of slack.
      - ``tone_in_ready`` comes only from the registered occupancy of a
        two-beat input skid, and the credit rule applies behind the skid.
-     - Open: slack of the ``tone_in_*`` paths in the routed top.
+     - The routed top T19a meets the budget with margin in its whole run
+       S46 (``func``, ``capture`` and ``bist``): ``tone_in_ready`` has
+       +115.2 ps of setup at SS and +100.2 ps of hold at FF, and the
+       ``tone_in_*`` inputs +5.5 ps of setup at SS (``tone_in_data[76]``)
+       and +14.8 ps of hold at FF (``tone_in_data[39]``). Flat timing F10
+       gives the same input paths +4.0 ps at SS.
    * - DR-12
      - medium
      - The top's estimate of 30,000 instances leaves out the drain and output
@@ -339,8 +344,9 @@ following table.
        still makes the check fail. The sign-off bench passes all 12 runs at
        both levels.
        The partition laid out from it (P23) passes its whole sign-off run
-       S43. The top (T19) passes every check of S44 but slack, where one
-       partition input misses setup by 25.1 ps, and is not signed off.
+       S43. The top T19 failed slack alone in S44, where one partition
+       input missed setup by 25.1 ps, and T19a, with that cell upsized,
+       passes its whole run S46.
    * - R3-2
      - A pause in one partition delays a tone whose own partition is free,
        because the collector sends tones in arrival order.

@@ -1261,11 +1261,22 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - 55ba2c5
      - ``--only slack,electrical``: both pass (SIGNOFF PARTIAL, as for any ``--only`` run)
      - +5.5 ps (SS, no latch), no end fails
-     - +12.9 ps (FF)
+     - +12.4 ps (FF)
      - \-
      - \-
      - worst slew 312.2 ps (``rebuffer4052/A``)
      - ``excerpts/s45-seaway-slack.txt``
+   * - S46
+     - 15:25 to 17:18
+     - top (T19a)
+     - 7c51fae
+     - whole run with ``--record`` at 8 jobs, after S43's partition report: SIGNOFF PASS, 29 checks passed, 18 figures written; drc 1,027 of 5,135 windows, mutants 2 of 2 (control survivor 94 listed)
+     - +5.5 ps (SS, no latch: ``tone_in_data[76]``), no end fails
+     - +12.4 ps (FF)
+     - \-
+     - \-
+     - worst slew 312.2 ps (``rebuffer4052/A``); IR 1.57% VDD, 1.65% VSS
+     - ``excerpts/s46-seaway.txt``
 
 ==============
 3. Estimates

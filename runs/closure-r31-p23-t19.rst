@@ -32,6 +32,7 @@ S44           10:44 to 12:36  whole run of the top with ``--record``, after S43
 T19a          14:34 to 14:36  T19 with one more line in the routed ECO list (section 5)
 F10           14:37 to 14:43  flat timing, layout checks and equivalence of T19a
 S45           14:36 to 14:49  ``--only slack,electrical`` on T19a
+S46           15:25 to 17:18  whole run of the top on T19a with ``--record``, after S43
 ============  ==============  ================================================================
 
 ===================
@@ -146,9 +147,47 @@ hierarchy. S45, slack and electrical alone on T19a, passes both:
    PASS  slack        78 of 78 items passed, 755 s
 
 Its worst setup end other than a lockup latch is +5.5 ps at SS, hold is
-+12.9 ps at FF, and the worst slew is 312.2 ps at ``rebuffer4052/A``. S45
-is a partial run. A whole run of the top on T19a with ``--record`` has not
-been made, so the top of the R3-1 RTL is not signed off, and the branch is
-not merged into the release. The pictures of P23 and T19a are
-``doc/images/seaway_part_final_p23.png`` and
++12.4 ps at FF, and the worst slew is 312.2 ps at ``rebuffer4052/A``. S45
+is a partial run, and the whole run of section 6 followed it. The pictures
+of P23 and T19a are ``doc/images/seaway_part_final_p23.png`` and
 ``doc/images/seaway_final_t19a.png``.
+
+================================
+6. Whole run of T19a
+================================
+
+S46, the top's whole run with ``--record`` on T19a (commit 7c51fae), ended
+with SIGNOFF PASS. It ran at 8 jobs on the build folder of S43, whose
+partition report the levels check read. No input of the partition changed
+between S43's commit (9d6bdfd) and 7c51fae: the commits between them change
+the top's ECO lists, the records and the DR-2 proofs only.
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 1149 s
+   PASS  drc          3 of 3 items passed, 6766 s
+           note: the deck ran on 1027 of the die's 5135 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS seaway: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the top's two runs on the R3-1 RTL are compared in the
+following table.
+
+=====================================  ==========================  ==========================
+Figure                                 S44 (T19)                   S46 (T19a)
+=====================================  ==========================  ==========================
+verdict                                SIGNOFF FAIL (slack)        SIGNOFF PASS
+setup at SS, worst end but latches     -25.1 ps, ``u_part5``       +5.5 ps, ``tone_in_data[76]``
+                                       ``cin_data[3]``
+hold at FF                             +11.2 ps                    +12.4 ps
+worst pin slew                         312.2 ps                    312.2 ps
+static IR drop, VDD and VSS            1.57%, 1.65%                1.57%, 1.65%
+cell area                              14,452 um2                  14,452 um2
+=====================================  ==========================  ==========================
+
+The worst hold end at FF is the APB write-data register
+``u_apb.request_data[17]`` from ``apb_pwdata[17]``. The excerpt of S45
+first gave its hold as +12.9 ps, the second end, and has been corrected to
++12.4 ps. The mutant group keeps the control survivor 94 that S42 listed,
+and drc, as in every run of the top, read 1,027 of the 5,135 windows of one
+draw.

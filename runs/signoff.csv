@@ -3,20 +3,20 @@ seaway,bench_carried_mtps,92.1
 seaway,bench_lanes,4
 seaway,bench_latency_cycles,89
 seaway,bench_peak_mtps,113.5
-seaway,cell_area_um2,14451.6
+seaway,cell_area_um2,14451.7
 seaway,core_area_um2,356472
 seaway,die_area_um2,504561
 seaway,excepted_endpoints,2228
 seaway,exceptions,25
-seaway,hold_slack_ns,0.011218
+seaway,hold_slack_ns,0.012381
 seaway,latency_overhead_cycles,25
 seaway,max_delays_ns,18.333
 seaway,period_ns,0.833
-seaway,power_mw,581.562
-seaway,setup_slack_ns,-0.025096
+seaway,power_mw,581.561
+seaway,setup_slack_ns,0
 seaway,synth_cells,62679
 seaway,timed_endpoints,199398
-seaway,wire_length_um,1.23408e+06
+seaway,wire_length_um,1.23407e+06
 seaway_part,bench_carried_mtps,92.1
 seaway_part,bench_lanes,4
 seaway_part,bench_latency_cycles,89
