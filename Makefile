@@ -184,61 +184,89 @@ CI_STEPS     := ci-function ci-cases ci-part-early ci-part-checks ci-part-routed
 
 # Each step leaves a mark in $(CI_STEPS_DIR) when all its commands pass, and
 # the last lines of the log say which steps did, since the steps' outputs
-# interleave.
+# interleave. Every step and layout stage also notes its start and end, in
+# seconds from the start of the run, to show the longest path.
 CI_STEPS_DIR := $(CI_OUT)/steps
-ci_passed     = @touch $(CI_STEPS_DIR)/$@
+CI_STAGES    := ci-part-place ci-part-back ci-top-place ci-top-back
+ci_start      = @date +%s > $(CI_STEPS_DIR)/$@.start
+ci_end        = @date +%s > $(CI_STEPS_DIR)/$@.end
+ci_passed     = @touch $(CI_STEPS_DIR)/$@ && date +%s > $(CI_STEPS_DIR)/$@.end
 
 ci:
-	@rm -rf $(CI_STEPS_DIR) && mkdir -p $(CI_STEPS_DIR)
+	@rm -rf $(CI_STEPS_DIR) && mkdir -p $(CI_STEPS_DIR) && date +%s > $(CI_STEPS_DIR)/ci.start
 	@$(MAKE) -j8 --keep-going $(CI_STEPS); status=$$?; \
+	  origin=$$(cat $(CI_STEPS_DIR)/ci.start); \
+	  for step in $(CI_STAGES) $(CI_STEPS); do \
+	    if [ ! -f $(CI_STEPS_DIR)/$$step.start ]; then echo "TIME ci step $$step not started"; continue; fi; \
+	    start=$$(cat $(CI_STEPS_DIR)/$$step.start); \
+	    if [ ! -f $(CI_STEPS_DIR)/$$step.end ]; then echo "TIME ci step $$step started at $$((start - origin)) s, no end"; continue; fi; \
+	    end=$$(cat $(CI_STEPS_DIR)/$$step.end); \
+	    printf 'TIME ci step %-16s %5d s to %5d s\n' $$step $$((start - origin)) $$((end - origin)); \
+	  done; \
 	  for step in $(CI_STEPS); do \
 	    if [ -f $(CI_STEPS_DIR)/$$step ]; then echo "PASS ci step $$step"; else echo "FAIL ci step $$step"; fi; \
 	  done; exit $$status
 
 ci-function:
+	$(ci_start)
 	signoff run signoff/seaway_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part-function -j $(FUNCTION_JOBS)
 	signoff run signoff/seaway.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function -j $(FUNCTION_JOBS)
 	$(ci_passed)
 
 ci-cases:
+	$(ci_start)
 	$(MAKE) -j1 check-cases
 	$(ci_passed)
 
 ci-part-place:
+	$(ci_start)
 	$(MAKE) -j1 part
+	$(ci_end)
 
 ci-part-early: ci-part-place
+	$(ci_start)
 	signoff run signoff/seaway_part.toml --early $(PART)/2_place.def --out $(CI_OUT)/part-early -j $(CI_JOBS)
 	$(ci_passed)
 
 ci-part-back: ci-part-place
+	$(ci_start)
 	$(MAKE) -j1 finish-part views-part
+	$(ci_end)
 
 ci-part-checks: ci-part-back
+	$(ci_start)
 	$(MAKE) -j1 check-part-route equiv-part-final
 	$(ci_passed)
 
 ci-part-routed: ci-part-back
+	$(ci_start)
 	signoff run signoff/seaway_part.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/part-routed -j $(CI_JOBS)
 	$(ci_passed)
 
 # The top's early run reads the partition's typical view, which finish-top
 # would otherwise write only after the top is routed.
 ci-top-place: ci-part-back
+	$(ci_start)
 	$(MAKE) -j1 place-top views-part-typical
+	$(ci_end)
 
 ci-top-early: ci-top-place
+	$(ci_start)
 	signoff run signoff/seaway.toml --early $(TOP)/2_place.def --out $(CI_OUT)/top-early -j $(CI_JOBS)
 	$(ci_passed)
 
 ci-top-back: ci-top-place
+	$(ci_start)
 	$(MAKE) -j1 finish-top
+	$(ci_end)
 
 ci-top-checks: ci-top-back
+	$(ci_start)
 	$(MAKE) -j1 check-top-final equiv-top-synth equiv-top-final
 	$(ci_passed)
 
 ci-top-routed: ci-top-back
+	$(ci_start)
 	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
 	$(ci_passed)
 
