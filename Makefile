@@ -160,15 +160,15 @@ $(TOP)/synth/seaway.v: $(TOP)/synth.stamp
 
 # The sign-off command's function groups (mutants once, at the top, since
 # the partition is tested by the top's bench), the project's checks on their
-# test inputs, then both levels at full size through detailed routing with
-# the sign-off command's early and routed checks, and the equivalence of
-# each level's routed netlist. Misses listed in signoff/pending and
-# tb/pending leave a run open, not failed.
+# test inputs, the monitors and proofs of the RTL, then both levels at full
+# size through detailed routing with the sign-off command's early and routed
+# checks, and the equivalence of each level's routed netlist. Misses listed
+# in signoff/pending and tb/pending leave a run open, not failed.
 #
-# The function groups, the check cases, each early run, each level's layout
-# checks and equivalence and the partition's routed checks run beside the
-# layout stages that do not need them, so that only the layouts of both
-# levels and the top's routed checks lie on the longest path. The early runs
+# The function groups, the check cases, the RTL checks, each early run, each
+# level's layout checks and equivalence and the partition's routed checks
+# run beside the layout stages that do not need them, so that only the
+# layouts of both levels and the top's routed checks lie on the longest path. The early runs
 # cover the constraints (constrained, exceptions, sdc), which routing leaves
 # as they were, so the routed runs take the layout's checks only.
 # Two whole sign-off runs, or one at more than four jobs, can fill 47 GB.
@@ -177,7 +177,7 @@ CI_JOBS      ?= 2
 FUNCTION_JOBS ?= 3
 CI_OUT       := $(BUILD)/signoff-ci
 ROUTED_CHECKS := macros,grid,routing,slack
-CI_STEPS     := ci-function ci-cases ci-part-early ci-part-checks ci-part-routed \
+CI_STEPS     := ci-function ci-cases ci-rtl-checks ci-part-early ci-part-checks ci-part-routed \
                 ci-top-early ci-top-checks ci-top-routed
 
 .PHONY: ci $(CI_STEPS) ci-part-place ci-part-back ci-top-place ci-top-back
@@ -216,6 +216,11 @@ ci-function:
 ci-cases:
 	$(ci_start)
 	$(MAKE) -j1 check-cases
+	$(ci_passed)
+
+ci-rtl-checks:
+	$(ci_start)
+	$(MAKE) -j2 check-survivors check-proofs
 	$(ci_passed)
 
 ci-part-place:

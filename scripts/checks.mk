@@ -6,7 +6,8 @@
 # Project checks
 # ============================================================================
 
-.PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases
+.PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases \
+        check-survivors check-proofs
 
 CHECK_CASES   := tests/cases/checks
 CHECK_RUNS    ?= $(BUILD)/checks
@@ -67,3 +68,13 @@ check-cases:
 	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/good.txt
 	! $(PYTHON) scripts/scan_chains.py --level seaway_part --chains tests/cases/handoff/chain_swapped.txt \
 	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/swapped.txt
+	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
+
+# The monitors and the proof that answer the partition's surviving mutants,
+# each patch failing on its own check
+check-survivors:
+	scripts/check_survivors.sh $(CHECK_RUNS)/survivors
+
+# Proofs of the pause end and the tone priority, each with its bad input
+check-proofs:
+	tests/cases/dr2/run_proofs.sh $(CHECK_RUNS)/dr2
