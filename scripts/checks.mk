@@ -7,7 +7,7 @@
 # ============================================================================
 
 .PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases \
-        check-survivors check-proofs
+        check-survivors check-proofs check-window
 
 CHECK_CASES   := tests/cases/checks
 CHECK_RUNS    ?= $(BUILD)/checks
@@ -78,3 +78,8 @@ check-survivors:
 # Proofs of the pause end and the tone priority, each with its bad input
 check-proofs:
 	tests/cases/dr2/run_proofs.sh $(CHECK_RUNS)/dr2
+
+# A tone measured in the pause window on the whole block, with the early
+# tone, the lowered limit and the scheduler without its empty end failing
+check-window:
+	tools/sim_window.sh $(CHECK_RUNS)/window
