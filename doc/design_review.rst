@@ -87,9 +87,15 @@ The findings of the first review are listed in the following table.
        is proved without a depth bound that a tone arriving at an empty
        partition starts stage 1 at once or one cycle later, pause or not,
        and that no pause runs in the cycle after an empty cycle; a search
-       reaches the window at step 258 (``tests/cases/dr2``). No bench run
-       has reached it with the real engine, so the latency in that window
-       is shown by the proof and not measured.
+       reaches the window at step 258 (``tests/cases/dr2``). A directed run
+       of the whole block with the real engine reaches it
+       (``tests/cases/dr2_window``, RTL e48bce4): a pause that starts in the
+       last stage 2 of a burst of five tones still runs as partition 1
+       empties in cycle 1170. A tone that arrives in that cycle takes 89
+       cycles, and one a cycle later 88. The burst's last tone is still in
+       the block as that tone enters, so it is outside the no-contention
+       condition of the limit and is held to 90 cycles all the same. A tone
+       that arrives one cycle earlier is held by the pause and takes 145.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by

@@ -234,8 +234,9 @@ of a burst is in stage 2 therefore cannot delay a tone that arrives after the
 burst has left, which would otherwise wait up to 63 cycles (151 cycles in
 all). The ``latency`` run offers a tone to partition 1 as soon as a burst
 with four pauses has left, and it takes 88 cycles, but each of those pauses
-ended on its beat count. No directed run yet has a pause still running when
-the partition empties.
+ended on its beat count. In the directed window run, a pause that starts in
+the last stage 2 of a burst of five tones still runs as the partition
+empties, and a tone that arrives in that cycle takes 89 cycles.
 
 Each link crosses the top in one cycle, from the hub's link register to the
 partition's input register and from the partition's egress register to the
