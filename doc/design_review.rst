@@ -94,8 +94,9 @@ The findings of the first review are listed in the following table.
        empties in cycle 1170. A tone that arrives in that cycle takes 89
        cycles, and one a cycle later 88. The burst's last tone is still in
        the block as that tone enters, so it is outside the no-contention
-       condition of the limit and is held to 90 cycles all the same. A tone
-       that arrives one cycle earlier is held by the pause and takes 145.
+       condition of the limit and is checked against 90 cycles all the
+       same. A tone that arrives one cycle earlier is held by the pause and
+       takes 145.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by
