@@ -192,11 +192,11 @@ contention                                                                      
 ===========================================  ======================  ===============  ===========================
 
 The rate figures come from the top-level testbench at the RTL of commit
-73859d6, and the latency figures from the testbench of commit 108013f on the
-RTL of commit 96a6762. The ``peak`` figure is taken over the run's window of
+73859d6, and the latency figures from the testbench of commit d04bdbf on the
+RTL of commit e48bce4 (run S46). The ``peak`` figure is taken over the run's window of
 384 tones and comes out slightly above the design value. The ``latency``
 figure is the largest over its 42 tones that meet no contention, and the
-``workload`` figure over its 18.
+``workload`` figure over its 37.
 
 Latency is counted from the edge that transfers the first beat at
 ``tone_in`` to the first edge at which the fourth beat of the same tone is

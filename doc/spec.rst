@@ -215,10 +215,10 @@ total                                                         88
 
 The ``latency`` run measures 88 cycles on idle lanes, which agrees with the
 table, and at most 89 cycles over its 42 tones that meet no contention. The
-``workload`` run measures at most 89 cycles over its 18 such tones, within
-the limit of 90 (testbench of commit 108013f, RTL of commit 96a6762). The hub starts a tone on its link only when all four beats
-are in, so a sender that leaves gaps between the beats adds them to the
-latency.
+``workload`` run measures at most 89 cycles over its 37 such tones, within
+the limit of 90 (testbench of commit d04bdbf, RTL of commit e48bce4, run
+S46). The hub starts a tone on its link only when all four beats are in, so
+a sender that leaves gaps between the beats adds them to the latency.
 
 Outside a pause the RLS engine never takes a cycle that a tone step needs
 (section 2.2), and a busy engine leaves the table unchanged. A pause starts
@@ -1261,25 +1261,25 @@ tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
 The following table sets the planned sizes beside the first synthesis and
-the placed and routed layouts of the RTL of commit 96a6762 (partition layout
-P22, top layout T18). Placed instances are the standard cells of the routed
+the placed and routed layouts of the RTL of commit e48bce4 (partition layout
+P23, top layout T19a). Placed instances are the standard cells of the routed
 layout, tree, hold and repair cells included, without the tap, fill and
 decoupling cells and without the memories and partitions (placed cells).
 
 ======================  =============  =======  ===============  ===================  ====================
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
-partition               50,000         50,000   64,805           64,641               72,037 (P22)
-top                     30,000         36,000   61,398           62,679               78,753 (T18)
-block (six partitions)  about 330,000  336,000  450,228          450,525              510,975
+partition               50,000         50,000   64,805           64,845               72,748 (P23)
+top                     30,000         36,000   61,398           62,679               78,796 (T19a)
+block (six partitions)  about 330,000  336,000  450,228          451,749              515,284
 ======================  =============  =======  ===============  ===================  ====================
 
-The placed block is 55% over the requirement's estimate: the partition 44%
+The placed block is 56% over the requirement's estimate: the partition 45%
 and the top 163%. Of the top's 23,632 flops, the six link buffers and the
 six collector buffers take 12,288 and the observation queues 3,072, and the
-top's tree, hold and repair cells add 16,074 to its synthesized cells. With
+top's tree, hold and repair cells add 16,117 to its synthesized cells. With
 the 3,580 taps of each partition and the top's 8,163 the block places
-540,618 instances, and with fill and decoupling cells 1,419,143. ``LANES``
+544,927 instances, and with fill and decoupling cells 1,405,693. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.
