@@ -276,15 +276,16 @@ $(FLAT_RUNS): export FLAT_PART_SDC = $(PART_SDC)
 # Pictures and checks
 # ============================================================================
 
-.PHONY: picture-top picture-top-final check-top
+.PHONY: picture-top picture-top-final picture-top-small check-top
 
 picture-top: $(TOP)/reports/place.png
 picture-top-final: $(TOP)/reports/final.png
+picture-top-small: $(TOP)/reports/final_small.png
 
-# picture DEF,PNG,LOG
+# picture DEF,PNG,LOG[,UM_PER_PIXEL]
 define picture
 	TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS) $(PART_LEF)' PICTURE_DEF=$(1) \
-	PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_PNG=$(abspath $(2)) PICTURE_RESOLUTION=$(or $(4),0.5) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit scripts/layout_picture.tcl > $(3) 2>&1
 	@test -s $(2) || { tail -5 $(3); exit 1; }
 endef
@@ -294,6 +295,10 @@ $(TOP)/reports/place.png: $(TOP)/2_place.odb scripts/layout_picture.tcl
 
 $(TOP)/reports/final.png: $(TOP_FINAL)/seaway.def scripts/layout_picture.tcl
 	$(call picture,$<,$@,$(TOP)/logs/picture_final.log)
+
+# The README's picture, about 900 pixels wide
+$(TOP)/reports/final_small.png: $(TOP_FINAL)/seaway.def scripts/layout_picture.tcl
+	$(call picture,$<,$@,$(TOP)/logs/picture_small.log,0.92)
 
 # Floorplan, scan and size targets on the placed and the routed top
 TOP_CHECKS     ?= outline,keepouts,macros,channels,pins,layers,chains,slvt,hold
