@@ -1277,6 +1277,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - worst slew 312.2 ps (``rebuffer4052/A``); IR 1.57% VDD, 1.65% VSS
      - ``excerpts/s46-seaway.txt``
+   * - C02
+     - 17:19 to 17:56
+     - both
+     - ba139bf
+     - clean CI, ``env HOME= .ci/run`` in an empty build folder while a directed simulation ran beside it: all 9 steps pass in 2,179 s. Longest path: the layouts of both levels (0 to 731 s) and the top's routed checks at 4 jobs (731 to 2,179 s); the function groups end at 1,312 s, the RTL checks at 459 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ==============
 3. Estimates
