@@ -83,6 +83,20 @@ The findings of the first review are listed in the following table.
        Every pause of that burst ended on its beat count, so the window in
        which a pause is still running as the partition empties was not
        reached, over bursts of 12 to 26 tones.
+       On the scheduler of commit e48bce4 alone, with its inputs free, it
+       is proved without a depth bound that a tone arriving at an empty
+       partition starts stage 1 at once or one cycle later, pause or not,
+       and that no pause runs in the cycle after an empty cycle; a search
+       reaches the window at step 258 (``tests/cases/dr2``). A directed run
+       of the whole block with the real engine reaches it
+       (``tests/cases/dr2_window``, RTL e48bce4): a pause that starts in the
+       last stage 2 of a burst of five tones still runs as partition 1
+       empties in cycle 1170. A tone that arrives in that cycle takes 89
+       cycles, and one a cycle later 88. The burst's last tone is still in
+       the block as that tone enters, so it is outside the no-contention
+       condition of the limit and is checked against 90 cycles all the
+       same. A tone that arrives one cycle earlier is held by the pause and
+       takes 145.
    * - DR-3
      - high
      - Observation words carried no subband and were paired with probes by
@@ -184,11 +198,12 @@ The findings of the first review are listed in the following table.
        path from input to output with 833 - 417 - 417 - 25 = -26 ps of slack.
      - ``tone_in_ready`` comes only from the registered occupancy of a
        two-beat input skid, and the credit rule applies behind the skid.
-     - The routed top T18 meets the budget with margin in its whole run
-       S39 (``func``, ``capture`` and ``bist``): ``tone_in_ready`` has
-       +153.3 ps of setup at SS and +88.0 ps of hold at FF, and the
-       ``tone_in_*`` inputs +5.5 ps of setup at SS (``tone_in_data[67]``)
-       and +12.4 ps of hold at FF (``tone_in_data[36]``).
+     - The routed top T19a meets the budget with margin in its whole run
+       S46 (``func``, ``capture`` and ``bist``): ``tone_in_ready`` has
+       +115.2 ps of setup at SS and +100.2 ps of hold at FF, and the
+       ``tone_in_*`` inputs +5.5 ps of setup at SS (``tone_in_data[76]``)
+       and +14.8 ps of hold at FF (``tone_in_data[39]``). Flat timing F10
+       gives the same input paths +4.0 ps at SS.
    * - DR-12
      - medium
      - The top's estimate of 30,000 instances leaves out the drain and output
@@ -301,9 +316,11 @@ latency cases are checks of the ``latency`` run. The pause itself is watched
 by a monitor bound into each partition's scheduler, which the sign-off bench
 may not reach into, so ``tools/sim_pause.sh`` runs ``workload``, ``peak`` and
 ``latency`` with it in the simulator. The monitor checks that each pause
-starts on at least 256 counted cycles and that tones are held for at most 64
-cycles in any 320. It counts the cycles of each pause in which tones are held
-and the engine takes no beat (held idle). The results are listed in the
+starts on at least 256 counted cycles, that tones are held for at most 64
+cycles in any 320, and that no pause holds tones for more than 8 cycles in a
+row with no request from the engine. It counts the cycles of each pause in
+which tones are held and the engine takes no beat (held idle). R3-1 was fixed
+afterwards in commit e48bce4 and run again. The results are listed in the
 following table.
 
 .. list-table::
@@ -318,27 +335,25 @@ following table.
      - A pause holds tones after the engine has nothing left to issue, such
        as the end of an update or the C writes and solve request, because
        none of its end conditions holds and it runs to 64 cycles.
-     - Open in the signed-off RTL of commit 96a6762. The engine's request
-       drops for 3 to 5 cycles inside a chain while its state words refill,
-       so a pause that ended on the first cycle without a request would give
-       it a few beats at a time. The fix made on branch ``r3-1`` (commit
-       e48bce4) ends a pause when no beat waits and the sequencer's step has
-       issued its last beat. It is not merged, because the layouts signed
-       off here are of 96a6762. The P blocks are not started beside the C
-       writes, since both read the four RLS memories through one state
-       stream.
-     - The case holds. In ``workload`` (pause monitor), the worst pause takes
-       2 beats in 64 cycles and leaves 62 held idle cycles, 59 of them with
-       no request from the engine (partitions 1, 2 and 4). Every partition
-       still empties between groups, at least 28 cycles before the next
-       tone arrives (partition 1), and the run carries 92.10 M tones/s. The
-       monitor now fails a pause that holds tones more than 8 cycles in a
-       row with no request. On 96a6762 ``workload`` fails it 54 times
-       (longest run 59 cycles), and this miss stays listed. On branch
-       ``r3-1`` the longest run is 5 cycles, every partition empties at
-       least 48 cycles before its next group, held tone cycles fall from
-       17,517 to 14,723, the carried rate stays 92.10 M tones/s, and the
-       sign-off command's design and bench groups pass at both levels.
+     - A pause also ends when no beat waits and the engine's current step
+       has issued its last beat, a flag that the sequencer gives the
+       scheduler (commit e48bce4). The request alone was not used, because it
+       drops for 3 to 5 cycles inside every chain. The first P blocks were
+       not started beside the C writes, because both read the four RLS
+       memories through one lockstep stream, and a pause now ends before the
+       C writes.
+     - The case held on the RTL of commit 96a6762 and is fixed on e48bce4
+       (table below). With the check of 8 cycles in a row (commit 2b8cb7f),
+       ``workload`` failed 54 times on the old RTL, with runs of up to 59
+       cycles, while ``peak`` and ``latency`` passed. On e48bce4 the longest
+       such run is 5 cycles over ``workload``, ``latency``, ``rls`` and
+       ``rls_long`` (``peak`` makes no pause), and ``inject=pause_quiet``
+       still makes the check fail. The sign-off bench passes all 12 runs at
+       both levels.
+       The partition laid out from it (P23) passes its whole sign-off run
+       S43. The top T19 failed slack alone in S44, where one partition
+       input missed setup by 25.1 ps, and T19a, with that cell upsized,
+       passes its whole run S46.
    * - R3-2
      - A pause in one partition delays a tone whose own partition is free,
        because the collector sends tones in arrival order.
@@ -366,6 +381,28 @@ following table.
        counted cycles, with at most 64 tone cycles held in any 320.
        ``peak`` starts no update and no pause. Both checks fail when their
        limits are raised (``inject=pause_spacing``, ``inject=pause_window``).
+
+The figures of R3-1 before and after the fix are compared in the following
+table. They come from the pause monitor in ``workload``, over all six
+partitions, and from the ``latency`` and ``peak`` runs. The held idle cycles
+left in the worst pauses lie inside the E and C chains, whose state words
+refill after every second beat.
+
+===============================================  ============  ============
+Figure                                           96a6762       e48bce4
+===============================================  ============  ============
+worst pause, held idle cycles                    62            44
+worst pause, held cycles with no request         59            40
+longest run held with no request                 59            5
+pauses                                           306           288
+pauses that run to 64 cycles                     117           43
+tone cycles held by pauses                       17,517        14,723
+least margin before the next group               28 cycles     48 cycles
+carried rate                                     92.10 M/s     92.10 M/s
+tones with no contention, largest latency        18, 89        37, 89
+``latency``, idle lanes and largest              88, 89        88, 89
+``peak``                                         113.50 M/s    113.50 M/s
+===============================================  ============  ============
 
 =======================
 5. Budgets found sound

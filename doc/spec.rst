@@ -115,10 +115,19 @@ during the pause   no stage-1 step issues, for a new tone or for one already
                    runs to its last step, because its chain has no save
                    register.
 pause end          when the engine has taken 32 beats in the pause, after 64
-                   cycles, or when the partition holds no tone, whichever
-                   comes first. A tone that arrives at a partition holding no
-                   tone is never held.
+                   cycles, when no beat waits and the engine's current step
+                   has issued its last beat, or when the partition holds no
+                   tone, whichever comes first. A tone that arrives at a
+                   partition holding no tone is never held.
 =================  ==========================================================
+
+A step has issued its last beat while its results drain (U, V, C and P) and
+while E waits for the reciprocal. A pause starts only while a beat waits, so
+it ends within the step in which it started, and never holds tones through
+the drain, the C writes and solve request that follow the C step, or the end
+of an update. The engine's request alone cannot mark the end of a step,
+because it drops for 3 to 5 cycles inside a chain while the state words
+refill.
 
 A stage 1 cut by a pause resumes from the tone save register, as after a
 stage-2 interruption. A tone that reaches a partition holding no tone finds
@@ -155,15 +164,16 @@ pauses. Pauses come from bursts, such as the groups of 91 tones that the
 tones, close to 1,000 cycles of work, at once. A pause takes at most 64 lane
 cycles from the tones, less the cycles in which a stage 2 runs on. The
 following table derives the cost for a symbol in which every pause ends on the
-engine's 32nd beat, with the update cost of section 3.2.
+engine's 32nd beat or at the end of a step, with the update cost of section
+3.2.
 
 =============================================  ==========================================
 Figure                                         Value
 =============================================  ==========================================
 beats of three updates                         3 x 658 = 1,974
-pauses, at most                                3 x ceil(658 / 32) = 63
-lane cycles taken from tones, at most          63 x 64 = 4,032
-lane cycles for tones and pauses               34,944 + 4,032 = 38,976 of 42,700
+pauses, at most                                3 x 22 = 66
+lane cycles taken from tones, at most          66 x 64 = 4,224
+lane cycles for tones and pauses               34,944 + 4,224 = 39,168 of 42,700
 =============================================  ==========================================
 
 A pause that ends on its 64-cycle limit gives the engine fewer beats, and the
@@ -205,10 +215,10 @@ total                                                         88
 
 The ``latency`` run measures 88 cycles on idle lanes, which agrees with the
 table, and at most 89 cycles over its 42 tones that meet no contention. The
-``workload`` run measures at most 89 cycles over its 18 such tones, within
-the limit of 90 (testbench of commit 108013f, RTL of commit 96a6762). The hub starts a tone on its link only when all four beats
-are in, so a sender that leaves gaps between the beats adds them to the
-latency.
+``workload`` run measures at most 89 cycles over its 37 such tones, within
+the limit of 90 (testbench of commit d04bdbf, RTL of commit e48bce4, run
+S46). The hub starts a tone on its link only when all four beats are in, so
+a sender that leaves gaps between the beats adds them to the latency.
 
 Outside a pause the RLS engine never takes a cycle that a tone step needs
 (section 2.2), and a busy engine leaves the table unchanged. A pause starts
@@ -224,8 +234,9 @@ of a burst is in stage 2 therefore cannot delay a tone that arrives after the
 burst has left, which would otherwise wait up to 63 cycles (151 cycles in
 all). The ``latency`` run offers a tone to partition 1 as soon as a burst
 with four pauses has left, and it takes 88 cycles, but each of those pauses
-ended on its beat count. No directed run yet has a pause still running when
-the partition empties.
+ended on its beat count. In the directed window run, a pause that starts in
+the last stage 2 of a burst of five tones still runs as the partition
+empties, and a tone that arrives in that cycle takes 89 cycles.
 
 Each link crosses the top in one cycle, from the hub's link register to the
 partition's input register and from the partition's egress register to the
@@ -293,10 +304,12 @@ updates a symbol take about 1,970 of the 7,756 spare lane cycles. The engine
 runs one update at a time, and at the carrier rate an update is estimated to
 take about 4,000 cycles. In a partition saturated with tones the engine takes
 its beats in pauses only (section 2.2), 32 at a time after each 256 counted
-cycles. An update then needs 21 pauses, and when each of them ends on its
-32nd beat it takes between 21 x 288 = 6,048 and 21 x 320 = 6,720 cycles.
-Three updates take about half a symbol. No run has measured these durations
-yet.
+cycles, and a pause that reaches the end of a step ends there. An update then
+needs at most 22 pauses (8 for U, 3 for S and E, 1 for K and V, 1 for C and
+9 for P). When each of them ends on its 32nd beat or at the end of a step,
+the update takes at most 22 x 320 = 7,040 cycles, plus the cycles in which
+its steps drain. Three updates take about half a symbol. No run has measured
+these durations yet.
 
 The shift and clamp that round each chain result are decoded a cycle ahead,
 from the tag of the result still in the lanes' sum stage, which keeps the tag
@@ -1248,25 +1261,25 @@ tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
 The following table sets the planned sizes beside the first synthesis and
-the placed and routed layouts of the RTL of commit 96a6762 (partition layout
-P22, top layout T18). Placed instances are the standard cells of the routed
+the placed and routed layouts of the RTL of commit e48bce4 (partition layout
+P23, top layout T19a). Placed instances are the standard cells of the routed
 layout, tree, hold and repair cells included, without the tap, fill and
 decoupling cells and without the memories and partitions (placed cells).
 
 ======================  =============  =======  ===============  ===================  ====================
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
-partition               50,000         50,000   64,805           64,641               72,037 (P22)
-top                     30,000         36,000   61,398           62,679               78,753 (T18)
-block (six partitions)  about 330,000  336,000  450,228          450,525              510,975
+partition               50,000         50,000   64,805           64,845               72,748 (P23)
+top                     30,000         36,000   61,398           62,679               78,796 (T19a)
+block (six partitions)  about 330,000  336,000  450,228          451,749              515,284
 ======================  =============  =======  ===============  ===================  ====================
 
-The placed block is 55% over the requirement's estimate: the partition 44%
+The placed block is 56% over the requirement's estimate: the partition 45%
 and the top 163%. Of the top's 23,632 flops, the six link buffers and the
 six collector buffers take 12,288 and the observation queues 3,072, and the
-top's tree, hold and repair cells add 16,074 to its synthesized cells. With
+top's tree, hold and repair cells add 16,117 to its synthesized cells. With
 the 3,580 taps of each partition and the top's 8,163 the block places
-540,618 instances, and with fill and decoupling cells 1,419,143. ``LANES``
+544,927 instances, and with fill and decoupling cells 1,405,693. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.

@@ -1156,6 +1156,138 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - IR 1.57% VDD, 1.65% VSS; worst slew 314.4 ps (``rebuffer1379/A``); die 504,561 um2
      - ``excerpts/s42-seaway.txt``
+   * - P23
+     - 09:17 to 09:23
+     - part
+     - e48bce4
+     - synthesis to GDS and views in the ``r3-1`` worktree (commit 9d6bdfd)
+     - -37.9 ps / -4,007 ps (GR); -7.8 ps / -16.2 ps (GR, after repair)
+     - +2.0 ps (GR)
+     - \-
+     - 0
+     - 63.0% routed, 72,748 cells placed, hold cells 1.17%
+     - ``closure-r31-p23-t19.rst``
+   * - T19
+     - 09:24 to 10:24
+     - top
+     - e48bce4
+     - top on P23's views; T18's routed ECO list no longer applied, and was derived again (commit fc5ad7e)
+     - -141.2 ps / -6,462 ps (GR); +5.9 ps (ext., tone inputs)
+     - +13.5 ps (ext., FF)
+     - \-
+     - 0
+     - 14,452 um2 cells; hold cells 1.30%; 78,796 cells placed
+     - ``closure-r31-p23-t19.rst``
+   * - F08
+     - 09:41 to 09:44
+     - top (T19)
+     - e48bce4
+     - flat timing with an empty ECO list
+     - -23.5 ps / -83.0 ps (SS, func: tone_out_data[119])
+     - +24.4 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 59.0 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - F09
+     - 10:25 to 10:28
+     - top (T19)
+     - e48bce4
+     - flat timing with the ECO list of fc5ad7e
+     - +5.6 ps (SS: u_hub skid register); every output port over +15 ps
+     - +25.9 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 59.3 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - S43
+     - 09:30 to 10:43
+     - part (P23)
+     - 9d6bdfd
+     - whole run with ``--record``: SIGNOFF PASS, 28 checks passed, 16 figures written
+     - +16.2 ps (SS, no latch), no end fails
+     - +3.0 ps (FF)
+     - \-
+     - \-
+     - IR 0.33% VDD, 0.39% VSS; the same five mutant survivors
+     - ``excerpts/s43-seaway_part.txt``
+   * - H03
+     - 10:36 to 10:40
+     - both (P23, T19)
+     - fc5ad7e
+     - scan flushes (4 and 32 chains), reset netlist check, flat skew, ``make handoff`` and ``make sim-handoff``: 12 of 12 runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``closure-r31-p23-t19.rst``
+   * - S44
+     - 10:44 to 12:36
+     - top (T19)
+     - fc5ad7e
+     - whole run with ``--record``, started after S43: SIGNOFF FAIL on slack alone (one end), 28 checks passed, drc and levels among them; figures written although the run failed
+     - -25.1 ps (SS, func, capture, bist: u_part5/cin_data[3]), 1 end
+     - +11.2 ps (FF)
+     - \-
+     - \-
+     - IR 1.57% VDD, 1.65% VSS; worst slew 312.2 ps (``rebuffer4052/A``)
+     - ``excerpts/s44-seaway.txt``
+   * - T19a
+     - 14:34 to 14:36
+     - top
+     - e48bce4
+     - T19 with ``rebuffer3227`` upsized in the routed ECO list
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - ``closure-r31-p23-t19.rst``
+   * - F10
+     - 14:37 to 14:43
+     - top (T19a)
+     - e48bce4
+     - flat timing in every mode and corner, layout checks (10 of 10) and equivalence of the routed netlist
+     - +4.0 ps (SS: u_hub skid register)
+     - +24.6 ps SS, +11.4 ps FF
+     - \-
+     - \-
+     - spread 58.9 ps across levels, 30.1 ps in a partition
+     - ``closure-r31-p23-t19.rst``
+   * - S45
+     - 14:36 to 14:49
+     - top (T19a)
+     - 55ba2c5
+     - ``--only slack,electrical``: both pass (SIGNOFF PARTIAL, as for any ``--only`` run)
+     - +5.5 ps (SS, no latch), no end fails
+     - +12.4 ps (FF)
+     - \-
+     - \-
+     - worst slew 312.2 ps (``rebuffer4052/A``)
+     - ``excerpts/s45-seaway-slack.txt``
+   * - S46
+     - 15:25 to 17:18
+     - top (T19a)
+     - 7c51fae
+     - whole run with ``--record`` at 8 jobs, after S43's partition report: SIGNOFF PASS, 29 checks passed, 18 figures written; drc 1,027 of 5,135 windows, mutants 2 of 2 (control survivor 94 listed)
+     - +5.5 ps (SS, no latch: ``tone_in_data[76]``), no end fails
+     - +12.4 ps (FF)
+     - \-
+     - \-
+     - worst slew 312.2 ps (``rebuffer4052/A``); IR 1.57% VDD, 1.65% VSS
+     - ``excerpts/s46-seaway.txt``
+   * - C02
+     - 17:19 to 17:56
+     - both
+     - ba139bf
+     - clean CI, ``env HOME= .ci/run`` in an empty build folder while a directed simulation ran beside it: all 9 steps pass in 2,179 s. Longest path: the layouts of both levels (0 to 731 s) and the top's routed checks at 4 jobs (731 to 2,179 s); the function groups end at 1,312 s, the RTL checks at 459 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 ==============
 3. Estimates
