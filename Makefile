@@ -178,7 +178,7 @@ FUNCTION_JOBS ?= 3
 CI_OUT       := $(BUILD)/signoff-ci
 ROUTED_CHECKS := macros,grid,routing,slack
 CI_STEPS     := ci-function ci-cases ci-rtl-checks ci-part-early ci-part-checks ci-part-routed \
-                ci-top-early ci-top-checks ci-top-routed
+                ci-top-early ci-top-checks ci-top-routing ci-top-routed
 
 .PHONY: ci $(CI_STEPS) ci-part-place ci-part-back ci-top-place ci-top-back
 
@@ -270,9 +270,18 @@ ci-top-checks: ci-top-back
 	$(MAKE) -j1 check-top-final equiv-top-synth equiv-top-final
 	$(ci_passed)
 
+# The routing check takes four cores for each strip of the top in turn, which
+# in one run of four jobs leaves the slack check waiting. The top's routed
+# checks therefore run as two sign-off runs side by side, routing alone and
+# the other three of ROUTED_CHECKS.
+ci-top-routing: ci-top-back
+	$(ci_start)
+	signoff run signoff/seaway.toml --only routing --out $(CI_OUT)/top-routing -j $(SIGNOFF_JOBS)
+	$(ci_passed)
+
 ci-top-routed: ci-top-back
 	$(ci_start)
-	signoff run signoff/seaway.toml --only $(ROUTED_CHECKS) --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway.toml --only macros,grid,slack --out $(CI_OUT)/top-routed -j $(SIGNOFF_JOBS)
 	$(ci_passed)
 
 # Every level from a clean build to GDS, the whole sign-off run of each, and
