@@ -99,15 +99,15 @@ tree inside the block. Each view also gives that insertion delay from
 ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 port budgets of section 9.2 of the Seaway-SIC specification hold only when the
 chip's tree delivers the clock at the block's registers. The figures of the
-``clk`` pin, read from the views of T18 at zero input slew, are listed in the
+``clk`` pin, read from the views of T19a at zero input slew, are listed in the
 following table.
 
 ======  ==============  =================  =================
 Corner  Minimum period  Clock tree, least  Clock tree, most
 ======  ==============  =================  =================
-SS      814.4 ps        679 ps             824 ps
-FF      516.7 ps        378 ps             476 ps
-TT      600.4 ps        495 ps             594 ps
+SS      822.1 ps        664 ps             814 ps
+FF      481.9 ps        368 ps             470 ps
+TT      578.8 ps        480 ps             597 ps
 ======  ==============  =================  =================
 
 The least insertion is that of the memories' clock pins, which run about
@@ -145,7 +145,7 @@ north-east corner taking 70% of the width and 60% of the height, and the
 origin at the south-west corner. Its size follows from the partition's side
 by the rule of section 8.2 of the Seaway-SIC specification.
 
-The routed top (layout T18) measures 783.54 x 643.95 um, a bounding box of
+The routed top (layout T19a) measures 783.54 x 643.95 um, a bounding box of
 504,561 um2, and the notch corner stands at (235.062, 257.580) um, so the
 notch measures 548.478 x 386.370 um (70.0% x 60.0%). The six partitions of
 186.84 um stand in the south row at x = 0, 198.72, 397.44 and 596.16 um
@@ -262,7 +262,7 @@ length, whether its output is inverted, every lockup latch with its clock, a
 ``clock`` line wherever the chain changes clock or edge, and its flops in
 shift order from ``scan_in``.
 
-The chains of layout T18 with partition P22 are summarized in the following
+The chains of layout T19a with partition P23 are summarized in the following
 table.
 
 =============  ============  ======  ============================================  ========
@@ -425,28 +425,28 @@ crossing. A run in traffic takes longer by the time to drain the block.
 7.6 Simulations
 ---------------
 
-The procedures above were simulated on the routed netlist of layout T18, the
+The procedures above were simulated on the routed netlist of layout T19a, the
 top with its six routed partitions (``final/seaway.v`` and
 ``final/seaway_part.v``), the kit's cell models with path delays off and the
 memory models of ``sim/``. The testbench is ``tests/sim/handoff_tb.sv``, and
 ``make sim-handoff`` runs every line of ``tests/cases/handoff/runs.txt``. A
 memory is corrupted by ``+sram_fault``, whose model then inverts bit 0 of every
 read, or in the APB run by setting the same model's fault bit between two
-runs. The runs were made on partition P22 and top T18 at commit 23c4fa8
-(run H02 of the run table), and the views of this document's figures were
-built from the same layouts. The runs on good inputs are listed in the
+runs. The runs were made on partition P23 and top T19a, rebuilt from a
+clean build folder at commit 44401be (run H04 of the run table), and the
+views of this document's figures were built from the same layouts. The runs on good inputs are listed in the
 following table.
 
 ==================  ===================================================  ========  ======  ====
 Run                 Content                                              Result    Cycles  Time
 ==================  ===================================================  ========  ======  ====
-``idcode``          IDCODE from the first ``tck`` edge after ``trst_n``  passes    2,701   6 s
+``idcode``          IDCODE from the first ``tck`` edge after ``trst_n``  passes    2,701   10 s
                     with ``tck`` stopped, BYPASS one-bit delay
-``tap_bist``        BIST from the TAP, all 54 memories pass, flags       passes    9,535   9 s
+``tap_bist``        BIST from the TAP, all 54 memories pass, flags       passes    9,535   16 s
                     read through the TAP
-``tap_bist_fault``  the same with ``u_part2.u_coef1`` corrupted, flag    passes    9,535   8 s
+``tap_bist_fault``  the same with ``u_part2.u_coef1`` corrupted, flag    passes    9,535   18 s
                     23 alone reported
-``apb_bist``        BIST from APB passing, then with                     passes    9,867   8 s
+``apb_bist``        BIST from APB passing, then with                     passes    9,867   15 s
                     ``u_part5.u_rls.u_probe_store.u_pbuf`` corrupted,
                     flag 53 alone reported
 ==================  ===================================================  ========  ======  ====
@@ -468,7 +468,7 @@ Run                Check that fails     Bad input
 ``bad_apb_late``   ``apb_late_flags``   no memory corrupted for the second run
 =================  ===================  ================================================
 
-The runs on the RTL of commit 96a6762 cover BIST in mid-traffic after each
+The runs on the RTL of commit e48bce4 cover BIST in mid-traffic after each
 beat of a tone, BIST with all 54 memories corrupted, Pause-DR and the TAP
 resets. Those runs were not repeated on the full routed netlist here, and
 neither were scan shift or traffic.

@@ -68,6 +68,12 @@ ECO stage, as ``top-t18-signoff.rst`` records. S38, S39, S40, F07 and H02
 read that folder, and T18b is a second clean build in another folder that
 only served to compare files.
 
+Later on 2026-12-24 the R3-1 RTL was laid out (P23, T19, T19a) and signed
+off (S43 to S46), as ``closure-r31-p23-t19.rst`` records. From 18:15 another
+new machine started with empty build folders: P23 and T19a were built again
+there from the committed files for the hand-off run H04, and C03 is a clean
+CI in a folder of its own.
+
 ================
 2. Run table
 ================
@@ -1288,6 +1294,17 @@ worst hold slack over all corners. Figures marked (E) are estimates
      - \-
      - \-
      - \-
+   * - H04
+     - 18:51 to 19:29
+     - both (P23, T19a)
+     - 44401be
+     - clean build of both levels on a new machine (P23 routed by 19:00, T19a by 19:19), ``make handoff`` (14 views a level, 32 chains and 106,561 flops traced) and ``make sim-handoff``: 12 of 12 runs, each bad input failing its check
+     - 0 ps (flow, SS)
+     - +24.8 ps (flow)
+     - \-
+     - \-
+     - \-
+     - ``doc/integration.rst``, section 7.6
 
 ==============
 3. Estimates
