@@ -267,7 +267,7 @@ ci-top-back: ci-top-place
 
 ci-top-checks: ci-top-back
 	$(ci_start)
-	$(MAKE) -j1 check-top-final equiv-top-synth equiv-top-final
+	$(MAKE) -j1 check-top-final equiv-top-synth equiv-top-final flat-timing-top check-flat-case
 	$(ci_passed)
 
 # The routing check takes four cores for each strip of the top in turn, which

@@ -2,11 +2,9 @@
 # flat_timing.tcl  Timing across the hierarchy in one mode and corner
 # ----------------------------------------------------------------------------
 
-set build   $::env(BUILD_DIR)
 set mode    $::env(SIGNOFF_MODE)
 set corner  $::env(REPORT_CORNER)
-set reports $build/reports
-set prefix  $reports/flat_${mode}_$corner
+set prefix  [file rootname $::env(REPORT_FILE)]
 
 # ============================================================================
 # Design
@@ -43,7 +41,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram*}]
 # Slack
 # ============================================================================
 
-set summary $::env(REPORT_FILE)
+set summary $::env(REPORT_FILE).new
 report_worst_slack -max -digits 1 > $summary
 report_tns -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
@@ -115,4 +113,41 @@ if {[llength $memories]} {
     puts $skew [spread_line memories $memories]
 }
 close $skew
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+# Setup and hold must both be met. A slack that cannot be read, as with no
+# constrained path, fails too. The summary keeps its name only on a pass, so
+# a failed run is redone.
+set verdict PASS
+set lines {}
+foreach {check flag} {setup -max hold -min} {
+    with_output_to_variable text {report_worst_slack $flag -digits 3}
+    if {![regexp {worst slack(?: max| min)?\s+(-?[0-9]+\.[0-9]+)} $text -> slack]} {
+        set verdict FAIL
+        lappend lines "flat: FAIL $check $mode $corner, no slack read from '[string trim $text]'"
+        continue
+    }
+    if {$slack < 0} {
+        set verdict FAIL
+        lappend lines "flat: FAIL $check $mode $corner, worst slack $slack"
+    } else {
+        lappend lines "flat: PASS $check $mode $corner, worst slack $slack"
+    }
+}
+set channel [open $summary a]
+foreach line $lines {
+    puts $line
+    puts $channel $line
+}
+puts $channel "flat: $verdict $mode $corner"
+close $channel
+puts "flat: $verdict $mode $corner"
+if {$verdict ne "PASS"} {
+    file rename -force $summary $::env(REPORT_FILE).failed
+    error "flat timing fails in mode $mode at corner $corner"
+}
+file rename -force $summary $::env(REPORT_FILE)
 stage_hook end

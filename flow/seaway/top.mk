@@ -261,6 +261,30 @@ flat-timing-top: $(FLAT_RUNS)
 $(TOP)/reports/flat_%.txt: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl $(TOP_SDC)
 	$(call run_layout,seaway,flat_$*,$(TOP_FLOW)/flat_timing.tcl,$(TOP_SDC))
 
+# The flat check on a bad input: constraints that no layout meets must make
+# it fail, on setup and hold alike.
+FLAT_CASE      := $(TOP)/reports/case_flat_tight_func_slow.txt
+
+.PHONY: check-flat-case flat-case-run
+check-flat-case: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl tests/cases/checks/flat_tight.sdc
+	rm -f $(FLAT_CASE) $(FLAT_CASE).failed
+	if $(MAKE) --no-print-directory flat-case-run; then echo "check-flat-case: the bad input passed"; exit 1; fi
+	grep '^flat: FAIL setup func slow' $(FLAT_CASE).failed
+	grep '^flat: FAIL hold func slow' $(FLAT_CASE).failed
+
+flat-case-run:
+	$(call run_layout,seaway,case_flat_tight,$(TOP_FLOW)/flat_timing.tcl,tests/cases/checks/flat_tight.sdc)
+
+flat-case-run: export SIGNOFF_MODE = func
+flat-case-run: export REPORT_CORNER = slow
+flat-case-run: export REPORT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+flat-case-run: export REPORT_FILE = $(abspath $(FLAT_CASE))
+flat-case-run: export FLAT_TOP_NETLIST = $(TOP_FINAL)/seaway.v
+flat-case-run: export FLAT_TOP_SPEF = $(TOP_FINAL)/seaway.spef
+flat-case-run: export FLAT_PART_NETLIST = $(PART_NETLIST)
+flat-case-run: export FLAT_PART_SPEF = $(PART_SPEF)
+flat-case-run: export FLAT_PART_SDC = $(PART_SDC)
+
 flat_run        = $(subst _, ,$(patsubst flat_%.txt,%,$(notdir $@)))
 $(FLAT_RUNS): export SIGNOFF_MODE = $(word 1,$(flat_run))
 $(FLAT_RUNS): export REPORT_CORNER = $(word 2,$(flat_run))
