@@ -399,7 +399,7 @@ of the TAP register and bit 21 of ``BIST_FAIL_HI``.
 A run drains the block first and re-initializes it at the end, so the
 coefficient estimates start again from their initial values and kept probes
 are lost. ``tone_in_ready`` is low from the request until the partitions have
-initialized, about 245 cycles after ``DONE``.
+initialized, within 300 cycles of ``DONE``.
 
 7.5 Run time
 ------------

@@ -198,19 +198,20 @@ RTL of commit e48bce4 (run S46). The ``peak`` figure is taken over the run's win
 figure is the largest over its 42 tones that meet no contention, and the
 ``workload`` figure over its 37.
 
-Latency is counted from the edge that transfers the first beat at
-``tone_in`` to the first edge at which the fourth beat of the same tone is
-valid at ``tone_out``. A tone meets no contention when the block holds no
-older tone in any partition at the transfer of its first beat, and
-``tone_out_ready`` stays high until its fourth beat leaves. The limit of 90
-cycles applies to such a tone, and holds while the partition's RLS engine
-works between tones. A tone that finds its own partition free but follows
-older tones of other partitions leaves in arrival order behind them, so its
-latency includes theirs and is not bounded by the limit. The testbench
-reports it apart: behind the last two tones of a partition that an RLS pause
-holds, two such tones took 185 cycles, and 129 cycles with no pause. The
-pause and its bounds are given in sections 2.2 and 2.4 of the Seaway-SIC
-specification.
+Latency is counted from the edge that transfers the first beat at ``tone_in``
+to the first edge at which the fourth beat of the same tone is valid at
+``tone_out``. A tone meets no contention when the block holds no older tone in
+any partition at the transfer of its first beat, and ``tone_out_ready`` stays
+high until its fourth beat leaves. An older tone whose fourth beat leaves at
+that edge still counts as held. The limit of 90 cycles applies to such a tone
+with its four beats on consecutive cycles, and holds while the partition's RLS
+engine works between tones. Idle cycles between the beats add to the latency.
+A tone that finds its own partition free but follows older tones of other
+partitions leaves in arrival order behind them, so its latency includes theirs
+and is not bounded by the limit. The testbench reports it apart: behind the
+last two tones of a partition that an RLS pause holds, two such tones took 185
+cycles, and 129 cycles with no pause. The pause and its bounds are given in
+sections 2.2 and 2.4 of the Seaway-SIC specification.
 
 3.2 Tone output
 ---------------
@@ -235,11 +236,12 @@ tone while ``PRECANCEL_EN`` is 0, leaves with y = x.
 4. Observations
 ================
 
-An observation word is taken in each cycle in which ``obs_valid`` is high.
-The port has no ready signal. A word is forwarded to its partition from a
-queue of four words that drains one word every four cycles. A word that finds
-its partition's queue full is dropped and counted in ``OBS_DROPPED``. At the
-carrier rate a block receives 18 words a symbol, far below this limit.
+An observation word is taken in each cycle in which ``obs_valid`` is high. The
+port has no ready signal. A word is forwarded to its partition from a queue of
+four words, the one being forwarded included, that drains one word every four
+cycles. A word that finds its partition's queue full is dropped and counted in
+``OBS_DROPPED``. At the carrier rate a block receives 18 words a symbol, far
+below this limit.
 
 A word is paired with a probe tone of its subband by age. A probe departs in
 the cycle after its last beat leaves the partition, and each subband keeps
@@ -253,7 +255,8 @@ the following steps in order.
 #. Departure. A departing probe is kept with age 0. If its subband already
    keeps two, the older is removed and counted in ``PROBES_EXPIRED``. A probe
    whose vector found no free slot in the partition's eight-slot probe buffer
-   is not kept and is counted in ``PROBES_EXPIRED`` when it departs.
+   is not kept and is counted in ``PROBES_EXPIRED`` when it departs. A
+   probe's vector takes its slot when the probe tone enters the partition.
 #. Observation. A word that arrives is dropped and counted in
    ``OBS_DROPPED`` while ``RLS_EN`` is 0, while the partition initializes, or
    while its subband has an update in flight. Otherwise it pairs with the
@@ -318,8 +321,8 @@ Field               Format   Reset       Meaning
 ``RLS_EN``          1 bit    1           0 drops all observation words and starts no update
 ``LAMBDA``          Q1.15    32440       forgetting factor (0.99)
 ``LAMBDA_INV``      Q2.14    16549       1 / ``LAMBDA``, below 32768, written with ``LAMBDA``
-``P_INIT``          16 bits  16384       diagonal mantissa of P after initialization
-``P_CEILING``       16 bits  32000       ceiling of the diagonal mantissa of P
+``P_INIT``          16 bits  16384       diagonal mantissa of P after initialization, at most 32767
+``P_CEILING``       16 bits  32000       ceiling of the diagonal mantissa of P, at most 32767
 ``EPSILON``         16 bits  256         regularization of the solver, in units of 2^-30
 ``AGE_MIN``         cycles   0           youngest probe age that pairs, inclusive
 ``AGE_MAX``         cycles   4000        oldest probe age that pairs, inclusive
@@ -327,7 +330,7 @@ Field               Format   Reset       Meaning
 
 ``START`` written as 1 requests a BIST run (section 7.4), and a write of 0 has no
 effect. ``BUSY`` is high from the request until the partitions have been reset
-for their re-initialization, which then runs for about 245 cycles more.
+for their re-initialization, which then finishes within 300 cycles.
 ``DONE`` and the fail flags are cleared when a run is requested, and ``DONE``
 is set when it ends. ``FAIL_ANY`` is the OR of the 54 fail flags. Fail flag
 9p + k belongs to memory k of partition p, numbered as in the following table.
@@ -411,7 +414,9 @@ Requests                                            Outcome
 a counter read in the cycle in which it is          the value before that cycle's increment is read,
 incremented                                         and the increment is not lost
 several partitions pulsing one event in one cycle   the counter adds all of them in that cycle
-a ``BIST_STATUS`` or fail read during a run         ``BUSY`` 1, ``DONE`` 0 and the fail flags 0
+a ``BIST_STATUS`` or fail read during a run         ``BUSY`` 1 and ``DONE`` 0. The fail flags and
+                                                    ``FAIL_ANY`` read 0 until the flags are captured,
+                                                    nine cycles before ``DONE`` rises.
 ==================================================  ====================================================
 
 7.2 Observation and probe of one subband
@@ -454,11 +459,13 @@ finished, and the observation queues are empty. It waits while
 ``tone_out_ready`` is low. All tones accepted before the request leave
 correct and in order. Observation words that arrive from the request to the
 end of the re-initialization are dropped and counted. At the end the kept
-probes are cleared, the coefficients return to their initial values, and
-``tone_in_ready`` rises again when the re-initialization has finished. APB
-accesses complete normally throughout, so software can poll ``BIST_STATUS``.
-A request during a run is ignored, and requests from APB and the TAP in the
-same cycle start one run.
+probes are cleared without being counted in ``PROBES_EXPIRED``, the
+coefficients return to their initial values, and ``tone_in_ready`` rises
+again when the re-initialization has finished, within 300 cycles of ``DONE``.
+APB accesses complete normally throughout, so software can poll
+``BIST_STATUS``. A request while ``BUSY`` is 1 is ignored, and a request
+after ``DONE`` has risen starts a new run. Requests from APB and the TAP in
+the same cycle start one run.
 
 7.5 Resets in mid-transfer
 --------------------------
@@ -475,11 +482,14 @@ Reset                 Outcome at the ports
                       sent on ``tone_out`` is cut, and the receiver discards a tone of fewer than
                       four beats when the next ``tone_out_first`` arrives. Tones inside the block,
                       kept probes, updates in flight, a BIST run and all counters are lost, and
-                      the settings return to their reset values. Observation words are dropped. An APB access that starts while the core
-                      is in reset completes with ``apb_pslverr`` high. An access already
-                      crossing into the core waits for the release and then completes with
-                      ``apb_pslverr`` high. A TAP BIST request is ignored, also one still
-                      pending at the release, and the ``BIST`` register captures 0.
+                      the settings return to their reset values. Observation words are dropped.
+                      An APB access that starts while the core is in reset completes with
+                      ``apb_pslverr`` high. An access already crossing into the core waits for
+                      the release and then completes with ``apb_pslverr`` high. An access whose
+                      core side has already completed finishes normally with its result. A TAP
+                      BIST request is ignored, also one still pending at the release, and the
+                      ``BIST`` register captures 0. A request made after the release starts a
+                      run once the partitions have initialized.
 ``presetn``           APB side only. ``apb_pready`` stays low while ``presetn`` is low. An access
                       cut by the reset may or may not have taken effect in the core. Registers,
                       counters and traffic are unaffected.
@@ -506,13 +516,15 @@ Reset released        First access
 7.6 Settings during traffic
 ---------------------------
 
-Settings are static. Software changes them only while the block is idle,
-which it sees when ``TONES_IN`` equals ``TONES_OUT`` and ``OBS_MATCHED``,
-``UPDATES`` and ``SOLVES`` are equal. A settings write while tones or updates
-are in flight keeps all port protocols, and no tone is lost, repeated or
-reordered. The output values of tones in flight and the results of updates
-in flight are then not specified, and later tones are specified again once
-the block has been idle with the new settings.
+Settings are static. Software changes them only while the block is idle, which
+it sees when ``TONES_IN`` equals ``TONES_OUT`` and ``OBS_MATCHED``,
+``UPDATES`` and ``SOLVES`` are equal. Software reads ``TONES_OUT`` before
+``TONES_IN``, and ``UPDATES`` and ``SOLVES`` before ``OBS_MATCHED``, and takes
+the block as idle when two such rounds of reads return the same values. A
+settings write while tones or updates are in flight keeps all port protocols,
+and no tone is lost, repeated or reordered. The output values of tones in
+flight and the results of updates in flight are then not specified, and later
+tones are specified again once the block has been idle with the new settings.
 
 ===================
 8. Partition ports
