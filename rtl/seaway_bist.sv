@@ -139,12 +139,14 @@ module seaway_bist (
       remaining  <= 8'd0;
       phase      <= 1'b0;
       done       <= 1'b0;
+      busy       <= 1'b0;
       fail       <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start | tap_start) begin
             done  <= 1'b0;
+            busy  <= 1'b1;
             fail  <= '0;
             state <= STOP;
           end
@@ -212,17 +214,20 @@ module seaway_bist (
           wait_count <= wait_count + 5'd1;
           if (wait_count == REINIT_CYCLES) begin
             done  <= 1'b1;
+            busy  <= 1'b0;
             state <= IDLE;
           end
         end
         default: begin
+          busy  <= 1'b0;
           state <= IDLE;
         end
       endcase
     end
   end
 
-  assign busy = state != IDLE;
+  // Busy is a register, not a decode of the state, because it crosses to TCK
+  // bit by bit and a decode can pulse low between two states of a run.
   assign hold = busy;
 
   // ==========================================================================

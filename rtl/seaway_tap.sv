@@ -86,7 +86,10 @@ module seaway_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge clear_n) begin
+  // The instruction and the BIST request are updated on the falling edge of
+  // TCK in their Update states, as IEEE 1149.1 asks, so a TCK stopped low
+  // after Update still acts.
+  always_ff @(negedge tck or negedge clear_n) begin
     if (!clear_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -169,7 +172,7 @@ module seaway_tap (
     .data_out (acknowledge_sync)
   );
 
-  always_ff @(posedge tck or negedge clear_n) begin
+  always_ff @(negedge tck or negedge clear_n) begin
     if (!clear_n) begin
       bist_request <= 1'b0;
     end else if (acknowledge_sync) begin

@@ -163,7 +163,7 @@ reason    = "renamed per dimension by synthesis, proved equal to the RTL by the 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.request", "u_regs.acknowledge", "u_tap.bist_request", "u_bist.tap_acknowledge", "u_bist.done", "u_bist.fail", "u_core_reset.stage"]
+from   = ["u_apb.request", "u_regs.acknowledge", "u_tap.bist_request", "u_bist.tap_acknowledge", "u_bist.busy", "u_bist.done", "u_bist.fail", "u_core_reset.stage"]
 reason = "request and acknowledge of the APB and TAP handshakes, the BIST status, and the core reset as the APB bridge sees it, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -194,15 +194,6 @@ from   = ["trst_n"]
 to     = ["u_tap.state", "u_tap.instruction", "u_tap.tdo_enable", "u_tap.bist_request"]
 modes  = ["func", "bist"]
 reason = "TAP reset clears four TAP registers directly with TCK stopped, and is released with TMS high"
-
-# The busy bit of the BIST status is a decode of the controller's state, not
-# a register. It changes only when a run starts and ends, and the TAP's status
-# is read again once done is set.
-[[crossing]]
-scheme = "other"
-from   = ["u_bist.state"]
-to     = ["u_tap.u_status_sync.meta"]
-reason = "busy changes only at the start and end of a BIST run and is synchronized with the status it accompanies"
 
 [[crossing]]
 scheme = "other"
