@@ -340,17 +340,18 @@ latches the idle slot until the swap.
 ----------
 
 The solver in the top serves solve requests in arrival order. For each
-request it reads the rounded C twice from the partition's idle slot. The first
-pass forms G = CC^H + epsilon I, a 4x4 Hermitian matrix. The solver then
-inverts G, and the second pass forms Q = C^H G^-1 row by row and writes it
-into the same idle slot. Its arithmetic is given in section 4.8.
+request it reads the rounded C three times from the partition's idle slot.
+The first pass forms G = CC^H + epsilon I, a 4x4 Hermitian matrix. The solver
+then factors G, and the second pass forms Q = C^H G^-1 row by row from C and
+the factors, once to find its exponent and once to write it into the same
+idle slot. Its arithmetic is given in section 4.8.
 
 Because each subband updates once a symbol at the carrier rate, the solver must
 finish 18 solves a symbol, one every 42,700 / 18 = 2,370 cycles. The solver
 has one complex multiplier of up to 24 x 24 bits and a serial divider, and a
-solve is estimated at about 1,400 cycles (section 4.8). Its request queue
+solve is estimated at about 2,000 cycles (section 4.8). Its request queue
 holds 18 entries, one a subband, and even a full queue is served within
-18 x 1,400 = 25,200 cycles, 0.6 of a symbol. No run has measured a solve yet.
+18 x 2,000 = 36,000 cycles, 0.84 of a symbol.
 
 =============
 4. Arithmetic
@@ -535,10 +536,12 @@ of Cl' and rm = 32767 from q = 32768 are not counted.
 ----------
 
 The solver computes Q from the lane coefficients Cl (4x32) of the idle slot.
-Its two passes are integer chains, and the inversion between them runs on
-small floating values. After the first few updates C has rank 1 to 3, and G
-then reaches a condition number of about 10^7, which no 24-bit fixed format
-covers with useful precision.
+After the first few updates C has rank 1 to 3, and G then reaches a condition
+number of about 10^7. An explicit G^-1 holds the strong directions of C about
+2^27 below its largest entries, which no 24-bit format keeps, so the solver
+never forms G^-1. It factors G, and each value of Q is formed from C and the
+factors by two integer products, so that the strong directions are solved to
+the precision of the factors.
 
 Pass 1 forms the Gram matrix for a <= b, exactly in 38 bits::
 
@@ -551,7 +554,7 @@ qexp = 0, and pass 2 sends zeros.
 A floating value is a complex mantissa m of 24-bit signed I and Q with a 9-bit
 signed exponent x, and stands for m * 2^x. Zero is m = 0 with x = 0. The
 solver uses the following operations, where abs() is the magnitude of an
-integer::
+integer and bits(v) is the bit length of max(abs(vI), abs(vQ))::
 
     N(v, x)           t   = max(abs(vI), abs(vQ)), zero if t = 0
                       sh  = bitlength(t) - 23
@@ -572,56 +575,78 @@ product once. F forms c + sign * a * b with one rounding, and is zero when c
 and p are both zero. In F the operands shifted to the right lose their low
 bits by floor, without a sticky bit, and the sum fits 58 bits. A real F sets
 the Q part of cc + pp to 0 before N. The conjugate negates mQ and keeps x.
+The value one is ((2^22, 0), -22).
 
 The reciprocal of a positive real pivot d, whose I mantissa dI lies in
 [2^22, 2^23), comes from a restoring divider that starts from rem = 2^21 and
 forms 24 quotient bits, q = floor(2^45 / dI). If q = 2^23 the reciprocal is
 ((2^22, 0), -44 - d.x), and otherwise ((q, 0), -45 - d.x).
 
-The inversion starts from A[a][b] = N(G[a][b], 0) for a <= b. Entries with
-a > b are never stored, and wherever one is needed the conjugate of A[b][a] is
-used. For k = 0, 1, 2 and 3 in turn, on the matrix left by the step before::
+The factorization G = U^H D U, with U unit upper triangular, starts from
+A[a][b] = N(G[a][b], 0) for a <= b and runs in place. For k = 0, 1, 2 and 3
+in turn::
 
-    d        = A[k][k]                         singular if dI <= 0
-    rk       = reciprocal(d)
-    s_i      = Mul(c_i, rk)                    c_i = A[i][k], i != k
-    A'[i][j] = F(A[i][j], s_i, conj(c_j), -1)  i <= j, i != k, j != k, real F if i = j
-    A'[i][k] = s_i                             i < k
-    A'[k][i] = conj(s_i)                       i > k
-    A'[k][k] = -rk
+    d        = A[k][k]                          singular if dI <= 0
+    r_k      = reciprocal(d)
+    u_i      = Mul(A[k][i], r_k)                i > k
+    A[i][j]  = F(A[i][j], conj(u_i), A[k][j], -1)   k < i <= j, real F if i = j
+    A[k][i]  = u_i,  A[k][k] = r_k
 
-After the fourth step the matrix W holds -G^-1 in units of 2^30, and each
-W[i][i] must have a negative I mantissa. The exponent qexp follows from the
-energy of each column of Q, which is G^-1[i][i] - epsilon times the sum over
-a of the squared magnitudes of G^-1[a][i], because Q^H Q = G^-1 (G - epsilon
-I) G^-1::
+Rows and columns below k are left as they are. The inverse V = U^-1 is unit
+upper triangular and is formed in place of U, for the columns j = 3, 2 and 1
+in that order, and in each column for i = j - 1 down to 0::
 
-    t_i  = F(t_i, W[a][i], conj(W[a][i]), +1)   t_i = 0, then a = 0, 1, 2, 3, real F
-    n_i  = F(-W[i][i], t_i, N((E, 0), 0), -1)   real F
-    q_i  = ceil((bitlength(nI_i) + n_i.x + 30) / 2) if nI_i > 0, else 0
-    qexp = min(14, max(0, q_0, q_1, q_2, q_3))
+    t        = 0, then t = F(t, U[i][m], V[m][j], -1) for m = i + 1 to j,
+               with V[j][j] = one
+    V[i][j]  = t
 
-Every Q value then lies below 2^qexp in true value, and Ql clips only by the
-rounding of an extreme value. Pass 2 brings each column of W to one exponent
-and forms each Q value with one rounding::
+Then G^-1 = V D^-1 V^H = T V^H with T = V D^-1, whose entries are
+T[a][j] = Mul(V[a][j], r_j) for a < j and T[j][j] = r_j. Each column j of T is
+brought to its largest exponent xt_j over the nonzero entries, and each row i
+of V (V[i][i] = one and V[i][j], j > i) to its largest exponent xv_i::
 
-    xb_i     = max of W[a][i].x over the nonzero W[a][i]
-    Wb[a][i] = R(W[a][i].m, xb_i - W[a][i].x)
-    acc      = - sum_a conj(Cl[a][k]) * Wb[a][i]
-    Ql[k][i] = S16(R(acc, qexp - 30 - xb_i))
+    Tb[a][j] = R(T[a][j].m, xt_j - T[a][j].x)
+    Vb[i][j] = R(V[i][j].m, xv_i - V[i][j].x)
 
-Ql[k][i] is sent as value n = 4k + i, and qexp with ``cin_done``. When Cl is
-all zero, a pivot has dI <= 0, or some W[i][i] has a non-negative I mantissa,
-the result is Ql = 0 and qexp = 0, and the subband's tones leave with y = x. A
-pivot of zero or below comes only from an ``EPSILON`` of 0, or from rounding
-when ``EPSILON`` is below about 2^-23 of the largest diagonal.
+Pass 2 forms the values of Q for each tone column k = 0 to 31 in two exact
+integer sums. The first gives row k of C^H T, whose four values are rounded to
+16-bit mantissas at one exponent zx_k, the largest of bits(Z[k][j]) + xt_j
+over the nonzero Z[k][j], less 15. The second multiplies by V^H::
 
-A solve is estimated at about 1,400 cycles with one complex multiplier, a
-count from the sequence that no run has measured yet. Pass 1 takes
-about 330 cycles with the reads of C, and pass 2 takes 512 products. The sweep
-takes four reciprocals of about 26 cycles, 12 products and 24 fused
-operations, and the column energies take 20 fused operations, at about 8
-cycles a floating operation.
+    Z[k][j]   = sum over a <= j of conj(Cl[a][k]) * Tb[a][j]
+    Zb[k][j]  = S16(R(Z[k][j], zx_k - xt_j))
+    acc[k][i] = sum over j >= i of Zb[k][j] * conj(Vb[i][j])
+
+acc[k][i] stands for Q[k][i] at the exponent xq = zx_k + xv_i + 15. Pass 2
+runs twice. The first run only finds the slot exponent, the smallest value
+that every Q value lies below, and the second rounds each value into Ql::
+
+    qexp     = min(14, max(0, bits(acc[k][i]) + xq over the nonzero acc))
+    Ql[k][i] = S16(R(acc[k][i], qexp - 15 - xq))
+
+Ql clips only by the rounding of an extreme value. Ql[k][i] is sent as value
+n = 4k + i, and qexp with ``cin_done``. When Cl is all zero or a pivot has
+dI <= 0, the result is Ql = 0 and qexp = 0, and the subband's tones leave with
+y = x. A pivot of zero or below comes only from an ``EPSILON`` of 0, or from
+rounding when ``EPSILON`` is below about 2^-23 of the largest diagonal.
+
+A = N(G, 0) rounds each entry of G to 24 bits, an error of up to 2^-24 of the
+largest diagonal. The factors are thus those of G plus a small perturbation,
+which leaves the strong directions solved to 24 bits. Directions of C weaker
+than that error are regularized by it rather than by E alone, and cancel
+somewhat less than the exact Q would cancel them. Their share of the coupling
+is small, since it is weak. On the model, the tones keep at most about twice
+the coupling that the exact regularized Q in lane format leaves (the model's
+nulling check, on coefficient sets of rank 1 and 2, on the lane C after each
+of three probes, and on four receive chains that see the array alike).
+
+A solve is estimated at about 2,000 cycles with one complex multiplier, a
+count from the sequence that a solver test measures. Pass 1 takes about 330
+cycles with the reads of C. The factorization takes four reciprocals of about
+26 cycles, 6 products and 10 fused operations, the inverse of U 10 fused
+operations and T 6 products, at about 8 cycles a floating operation. Each run
+of pass 2 reads C again and takes 20 integer products a tone column, 640 in
+all.
 
 ===========
 5. Top
@@ -705,10 +730,12 @@ within a cycle. A solve runs as follows.
 #. Pass 1: for w = 0 to 15 the solver pulses ``cup_rd`` for word w and takes
    eight values on ``cup_data``, C[i][2w+t] as value 4t+i, before the next
    read. It accumulates G.
-#. The solver inverts G.
-#. Pass 2: it reads the 16 words again, and after each word sends the eight
-   values Q[k][i] (k = 2w and 2w+1, i = 0 to 3) on ``cin_data`` in index
-   order n = 4k + i, at most one a cycle.
+#. The solver factors G.
+#. Pass 2, first run: it reads the 16 words again and finds qexp, sending
+   nothing.
+#. Pass 2, second run: it reads the 16 words a third time, and after each
+   word sends the eight values Q[k][i] (k = 2w and 2w+1, i = 0 to 3) on
+   ``cin_data`` in index order n = 4k + i, at most one a cycle.
 #. It pulses ``cin_done`` with qexp in ``cin_data[3:0]``.
 
 When the last two Q words have been written after ``cin_done``, the idle slot

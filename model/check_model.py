@@ -22,6 +22,10 @@ RESIDUAL_LIMIT_DB = -60.0
 CONVERGED_LIMIT_DB = -35.0
 FLOAT_GAP_DB = 1.5
 SOLVER_TOLERANCE = 1e-3
+NULLING_FACTOR = 2.0
+NULLING_FLOOR = 2.0 ** -13
+NULLING_TONES = 100
+NULLING_AMPLITUDE = 6000
 
 
 def to_array(values, scale=1.0):
@@ -200,6 +204,87 @@ def check_solver(settings, fault, generator):
                   f"(limit {SOLVER_TOLERANCE:.0e})")
 
 
+def exact_lane_q(coef_c, epsilon):
+    reference = float_q(coef_c, epsilon)
+    largest = max(numpy.max(numpy.abs(reference.real)), numpy.max(numpy.abs(reference.imag)))
+    qexp = 0
+    while qexp < 14 and largest >= 2.0 ** qexp:
+        qexp += 1
+    scaled = reference * 2.0 ** (15 - qexp)
+    coef_q = [[(max(-32768, min(32767, int(numpy.floor(value.real + 0.5)))),
+                max(-32768, min(32767, int(numpy.floor(value.imag + 0.5))))) for value in row]
+              for row in scaled]
+    return coef_q, qexp
+
+
+def coupling_left(coef_c, coef_q, qexp, tones):
+    matrix = to_array(coef_c)
+    total = 0.0
+    for tone in tones:
+        output = precode(tone, coef_c, coef_q, qexp)
+        total += (numpy.linalg.norm(matrix @ to_vector(output))
+                  / numpy.linalg.norm(matrix @ to_vector(tone)))
+    return total / len(tones)
+
+
+def nulling_cases(settings, generator):
+    cases = [("rank 1", [[((a + 1) * (1000 + 100 * j), 0) for j in range(COLUMNS)] for a in range(ROWS)]),
+             ("rank 2", [[(3000 + 50 * j + 200 * a * (j % 5), 1000 - 60 * j + 150 * a * (j % 3))
+                          for j in range(COLUMNS)] for a in range(ROWS)])]
+
+    # Three probes from a fresh state, the lane C after each update
+    for draw in range(4):
+        true = numpy.array([[complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3))
+                             for _ in range(COLUMNS)] for _ in range(ROWS)])
+        state = RlsState(settings)
+        for update in range(3):
+            probe = [(generator.randint(-20000, 20000), generator.randint(-20000, 20000))
+                     for _ in range(COLUMNS)]
+            response = true @ to_vector(probe)
+            state.update(probe, [(int(round(value.real)), int(round(value.imag))) for value in response])
+            cases.append((f"probes {draw}.{update + 1}", state.lane_c()))
+
+    # Four receive chains that see the array alike
+    shape = numpy.array([complex(generator.uniform(-0.1, 0.1), generator.uniform(-0.1, 0.1))
+                         for _ in range(COLUMNS)])
+    true = numpy.array([generator.uniform(0.5, 1.5) * shape for _ in range(ROWS)])
+    state = RlsState(settings)
+    for update in range(12):
+        probe = [(generator.randint(-20000, 20000), generator.randint(-20000, 20000))
+                 for _ in range(COLUMNS)]
+        response = true @ to_vector(probe)
+        noisy = [(int(round(value.real + generator.choice((-1, 0, 1)))),
+                  int(round(value.imag + generator.choice((-1, 0, 1))))) for value in response]
+        state.update(probe, noisy)
+        if update in (2, 5, 11):
+            cases.append((f"alike {update + 1}", state.lane_c()))
+    return cases
+
+
+def check_nulling(settings, fault, generator):
+    tones = [[(generator.randint(-NULLING_AMPLITUDE, NULLING_AMPLITUDE),
+               generator.randint(-NULLING_AMPLITUDE, NULLING_AMPLITUDE)) for _ in range(COLUMNS)]
+             for _ in range(NULLING_TONES)]
+    failed = []
+    worst = ("", 0.0, 0.0)
+    for name, coef_c in nulling_cases(settings, generator):
+        coef_q, qexp, _ = solve(coef_c, settings.epsilon)
+        if fault == "q-sign":
+            coef_q = [[(-value[0], -value[1]) for value in row] for row in coef_q]
+        exact_q, exact_qexp = exact_lane_q(coef_c, settings.epsilon)
+        left = coupling_left(coef_c, coef_q, qexp, tones)
+        reference = coupling_left(coef_c, exact_q, exact_qexp, tones)
+        if left > NULLING_FACTOR * reference + NULLING_FLOOR:
+            failed.append(f"{name} {left:.1e} against {reference:.1e}")
+        if left / reference > worst[1] / max(worst[2], 1e-30):
+            worst = (name, left, reference)
+    return report("nulling", not failed,
+                  f"mean |C y| / |C x| of the lane C left by the solver against the exact regularized "
+                  f"Q in lane format, limit {NULLING_FACTOR:g} times it plus 2^-13; worst {worst[0]} "
+                  f"{worst[1]:.1e} against {worst[2]:.1e}"
+                  + (f"; failing: {', '.join(failed)}" if failed else ""))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -219,6 +304,7 @@ def main():
         check_p_bound(settings, arguments.fault, generator),
         check_dr5_contrast(settings, generator),
         check_solver(settings, arguments.fault, generator),
+        check_nulling(settings, arguments.fault, generator),
     ]
     print("MODEL CHECK PASS" if all(results) else "MODEL CHECK FAIL")
     return 0 if all(results) else 1

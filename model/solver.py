@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# solver.py  Q = Cl^H (Cl Cl^H + eps I)^-1 with slot exponent
+# solver.py  Q = Cl^H (Cl Cl^H + eps I)^-1 from a factored Gram matrix
 # ----------------------------------------------------------------------------
 
 from arith import ZERO, cconj, cmul, cround, csat
@@ -81,8 +81,12 @@ def reciprocal(pivot):
 
 
 # ----------------------------------------------------------------------------
-# Gram matrix, sweep and Q
+# Gram matrix and its factors
 # ----------------------------------------------------------------------------
+
+ONE = ((1 << 22, 0), -22)
+BLOCK_BITS = 16
+
 
 def element(matrix, row, column):
     if row <= column:
@@ -106,31 +110,90 @@ def gram(coef_c, epsilon):
     return upper, raw_max
 
 
-def sweep(matrix):
-    """Return -A^-1 as floats (upper triangle), or None for a pivot <= 0."""
+def factor(matrix):
+    """G = U^H D U in place: U above the diagonal, 1/d on it. None for a pivot <= 0."""
+    matrix = [row[:] for row in matrix]
     for k in range(ROWS):
         pivot = matrix[k][k]
         if pivot[0][0] <= 0:
             return None
         inverse = reciprocal(pivot)
-        others = [i for i in range(ROWS) if i != k]
-        column = {i: element(matrix, i, k) for i in others}
-        scaled = {i: float_multiply(column[i], inverse) for i in others}
-
-        result = [row[:] for row in matrix]
-        for i in others:
-            for j in others:
-                if j >= i:
-                    result[i][j] = float_multiply_add(
-                        matrix[i][j], scaled[i], float_conj(column[j]), -1, real=(i == j))
-        for i in others:
-            if i < k:
-                result[i][k] = scaled[i]
-            else:
-                result[k][i] = float_conj(scaled[i])
-        result[k][k] = ((-inverse[0][0], 0), inverse[1])
-        matrix = result
+        scaled = {i: float_multiply(matrix[k][i], inverse) for i in range(k + 1, ROWS)}
+        for i in range(k + 1, ROWS):
+            for j in range(i, ROWS):
+                matrix[i][j] = float_multiply_add(
+                    matrix[i][j], float_conj(scaled[i]), matrix[k][j], -1, real=(i == j))
+        for i in range(k + 1, ROWS):
+            matrix[k][i] = scaled[i]
+        matrix[k][k] = inverse
     return matrix
+
+
+def invert_unit_upper(matrix):
+    """V = U^-1 in place of U, columns 3, 2, 1, each from the diagonal up."""
+    matrix = [row[:] for row in matrix]
+    for j in range(ROWS - 1, 0, -1):
+        for i in range(j - 1, -1, -1):
+            total = (ZERO, 0)
+            for m in range(i + 1, j + 1):
+                below = ONE if m == j else matrix[m][j]
+                total = float_multiply_add(total, matrix[i][m], below, -1)
+            matrix[i][j] = total
+    return matrix
+
+
+def align_group(entries):
+    """Integer mantissas of floats at the largest exponent among the nonzero ones."""
+    live = [entry for entry in entries if not is_zero(entry)]
+    if not live:
+        return [ZERO] * len(entries), 0
+    top = max(entry[1] for entry in live)
+    return [cround(entry[0], top - entry[1]) if not is_zero(entry) else ZERO
+            for entry in entries], top
+
+
+# ----------------------------------------------------------------------------
+# Q, one tone column at a time
+# ----------------------------------------------------------------------------
+
+def block_round(values, exponents):
+    """Exact integers at their exponents, rounded to 16-bit mantissas at one exponent."""
+    tops = [abs_bits(value) + exponent for value, exponent in zip(values, exponents)
+            if value != ZERO]
+    if not tops:
+        return [ZERO] * len(values), 0
+    block = max(tops) - (BLOCK_BITS - 1)
+    return [csat(cround(value, block - exponent), BLOCK_BITS)
+            for value, exponent in zip(values, exponents)], block
+
+
+def abs_bits(value):
+    return max(abs(value[0]), abs(value[1])).bit_length()
+
+
+def column_values(coef_c, k, columns, rows):
+    t_block, t_exponent = columns
+    v_block, v_exponent = rows
+    z = []
+    for j in range(ROWS):
+        total_i = 0
+        total_q = 0
+        for a in range(j + 1):
+            product = cmul(cconj(coef_c[a][k]), t_block[a][j])
+            total_i += product[0]
+            total_q += product[1]
+        z.append((total_i, total_q))
+    z_block, z_exponent = block_round(z, t_exponent)
+    values = []
+    for i in range(ROWS):
+        total_i = 0
+        total_q = 0
+        for j in range(i, ROWS):
+            product = cmul(z_block[j], cconj(v_block[i][j]))
+            total_i += product[0]
+            total_q += product[1]
+        values.append(((total_i, total_q), z_exponent + v_exponent[i]))
+    return values
 
 
 def zero_result(reason):
@@ -144,50 +207,45 @@ def solve(coef_c, epsilon):
 
     matrix = [[normalize(upper[a][b], 0) if b >= a else (ZERO, 0) for b in range(ROWS)]
               for a in range(ROWS)]
-    inverse = sweep(matrix)
-    if inverse is None or any(inverse[i][i][0][0] >= 0 for i in range(ROWS)):
+    factors = factor(matrix)
+    if factors is None:
         return zero_result("singular")
+    inverse = invert_unit_upper(factors)
 
-    # column energies of Q: Ginv[i][i] - eps * sum_a |Ginv[a][i]|^2
-    epsilon_float = normalize((epsilon, 0), 0)
-    energies = []
-    qexp = 0
+    # T = V D^-1 by columns, V by rows
+    t_columns = []
+    t_exponent = []
+    for j in range(ROWS):
+        entries = [float_multiply(inverse[a][j], factors[j][j]) if a < j else factors[j][j]
+                   for a in range(j + 1)]
+        aligned, top = align_group(entries)
+        t_columns.append(aligned + [ZERO] * (ROWS - j - 1))
+        t_exponent.append(top)
+    t_block = [[t_columns[j][a] for j in range(ROWS)] for a in range(ROWS)]
+    v_block = []
+    v_exponent = []
     for i in range(ROWS):
-        squares = (ZERO, 0)
-        for a in range(ROWS):
-            entry = element(inverse, a, i)
-            squares = float_multiply_add(squares, entry, float_conj(entry), 1, real=True)
-        diagonal = inverse[i][i]
-        negated = ((-diagonal[0][0], 0), diagonal[1])
-        energy = float_multiply_add(negated, squares, epsilon_float, -1, real=True)
-        energies.append(energy)
-        if energy[0][0] > 0:
-            needed = -(-(energy[0][0].bit_length() + energy[1] + 30) // 2)
-            qexp = max(qexp, needed)
+        entries = [ONE] + [inverse[i][j] for j in range(i + 1, ROWS)]
+        aligned, top = align_group(entries)
+        v_block.append([ZERO] * i + aligned)
+        v_exponent.append(top)
+    columns = (t_block, t_exponent)
+    rows = (v_block, v_exponent)
+
+    # First run: the exponent of the largest Q value
+    qexp = 0
+    for k in range(COLUMNS):
+        for value, exponent in column_values(coef_c, k, columns, rows):
+            if value != ZERO:
+                qexp = max(qexp, abs_bits(value) + exponent + 15)
     qexp = min(qexp, 14)
 
-    block_exponent = []
-    block = [[ZERO] * ROWS for _ in range(ROWS)]
-    for i in range(ROWS):
-        entries = [element(inverse, a, i) for a in range(ROWS)]
-        top = max(entry[1] for entry in entries if not is_zero(entry))
-        block_exponent.append(top)
-        for a in range(ROWS):
-            block[a][i] = cround(entries[a][0], top - entries[a][1]) if not is_zero(entries[a]) else ZERO
-
+    # Second run: Q rounded into the lane format
     coef_q = []
     for k in range(COLUMNS):
-        row = []
-        for i in range(ROWS):
-            total_i = 0
-            total_q = 0
-            for a in range(ROWS):
-                product = cmul(cconj(coef_c[a][k]), block[a][i])
-                total_i -= product[0]
-                total_q -= product[1]
-            shift = qexp - 30 - block_exponent[i]
-            row.append(csat(cround((total_i, total_q), shift), 16))
-        coef_q.append(row)
-    trace = {"special": None, "gram": upper, "normalized": matrix, "inverse": inverse,
-             "energies": energies, "block": block, "block_exponent": block_exponent}
+        coef_q.append([csat(cround(value, qexp - 30 - exponent), 16)
+                       for value, exponent in column_values(coef_c, k, columns, rows)])
+    trace = {"special": None, "gram": upper, "normalized": matrix, "factors": factors,
+             "inverse": inverse, "t_block": t_block, "t_exponent": t_exponent,
+             "v_block": v_block, "v_exponent": v_exponent}
     return coef_q, qexp, trace
