@@ -10,9 +10,11 @@
 #
 # Every chain starts with a lockup latch, transparent while the clock is low,
 # which gives the partition half a cycle against the hierarchy's skew in
-# shift. SDFHx1 has only QN, so each chain inverts at every flop.
+# shift. SDFHx1 has only QN, so each chain inverts at every flop. A flop with
+# an asynchronous clear takes its scan input at the B1 pin of its scan mux.
 
 set scan_masters     {SDFHx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R}
+set cleared_pattern  {^DFFASRHQNx1_ASAP7_75t_}
 set lockup_name      "DLLx1_ASAP7_75t_R"
 set buffer_name      "BUFx2_ASAP7_75t_R"
 set band_height      5.4
@@ -32,14 +34,47 @@ set chain_count [llength [get_ports {scan_in[*]}]]
 # Order
 # ============================================================================
 
-set flops {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
-        set box [$inst getBBox]
-        lappend flops [list $inst \
-            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+# The AO22 that the scan swap put in front of D. Timing-driven placement
+# may have resized it or buffered its output.
+proc scan_mux {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match AO22* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
     }
+    error "scan_stitch: no scan mux in front of [$inst getName]"
+}
+
+set flops {}
+set scan_inputs {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} {
+        dict set scan_inputs $inst [$inst findITerm SI]
+    } elseif {[regexp $cleared_pattern $master]} {
+        dict set scan_inputs $inst [[scan_mux $inst] findITerm B1]
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 set flops [lsort -real -index 1 $flops]
 set flop_count [llength $flops]
@@ -72,7 +107,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[regexp $first_stage_pattern [[lindex $order end 0] getName]]} {
         set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
-    lappend chains [lmap flop $order {lindex $flop 0}]
+
+    # The lockup latch must feed a scan flop's SI, not a scan mux, because the
+    # netlist checks tie off the latch's SI load when they take the chains
+    # out. The first scan flop moves to the head.
+    set order [lmap flop $order {lindex $flop 0}]
+    set head [lsearch -exact [lmap inst $order {expr {[[$inst getMaster] getName] in $scan_masters}}] 1]
+    if {$head > 0} {
+        set order [concat [lrange $order $head $head] [lreplace $order $head $head]]
+    }
+    lappend chains $order
 }
 
 # ============================================================================
@@ -146,13 +190,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$lockup findITerm CLK] connect [[$head findITerm CLK] getNet]
     set lockup_net [new_net $block "scan_lockup_${chain}_q"]
     [$lockup findITerm Q] connect $lockup_net
-    [$head findITerm SI] connect $lockup_net
+    [dict get $scan_inputs $head] connect $lockup_net
     place_beside $lockup $head
 
     # Flop to flop
     set previous $head
     foreach flop [lrange $members 1 end] {
-        [$flop findITerm SI] connect [output_net $block $previous]
+        [dict get $scan_inputs $flop] connect [output_net $block $previous]
         set previous $flop
     }
 

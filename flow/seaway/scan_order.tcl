@@ -36,15 +36,17 @@ proc find_flop {block name} {
     return $inst
 }
 
-# The clock port behind a flop's clock pin, through the tree and its gates
+# The clock port behind a flop's clock pin, through the tree and its gates,
+# and the number of inverters on the way
 proc scan_clock_root {iterm} {
+    set inversions 0
     for {set depth 0} {$depth < 40} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
         }
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $inversions]
         }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -54,6 +56,9 @@ proc scan_clock_root {iterm} {
         }
         if {$driver eq ""} {
             return ""
+        }
+        if {[regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
+            incr inversions
         }
         set iterm "NULL"
         foreach pin {CLK A} {
@@ -69,8 +74,41 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
+# Clock port and edge: a scan flop's own, turned by each inverter
 proc stretch_key {inst} {
-    list [scan_clock_root [$inst findITerm CLK]] [[$inst getMaster] getName]
+    lassign [scan_clock_root [$inst findITerm CLK]] clock inversions
+    set falling [expr {([string match SDFL* [[$inst getMaster] getName]] + $inversions) % 2}]
+    list $clock $falling
+}
+
+# SI of a scan flop, or B1 of the AO22 in front of the D pin of a flop with
+# an asynchronous clear. Repair may have buffered the mux's output.
+proc scan_input {inst} {
+    set pin [$inst findITerm SI]
+    if {$pin ne "NULL"} {
+        return $pin
+    }
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match AO22* $master]} {
+            return [$driver findITerm B1]
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan_order: no scan input found for [$inst getName]"
 }
 
 # Leaves in the order of first appearance, flops of a leaf in their order
@@ -103,7 +141,7 @@ foreach chain $chains {
     set source {}
     for {set k 0} {$k < [llength $insts] - 1} {incr k} {
         set next [lindex $insts [expr {$k + 1}]]
-        dict set source [lindex $insts $k] [[$next findITerm SI] getNet]
+        dict set source [lindex $insts $k] [[scan_input $next] getNet]
     }
 
     # Stretches of one clock and edge
@@ -132,7 +170,7 @@ foreach chain $chains {
         for {set k 1} {$k < [llength $new]} {incr k} {
             set inst [lindex $new $k]
             set previous [lindex $new [expr {$k - 1}]]
-            set pin [$inst findITerm SI]
+            set pin [scan_input $inst]
             $pin disconnect
             $pin connect [dict get $source $previous]
         }

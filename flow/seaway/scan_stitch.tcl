@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set scan_masters  {SDFHx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R}
+set cleared_pattern {^DFFASRHQNx1_ASAP7_75t_}
 set lockup_name   "DLLx1_ASAP7_75t_R"
 set buffer_name   "BUFx2_ASAP7_75t_R"
 set band_height   5.4
@@ -36,15 +37,17 @@ set chain_count [expr {[llength [get_ports {scan_in[*]}]] - $first_top_chain}]
 # ============================================================================
 
 # A flop's clock is found by walking back from its clock pin through clock
-# gates (CLK) and buffers or inverters (A) to a port.
+# gates (CLK) and buffers or inverters (A) to a port. The port comes back
+# with the number of inverters passed.
 proc clock_port {iterm} {
+    set inversions 0
     for {set depth 0} {$depth < 16} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             return ""
         }
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $inversions]
         }
         set driver ""
         foreach candidate [$net getITerms] {
@@ -57,6 +60,9 @@ proc clock_port {iterm} {
             return ""
         }
         set inst [$driver getInst]
+        if {[regexp {^(CK)?INV} [[$inst getMaster] getName]]} {
+            incr inversions
+        }
         set iterm ""
         foreach pin {CLK A} {
             set term [$inst findITerm $pin]
@@ -72,17 +78,69 @@ proc clock_port {iterm} {
     return ""
 }
 
+# The clock net ahead of any inverter in front of a clock pin. A flop behind
+# one is a falling-edge flop, and the latch that follows it must still open
+# while its clock port is low.
+proc plain_clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# The AO22 that the scan swap put in front of D. Timing-driven placement
+# may have resized it or buffered its output.
+proc scan_mux {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match AO22* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan_stitch: no scan mux in front of [$inst getName]"
+}
+
+# Each chain element's scan input: SI of a scan flop, B1 of a scan mux
 set flops {}
+set scan_inputs {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master ni $scan_masters} {
+    if {$master in $scan_masters} {
+        dict set scan_inputs $inst [$inst findITerm SI]
+    } elseif {[regexp $cleared_pattern $master]} {
+        dict set scan_inputs $inst [[scan_mux $inst] findITerm B1]
+    } else {
         continue
     }
-    set clock [clock_port [$inst findITerm CLK]]
+    lassign [clock_port [$inst findITerm CLK]] clock inversions
     if {$clock eq ""} {
         error "scan_stitch: no clock port found for [$inst getName]"
     }
-    set edge [expr {$master eq "SDFLx1_ASAP7_75t_R" ? 0 : 1}]
+    set edge [expr {([string match SDFL* $master] + $inversions + 1) % 2}]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -95,9 +153,10 @@ foreach inst [$block getInsts] {
 # clock takes both ends of every chain. The other domains sit in the middle
 # of the first chain, nearest the hub, in the order of the mean x of their
 # flops. Within a clock the rising-edge flops come first and the
-# falling-edge ones (the TDO register) last, so that no latch is needed
-# between the two edges and no domain is entered at a falling-edge flop,
-# where the lockup latch would open on the capturing edge itself.
+# falling-edge ones (the TAP's instruction, TDO and BIST request registers)
+# last, so that no latch is needed between the two edges and no domain is
+# entered at a falling-edge flop, where the lockup latch would open on the
+# capturing edge itself.
 set clock_x {}
 dict for {domain members} $domains {
     set clock [lindex $domain 0]
@@ -192,6 +251,25 @@ proc end_off_first_stage {order patterns} {
     return $order
 }
 
+# Each stretch starts on a scan flop, so that a lockup latch never feeds a
+# scan mux. The mux would carry the bit crossing clocks to a D pin, where
+# the shift constraints take the handshake paths out of the hold check.
+proc start_on_scan_flop {order scan_masters} {
+    set index 0
+    while {$index < [llength $order] - 1 &&
+           [[[lindex $order $index 0] getMaster] getName] ni $scan_masters} {
+        incr index
+    }
+    if {$index > 0} {
+        set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+    }
+    return $order
+}
+
+proc stretch {segment band_height patterns scan_masters} {
+    start_on_scan_flop [end_off_first_stage [order_segment $segment $band_height] $patterns] $scan_masters
+}
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
@@ -201,13 +279,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set key ""
     foreach flop [lrange $flops $first $last] {
         if {[lindex $flop 3] ne $key && $segment ne ""} {
-            set order [concat $order [end_off_first_stage [order_segment $segment $band_height] $first_stage_patterns]]
+            set order [concat $order [stretch $segment $band_height $first_stage_patterns $scan_masters]]
             set segment {}
         }
         set key [lindex $flop 3]
         lappend segment $flop
     }
-    set order [concat $order [end_off_first_stage [order_segment $segment $band_height] $first_stage_patterns]]
+    set order [concat $order [stretch $segment $band_height $first_stage_patterns $scan_masters]]
     lappend chains $order
 }
 
@@ -299,10 +377,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in_net [port_net $block "scan_in\[$port_index\]"]
     set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$port_index"]
     [$lockup findITerm D] connect $scan_in_net
-    [$lockup findITerm CLK] connect [[$head findITerm CLK] getNet]
+    [$lockup findITerm CLK] connect [plain_clock_net $head]
     set lockup_net [new_net $block "scan_lockup_${port_index}_q"]
     [$lockup findITerm Q] connect $lockup_net
-    [$head findITerm SI] connect $lockup_net
+    [dict get $scan_inputs $head] connect $lockup_net
     place_beside $lockup $head
     puts $report "  [$head getName]"
 
@@ -317,13 +395,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set name "scan_lockup_${port_index}_[incr domain_lockups]"
             set latch [odb::dbInst_create $block $lockup_master $name]
             [$latch findITerm D] connect $source
-            [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+            [$latch findITerm CLK] connect [plain_clock_net $from]
             set source [new_net $block "${name}_q"]
             [$latch findITerm Q] connect $source
             place_beside $latch $to
             puts $lockup_report "$name chain $port_index [lindex $previous 3 0] after [$from getName] before [$to getName]"
         }
-        [$to findITerm SI] connect $source
+        [dict get $scan_inputs $to] connect $source
         puts $report "  [$to getName]"
         set previous $flop
     }
