@@ -40,6 +40,14 @@ EDGE_UM = 0.5
 
 LOCKUP_MASTER = "DLLx1_ASAP7_75t_R"
 SCAN_MASTERS = ("SDFH", "SDFL")
+MUXED_MASTERS = ("DFFASRHQN",)
+SCAN_MUX = "AO22"
+
+# Sequential cells of the kit by name. Memories and partitions are blocks
+# and are counted apart.
+FLOP_MASTERS = ("DFF", "SDF", "ASYNC_DFF")
+LATCH_MASTERS = ("DHL", "DLL")
+CLOCK_GATE_MASTERS = ("ICG",)
 FIRST_STAGE = re.compile(r"\.(meta(\$|\\?\[)|stage\\?\[0\\?\])")
 HOLD_NAME = r"^hold\d+"
 
@@ -685,22 +693,49 @@ class Netlist:
                     pending.append((self.design.terminals.get((inst, "Q")), latches + (inst,)))
         return found
 
-    def clock_port(self, inst, term="CLK"):
-        """Port that clocks a pin, through clock gates and repeaters."""
+    def clock_path(self, inst, term="CLK"):
+        """Port that clocks a pin, through clock gates and repeaters, and the
+        inverters passed on the way."""
+        inversions = 0
         for _ in range(64):
             net = self.design.terminals.get((inst, term))
             if net is None:
-                return None
+                return None, inversions
             source = self.driver(net)
             if source is None:
-                return None
+                return None, inversions
             inst, pin = source
             if inst == "PIN":
-                return pin
+                return pin, inversions
             master = self.master(inst)
+            inversions += master.startswith(("INV", "CKINV"))
             term = next((through for prefix, through in CLOCK_THROUGH.items() if master.startswith(prefix)), None)
             if term is None:
+                return None, inversions
+        return None, inversions
+
+    def clock_port(self, inst, term="CLK"):
+        return self.clock_path(inst, term)[0]
+
+    def scan_input(self, inst):
+        """Pin at which a chain element takes its scan data: SI of a scan flop,
+        or B1 of the scan mux that drives the D pin of a flop with a clear."""
+        master = self.master(inst)
+        if master.startswith(SCAN_MASTERS):
+            return inst, "SI"
+        if not master.startswith(MUXED_MASTERS):
+            return None
+        net = self.design.terminals.get((inst, "D"))
+        for _ in range(16):
+            source = self.driver(net) if net else None
+            if source is None or source[0] == "PIN":
                 return None
+            driver = self.master(source[0])
+            if driver.startswith(SCAN_MUX):
+                return source[0], "B1"
+            if not driver.startswith(("BUF", "HB")):
+                return None
+            net = self.design.terminals.get((source[0], "A"))
         return None
 
 
@@ -737,7 +772,7 @@ def chains(design, lef, results, path, expected):
     if len(chains_read) != expected:
         faults.append(f"{len(chains_read)} chains, not {expected}")
 
-    scan_flops = {n for n, c in design.components.items() if c[0].startswith(SCAN_MASTERS)}
+    scan_flops = {n for n, c in design.components.items() if c[0].startswith(SCAN_MASTERS + MUXED_MASTERS)}
     seen = [m for c in chains_read for m in c["members"][1:]]
     if set(seen) != scan_flops or len(seen) != len(scan_flops):
         strays = sorted(scan_flops - set(seen))[:1] + sorted(set(seen) - scan_flops)[:1]
@@ -745,6 +780,7 @@ def chains(design, lef, results, path, expected):
 
     lengths = []
     domain_changes = 0
+    lockups = set()
     for chain in chains_read:
         index = chain["index"]
         if not chain["members"]:
@@ -758,21 +794,23 @@ def chains(design, lef, results, path, expected):
             faults.append(f"chain {index} starts with {lockup} ({netlist.master(lockup) or 'missing'}), "
                           f"not a {LOCKUP_MASTER}")
             continue
+        lockups.add(lockup)
         if () != netlist.sinks(("PIN", f"scan_in[{index}]")).get((lockup, "D")):
             faults.append(f"chain {index} lockup not on scan_in[{index}]")
         if not members:
             continue
         if () != netlist.sinks((lockup, "Q")).get((members[0], "SI")):
-            faults.append(f"chain {index} lockup does not feed {members[0]}")
-        if netlist.clock_port(lockup) != netlist.clock_port(members[0]):
+            faults.append(f"chain {index} lockup does not feed the SI pin of {members[0]}")
+        if netlist.clock_path(lockup) != (netlist.clock_port(members[0]), 0):
             faults.append(f"chain {index} lockup clocked apart from {members[0]}")
 
         previous = members[0]
         for member in members[1:]:
-            if not netlist.master(member).startswith(SCAN_MASTERS):
-                faults.append(f"chain {index}: {member} is no scan flop")
+            entry = netlist.scan_input(member)
+            if entry is None:
+                faults.append(f"chain {index}: {member} is no scan flop and has no scan mux")
                 break
-            latches = netlist.sinks((previous, "QN")).get((member, "SI"))
+            latches = netlist.sinks((previous, "QN")).get(entry)
             if latches is None:
                 faults.append(f"chain {index} broken at {member}")
                 break
@@ -782,9 +820,12 @@ def chains(design, lef, results, path, expected):
                 break
             if leaving != entering:
                 domain_changes += 1
-                if len(latches) != 1 or netlist.clock_port(latches[0]) != leaving:
+                lockups.update(latches)
+                if len(latches) != 1 or netlist.clock_path(latches[0]) != (leaving, 0):
                     faults.append(f"chain {index} goes from {leaving} to {entering} at {member} "
-                                  f"without a lockup latch clocked by {leaving}")
+                                  f"without a lockup latch open while {leaving} is low")
+                elif entry[1] != "SI":
+                    faults.append(f"chain {index} enters {entering} at the scan mux of {member}")
             elif latches:
                 faults.append(f"chain {index} has a latch within {leaving} before {member}")
             previous = member
@@ -799,6 +840,24 @@ def chains(design, lef, results, path, expected):
     detail = (f"{len(chains_read)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops "
               f"(spread {spread:.2f}%), {domain_changes} clock changes, {len(faults)} faults")
     results.report("chains", not faults and bool(lengths), detail, faults)
+    sequential_cells(design, lef, results, set(seen), lockups)
+
+
+def sequential_cells(design, lef, results, chained, lockups):
+    """Every flop of the level on a chain, and every latch one of the chains'
+    lockup latches. Clock gates are counted apart, and blocks are left out."""
+    cells = cells_of(design, lef)
+    flops = {n for n, c in cells.items() if c[0].startswith(FLOP_MASTERS)}
+    latches = {n for n, c in cells.items() if c[0].startswith(LATCH_MASTERS)}
+    gates = sum(1 for c in cells.values() if c[0].startswith(CLOCK_GATE_MASTERS))
+    blocks = sum(1 for c in design.components.values() if lef.is_block(c[0]))
+    missing = sorted(flops - chained)
+    strays = sorted(latches - lockups)
+    faults = [f"{name} ({cells[name][0]}) on no chain" for name in missing]
+    faults += [f"latch {name} ({cells[name][0]}) is no lockup latch of a chain" for name in strays]
+    detail = (f"{len(flops & chained)} of {len(flops)} flops on chains, {len(latches & lockups)} lockup latches, "
+              f"{gates} clock gates, {blocks} blocks apart")
+    results.report("chained flops", not missing and not strays and bool(flops), detail, faults)
 
 
 def partition_chains(design, lef, results, path, per_partition):

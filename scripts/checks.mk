@@ -63,11 +63,17 @@ check-cases:
 	SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan $(CHECK_CASES)/scan_part.v
 	! SCAN_CHAINS=$(CHECK_CASES)/scan_part_chains.txt tools/sim_scan.sh seaway_part $(CHECK_RUNS)/cases/scan_cut $(CHECK_CASES)/scan_part_cut.v
 	! tools/sim_reset.sh netlist $(CHECK_RUNS)/cases/reset_unknown $(CHECK_CASES)/reset_unknown.v
+	! $(PYTHON) scripts/check_layout.py chains --level seaway --def $(CHECK_CASES)/top_unchained.def \
+	  --lef $(CHECK_LEFS) $(CHECK_CASES)/seaway_part.lef --chains $(CHECK_CASES)/top_reports/scan_chains.txt
 	mkdir -p $(CHECK_RUNS)/cases/chains
 	$(PYTHON) scripts/scan_chains.py --level seaway_part --chains tests/cases/handoff/chain_good.txt \
 	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/good.txt
 	! $(PYTHON) scripts/scan_chains.py --level seaway_part --chains tests/cases/handoff/chain_swapped.txt \
 	  --netlist tests/cases/handoff/chain_part.v --output $(CHECK_RUNS)/cases/chains/swapped.txt
+	$(PYTHON) scripts/scan_chains.py --level seaway_part --chains $(CHECK_CASES)/chain_muxed.txt \
+	  --netlist $(CHECK_CASES)/chain_muxed.v --output $(CHECK_RUNS)/cases/chains/muxed.txt
+	! $(PYTHON) scripts/scan_chains.py --level seaway_part --chains $(CHECK_CASES)/chain_muxed.txt \
+	  --netlist $(CHECK_CASES)/chain_unchained.v --output $(CHECK_RUNS)/cases/chains/unchained.txt
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
 
 # The monitors and the proof that answer the partition's surviving mutants,

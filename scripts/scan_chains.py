@@ -11,10 +11,14 @@ import argparse
 import re
 import sys
 
-FLOP_EDGES = {"SDFH": "rising", "SDFL": "falling"}
+FLOP_EDGES = {"SDFH": "rising", "SDFL": "falling", "DFFASRHQN": "rising"}
+SCAN_FLOPS = ("SDFH", "SDFL")
+MUXED_FLOPS = ("DFFASRHQN",)
+SCAN_MUX = "AO22"
+FLOPS = ("DFF", "SDF", "ASYNC_DFF")
 LOCKUP_PREFIX = "DLL"
 PASS_CELLS = ("BUF", "HB")
-INVERTERS = ("INV",)
+INVERTERS = ("INV", "CKINV")
 PARTITION = "seaway_part"
 PARTITION_CHAINS = 4
 
@@ -111,18 +115,39 @@ class Netlist:
                                    "idle"))
         return pin in ("Y", "Q", "QN", "GCLK", "CON", "SN")
 
-    def clock(self, name):
-        """Port that clocks an instance, through buffers and clock gates."""
+    def clock_path(self, name):
+        """Port that clocks an instance, through buffers, inverters and clock
+        gates, and the number of inverters on the way."""
         net = self.pins[name].get("CLK")
+        inversions = 0
         for _ in range(32):
             if net is None:
-                return None
+                return None, inversions
             if net not in self.drivers:
-                return net
+                return net, inversions
             driver, _ = self.drivers[net]
+            inversions += self.cells[driver].startswith(INVERTERS)
             pins = self.pins[driver]
             net = pins.get("CLK", pins.get("A"))
+        return None, inversions
+
+    def clock(self, name):
+        return self.clock_path(name)[0]
+
+    def muxed_flop(self, mux):
+        """Flop with a clear whose D pin the scan mux drives, across buffers."""
+        pending = [self.pins[mux].get("Y")]
+        while pending:
+            net = pending.pop()
+            for name, pin in self.loads.get(net, []):
+                if pin == "D" and self.cells[name].startswith(MUXED_FLOPS):
+                    return name
+                if pin == "A" and self.cells[name].startswith(PASS_CELLS):
+                    pending.append(self.pins[name]["Y"])
         return None
+
+    def flops(self):
+        return {name for name, cell in self.cells.items() if cell.startswith(FLOPS)}
 
     def successors(self, net):
         """Chain elements that a net feeds, across buffers and inverters, with
@@ -139,8 +164,10 @@ class Netlist:
                 found.append(("port", current, inversions))
             for name, pin in self.loads.get(current, []):
                 cell = self.cells[name]
-                if pin == "SI" and cell[:4] in FLOP_EDGES:
+                if pin == "SI" and cell.startswith(SCAN_FLOPS):
                     found.append(("flop", name, inversions))
+                elif pin == "B1" and cell.startswith(SCAN_MUX) and self.muxed_flop(name):
+                    found.append(("flop", self.muxed_flop(name), inversions))
                 elif pin == "D" and cell.startswith(LOCKUP_PREFIX):
                     found.append(("lockup", name, inversions))
                 elif pin == "A" and cell.startswith(PASS_CELLS):
@@ -182,8 +209,12 @@ class Netlist:
 # Definitions
 # ============================================================================
 
-def edge_of(cell):
-    return FLOP_EDGES.get(cell[:4], "")
+def edge_of(cell, inversions=0):
+    """Edge of a flop's master, turned by the inverters in front of its clock."""
+    edge = next((e for prefix, e in FLOP_EDGES.items() if cell.startswith(prefix)), "")
+    if edge and inversions % 2:
+        edge = "falling" if edge == "rising" else "rising"
+    return edge
 
 
 def definitions(level, chains, lockups, partition_map, partition_chains, top, part):
@@ -230,12 +261,12 @@ def check_and_describe(record, top, part):
     for kind, name, inversions in traced:
         netlist, local = (part, name[len(record["prefix"]):]) if record["prefix"] else (record["netlist"], name)
         cell = netlist.cells[local]
-        clock = netlist.clock(local)
+        clock, clock_inversions = netlist.clock_path(local)
         if record["prefix"] and clock == "clk":
             clock = top.clock_of_pin(record["prefix"].rstrip("."), "clk")
         if clock is None:
             raise ValueError(f"chain {record['chain']}: no clock port found for {name}")
-        elements.append((kind, name, cell, clock))
+        elements.append((kind, name, cell, clock, edge_of(cell, clock_inversions)))
     flops = sum(1 for kind, *_ in elements if kind == "flop")
     record["inversions"] = flops + sum(inversions for *_, inversions in traced) + tail
     if flops != record["length"]:
@@ -258,23 +289,38 @@ def clock_of_pin(self, instance, pin):
 Netlist.clock_of_pin = clock_of_pin
 
 
+def unchained(records, top, part):
+    """Flops of the netlists that no chain holds, partition flops once for
+    every partition instance."""
+    chained = {name for record in records for kind, name, *_ in record["elements"] if kind == "flop"}
+    if top is None:
+        return sorted(part.flops() - chained)
+    flops = set(top.flops())
+    for instance, cell in top.cells.items():
+        if cell == PARTITION:
+            flops |= {f"{instance}.{name}" for name in part.flops()}
+    return sorted(flops - chained)
+
+
 def write(records, output, level, sources):
     lines = [f"# {output.split('/')[-1]}  Scan chains of {level}",
              "# Generated by scripts/scan_chains.py from the chain reports below, and traced",
              "# through the routed netlist. Do not edit."] + [f"#   {source}" for source in sources] + [
              "#",
              "# Shift order runs from scan_in to scan_out. Scan flops are SDFHx1 (rising edge)",
-             "# or SDFLx1 (falling edge) with QN only, so each flop inverts and a chain of odd",
-             "# length delivers its data inverted. Lockup latches are DLLx1, open while their",
-             "# clock is low, and do not invert.",
+             "# or SDFLx1 (falling edge). Flops with an asynchronous clear are DFFASRHQNx1,",
+             "# which take the chain through an AO22 scan mux on D and clock on the falling",
+             "# edge behind a clock inverter. Every flop has QN only, so each flop inverts",
+             "# and a chain of odd length delivers its data inverted. Lockup latches are",
+             "# DLLx1, open while their clock is low, and do not invert.",
              "#",
              "# chain  level               scan_in       scan_out       length  inverts  clocks",
              ]
     for record in records:
         clocks = []
-        for kind, _, cell, clock in record["elements"]:
+        for kind, _, cell, clock, edge in record["elements"]:
             if kind == "flop":
-                tag = clock + ("" if edge_of(cell) == "rising" else " falling")
+                tag = clock + ("" if edge == "rising" else " falling")
                 if not clocks or clocks[-1] != tag:
                     clocks.append(tag)
         record["clocks"] = clocks
@@ -289,12 +335,12 @@ def write(records, output, level, sources):
                   f"  inverts   {'yes' if record['inversions'] % 2 else 'no'}"]
         position = 0
         current = None
-        for kind, name, cell, clock in record["elements"]:
+        for kind, name, cell, clock, edge in record["elements"]:
             if kind == "lockup":
                 lines.append(f"  lockup    {name} {cell} {clock}")
                 continue
             position += 1
-            tag = clock + ("" if edge_of(cell) == "rising" else " falling")
+            tag = clock + ("" if edge == "rising" else " falling")
             if tag != current:
                 lines.append(f"  clock     {tag} from flop {position}")
                 current = tag
@@ -332,6 +378,9 @@ def main():
             part = Netlist(options.netlist)
         records = definitions(options.level, chains, lockups, partition_map, partition_chains, top, part)
         records = [check_and_describe(record, top, part) for record in records]
+        missing = unchained(records, top, part)
+        if missing:
+            raise ValueError(f"{len(missing)} flops on no chain: {', '.join(missing[:4])}")
     except (ValueError, KeyError, OSError) as error:
         print(f"FAIL scan chains  {error}")
         return 1

@@ -40,6 +40,7 @@ CASES = [
     ("top_pins", "seaway", "top_pins.def", None, "pins", "pin sides"),
     ("top_power", "seaway", "top_power.def", None, "layers", "routing layers"),
     ("top_no_domain_lockup", "seaway", "top_no_domain_lockup.def", "top_reports/scan_chains.txt", "chains", "chains"),
+    ("top_unchained", "seaway", "top_unchained.def", "top_reports/scan_chains.txt", "chains", "chained flops"),
 ]
 
 
