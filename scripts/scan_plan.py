@@ -3,18 +3,22 @@
 # scan_plan.py  Shift latency and inversion of each chain for the testbench
 # ----------------------------------------------------------------------------
 
-# The plan comes from the chain reports and the cell of each flop alone, not
-# from the netlist's wiring, which the simulation is there to test. Every
-# chain element is a rising-edge flop (SDFH), a falling-edge flop (SDFL) or a
-# latch open while its clock is low (the lockup latches). Times count half
-# cycles from the rising edge after which the tester drives a bit, so that
-# rising edges are even and falling edges odd.
+# The plan comes from the chain reports, the cell of each flop and the
+# inverters in front of its clock pin, not from the scan wiring, which the
+# simulation is there to test. Every chain element is a rising-edge flop
+# (SDFH, or DFFASRHQN behind its scan mux), a falling-edge flop (SDFL, or
+# either of the others behind a clock inverter) or a latch open while its
+# clock is low (the lockup latches). Times count half cycles from the rising
+# edge after which the tester drives a bit, so that rising edges are even and
+# falling edges odd.
 
 import argparse
 import re
 import sys
 
-FLOP_KINDS = {"SDFH": "rise", "SDFL": "fall"}
+from scan_chains import Netlist
+
+FLOP_KINDS = {"SDFH": "rise", "SDFL": "fall", "DFFASRHQN": "rise"}
 
 
 def read_chains(path):
@@ -50,18 +54,22 @@ def read_lockups(path):
     return before
 
 
-def read_masters(paths, wanted):
-    masters = {}
-    cell = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-    for path in paths:
-        with open(path) as netlist:
-            for line in netlist:
-                match = cell.match(line)
-                if match:
-                    name = match.group(2).lstrip("\\")
-                    if name in wanted:
-                        masters[name] = match.group(1)
-    return masters
+def read_kinds(netlists, wanted):
+    """Edge of each wanted flop, from its cell and its clock's inverters, in
+    the first netlist that holds it."""
+    kinds = {}
+    for netlist in netlists:
+        for name in wanted - kinds.keys():
+            cell = netlist.cells.get(name)
+            if cell is None:
+                continue
+            kind = next((k for prefix, k in FLOP_KINDS.items() if cell.startswith(prefix)), None)
+            if kind is None:
+                raise ValueError(f"{name} is a {cell}, not a scan flop")
+            if netlist.clock_path(name)[1] % 2:
+                kind = "rise" if kind == "fall" else "fall"
+            kinds[name] = kind
+    return kinds
 
 
 def latency(kinds):
@@ -77,7 +85,7 @@ def latency(kinds):
     return time // 2
 
 
-def plan(chains, masters, lockups):
+def plan(chains, flop_kinds, lockups):
     rows = []
     for index, chain in sorted(chains.items()):
         lockup, members = chain["members"][0], chain["members"][1:]
@@ -85,12 +93,9 @@ def plan(chains, masters, lockups):
             raise ValueError(f"chain {index} lists {len(members)} flops, not {chain['length']}")
         kinds = ["latch"]
         for member in members:
-            master = masters.get(member)
-            if master is None:
-                raise ValueError(f"chain {index}: {member} is not in the netlist")
-            kind = next((k for prefix, k in FLOP_KINDS.items() if master.startswith(prefix)), None)
+            kind = flop_kinds.get(member)
             if kind is None:
-                raise ValueError(f"chain {index}: {member} is a {master}, not a scan flop")
+                raise ValueError(f"chain {index}: {member} is not in the netlist")
             if member in lockups:
                 kinds.append("latch")
             kinds.append(kind)
@@ -111,15 +116,16 @@ def main():
     try:
         chains = read_chains(args.chains)
         lockups = read_lockups(args.lockups)
-        wanted = {m for c in chains.values() for m in c["members"]}
-        part_chains = read_chains(args.partition_chains) if args.partition_chains else {}
-        wanted |= {m for c in part_chains.values() for m in c["members"]}
-        masters = read_masters(args.netlist, wanted)
-        rows = plan(chains, masters, lockups)
+        netlists = [Netlist(path) for path in args.netlist]
+        wanted = {m for c in chains.values() for m in c["members"][1:]}
+        rows = plan(chains, read_kinds(netlists, wanted), lockups)
 
-        # The top's ports 4p to 4p+3 carry partition p's chains 0 to 3.
+        # The top's ports 4p to 4p+3 carry partition p's chains 0 to 3, which
+        # are looked up in the last netlist, the partition's, first.
         if args.partition_map:
-            part_rows = {index: row for index, *row in plan(part_chains, masters, {})}
+            part_chains = read_chains(args.partition_chains)
+            wanted = {m for c in part_chains.values() for m in c["members"][1:]}
+            part_rows = {index: row for index, *row in plan(part_chains, read_kinds(netlists[::-1], wanted), {})}
             with open(args.partition_map) as report:
                 for line in report:
                     match = re.match(r"chain (\d+) (\S+) scan_in", line)

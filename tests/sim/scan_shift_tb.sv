@@ -24,8 +24,9 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // Every other input floats: with scan_en high no flop takes its D input,
-  // and test_mode holds the clock gates open and the clears off.
+  // Every other input floats: with scan_en high no flop takes its functional
+  // data, even behind a scan mux, and test_mode holds the clock gates open
+  // and the clears off.
 `ifdef PARTITION
   seaway_part dut (
     .clk       (clk),
