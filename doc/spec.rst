@@ -1076,16 +1076,19 @@ scan                  2.5 ns          shift
 
 The core and APB resets each pass a two-stage synchronizer that asserts
 asynchronously and releases on its own clock. Its stages are
-``DFFASRHQNx1_ASAP7_75t_R`` behind a scan mux, because the kit's scan flops
-have no reset pin. Every other flop of these domains is a scan flop, and those
-that reset do so synchronously from their domain's synchronizer. ``trst_n``
-has no synchronizer. It clears four registers of the TAP asynchronously and
-directly: its state, its instruction, its TDO enable and its BIST request. The
-other TAP registers have no reset. The TAP therefore reaches Test-Logic-Reset
-with ``tck`` stopped, as IEEE 1149.1 requires, and follows TMS from the first
-rising edge of ``tck`` after release. ``test_mode`` holds every asynchronous
-clear off and forces the synchronizer outputs high, which gives scan control
-of all flops.
+``DFFASRHQNx1_ASAP7_75t_R`` behind a scan mux (section 11.3), because the
+kit's scan flops have no reset pin. Every other flop of these domains is a
+scan flop, and those that reset do so synchronously from their domain's
+synchronizer. ``trst_n`` has no synchronizer. It clears four registers of the
+TAP asynchronously and directly: its state, its instruction, its TDO enable
+and its BIST request. These ten flops are also ``DFFASRHQNx1_ASAP7_75t_R``
+behind scan muxes, and the instruction, TDO enable and BIST request take
+``tck`` through an inverter because they change on its falling edge. The
+other TAP registers have no reset. The TAP therefore reaches
+Test-Logic-Reset with ``tck`` stopped, as IEEE 1149.1 requires, and follows
+TMS from the first rising edge of ``tck`` after release. ``test_mode`` holds
+every asynchronous clear off and forces the synchronizer outputs high, which
+gives scan control of all flops.
 
 The core reset has two more synchronizers of its own, which gate only the
 accept signals of the tone ports. One stands at the hub for ``tone_in_ready``,
@@ -1210,6 +1213,32 @@ order, and chains 24 to 31 to the top. The RTL ties ``scan_out`` low, and the
 chains exist only in the stitched netlist. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind the project's wrapper, with their test enable
 held on by ``test_mode``.
+
+The kit has no scan flop with an asynchronous clear and no 2:1 mux. The 18
+flops of the top that clear asynchronously (section 10.1) therefore keep
+their ``DFFASRHQNx1_ASAP7_75t_R``, and the scan swap puts a scan mux in front
+of each D pin, built from an ``AO22x1_ASAP7_75t_R`` and an
+``INVx1_ASAP7_75t_R`` on ``scan_en``. The partitions have no such flop. The
+mux is connected as the following table shows, so that it passes D while
+``scan_en`` is low and the scan input while it is high.
+
+=====  ==============================================
+Pin    Net
+=====  ==============================================
+A1     functional data of the flop
+A2     ``scan_en`` through the mux's own inverter
+B1     scan input, from the previous chain element
+B2     ``scan_en``
+Y      D pin of the flop
+=====  ==============================================
+
+The flop and its mux form one chain element with B1 as its scan input and QN
+as its output, and the element inverts like a scan flop. A flop whose clock
+passes an inverter is a falling-edge element, and the falling-edge elements
+of a clock come after its rising-edge ones. A lockup latch always feeds the
+SI pin of a scan flop, never a mux, because the shift constraints take paths
+between clocks into D pins out of the hold check. Each stretch of one clock
+therefore starts on a scan flop.
 
 ==================
 12. Power and IR
