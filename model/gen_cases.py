@@ -7,6 +7,9 @@ import argparse
 import math
 import os
 import random
+import struct
+
+import numpy
 
 from arith import pack16
 from pairing import Pairing
@@ -545,6 +548,128 @@ def workload(chain, folder, symbols=2):
 
 
 # ----------------------------------------------------------------------------
+# Nulling cases: the block's own Cl against an exact regularized Q
+# ----------------------------------------------------------------------------
+
+NULLING_SEED = 5519
+NULLING_TONES = 3
+NULLING_PROBE_WORDS = 40
+NULLING_TONE_WORDS = 40
+NULLING_PROBE_RANGE = 20000
+
+
+def to_matrix(values, scale=1.0):
+    return numpy.array([[complex(*value) for value in row] for row in values]) * scale
+
+
+# The exponent is the least that holds every I and Q part of Q, which can lie
+# below the column-energy exponent of the solver.
+def exact_lane_q(coef_c, epsilon):
+    lane = to_matrix(coef_c, 2.0 ** -15)
+    gram_matrix = lane @ lane.conj().T + epsilon * 2.0 ** -30 * numpy.eye(ROWS)
+    exact = lane.conj().T @ numpy.linalg.inv(gram_matrix)
+    largest = max(numpy.max(numpy.abs(exact.real)), numpy.max(numpy.abs(exact.imag)))
+    qexp = min([exponent for exponent in range(15) if largest < 2.0 ** exponent] + [14])
+    scale = 2.0 ** (15 - qexp)
+    coef_q = [[(clip16(math.floor(value.real * scale + 0.5)), clip16(math.floor(value.imag * scale + 0.5)))
+               for value in row] for row in exact]
+    return coef_q, qexp
+
+
+def coupling_ratio(coef_c, tone, output):
+    lane = to_matrix(coef_c)
+    before = lane @ numpy.array([complex(*value) for value in tone])
+    after = lane @ numpy.array([complex(*value) for value in output])
+    return float(numpy.linalg.norm(after) / numpy.linalg.norm(before))
+
+
+def uniform_probe(generator):
+    return [(generator.randint(-NULLING_PROBE_RANGE, NULLING_PROBE_RANGE),
+             generator.randint(-NULLING_PROBE_RANGE, NULLING_PROBE_RANGE)) for _ in range(COLUMNS)]
+
+
+def observe(coupling_matrix, probe, generator, noise_rms):
+    observation = []
+    for i in range(ROWS):
+        total = sum(coupling_matrix[i][j] * complex(*probe[j]) for j in range(COLUMNS))
+        if noise_rms > 0:
+            total += complex(generator.gauss(0, noise_rms), generator.gauss(0, noise_rms))
+        observation.append((clip16(round(total.real)), clip16(round(total.imag))))
+    return observation
+
+
+def nulling_sequence(generator, subband, coupling_matrix, updates, noise_rms=0.0):
+    rounds = []
+    for _ in range(updates):
+        probe = uniform_probe(generator)
+        observation = observe(coupling_matrix, probe, generator, noise_rms)
+        tones = [random_tone(generator) for _ in range(NULLING_TONES)]
+        rounds.append((probe, observation, tones))
+    return subband, rounds
+
+
+def write_nulling(folder, sequences):
+    settings = Settings()
+    probes = []
+    coefficients = []
+    tones = []
+    rounds = max(len(steps) for _, steps in sequences)
+    states = [RlsState(settings) for _ in sequences]
+    ratios = []
+    predicted = []
+    for number in range(rounds):
+        for (subband, steps), state in zip(sequences, states):
+            if number >= len(steps):
+                continue
+            probe, observation, measured = steps[number]
+            probes += [subband | number << 8] + [pack16(value) for value in probe]
+            probes += [pack16(value) for value in observation] + [0] * 3
+            state.update(probe, observation)
+            coef_c = state.lane_c()
+            coef_q, qexp = exact_lane_q(coef_c, settings.epsilon)
+            solver_q, solver_qexp, _ = solve(coef_c, settings.epsilon)
+            record = len(coefficients) // (ROWS * COLUMNS)
+            coefficients += [pack16(value) for row in coef_c for value in row]
+            for tone in measured:
+                ratio = coupling_ratio(coef_c, tone, precode(tone, coef_c, coef_q, qexp))
+                ratios.append(ratio)
+                high, low = struct.unpack(">II", struct.pack(">d", ratio))
+                tones += [subband | number << 8, record, high, low, qexp]
+                tones += [pack16(value) for value in tone] + [0] * 3
+                predicted.append(coupling_ratio(coef_c, tone, precode(tone, coef_c, solver_q, solver_qexp)))
+    updates = len(coefficients) // (ROWS * COLUMNS)
+    assert len(probes) == updates * NULLING_PROBE_WORDS
+    assert len(tones) == len(ratios) * NULLING_TONE_WORDS
+    os.makedirs(folder, exist_ok=True)
+    write_hex(os.path.join(folder, "index.hex"), "rounds, updates and measured tones",
+              [rounds, updates, len(ratios)])
+    write_hex(os.path.join(folder, "probes.hex"), "probe tones and observations", probes)
+    write_hex(os.path.join(folder, "coefficients.hex"), "lane C after each update", coefficients)
+    write_hex(os.path.join(folder, "tones.hex"), "measured tones and reference ratios", tones)
+    return {"updates": updates, "tones": len(ratios),
+            "reference": f"median {numpy.median(ratios):.2e} max {max(ratios):.2e}",
+            "solver model": f"median {numpy.median(predicted):.2e} max {max(predicted):.2e}"}
+
+
+def nulling_probes(folder, draws=12, updates=3):
+    generator = random.Random(NULLING_SEED)
+    sequences = []
+    for draw in range(draws):
+        coupling_matrix = [[complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3))
+                            for _ in range(COLUMNS)] for _ in range(ROWS)]
+        sequences.append(nulling_sequence(generator, draw % SUBBANDS, coupling_matrix, updates))
+    return write_nulling(folder, sequences)
+
+
+def nulling_rows(folder, subband=13, updates=12):
+    generator = random.Random(NULLING_SEED + 1)
+    gains = [generator.uniform(0.5, 1.5) for _ in range(ROWS)]
+    row = [complex(generator.uniform(-0.1, 0.1), generator.uniform(-0.1, 0.1)) for _ in range(COLUMNS)]
+    coupling_matrix = [[gain * value for value in row] for gain in gains]
+    return write_nulling(folder, [nulling_sequence(generator, subband, coupling_matrix, updates, noise_rms=1.0)])
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -579,6 +704,8 @@ def main():
         "rls_long": lambda folder: rls_long(chain, folder),
         "pairing": lambda folder: pairing_case(chain, folder),
         "workload": lambda folder: workload(chain, folder),
+        "nulling_probes": nulling_probes,
+        "nulling_rows": nulling_rows,
     }
     for name, job in jobs.items():
         if arguments.only and name not in arguments.only:
