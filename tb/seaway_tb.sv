@@ -429,6 +429,118 @@ module seaway_tb;
   endfunction
 
   // ==========================================================================
+  // Nulling vectors
+  // ==========================================================================
+
+  localparam int  NULLING_PROBE_WORDS = 40;
+  localparam int  NULLING_TONE_WORDS  = 40;
+  localparam int  NULLING_C_WORDS     = 128;
+  localparam int  NULLING_MAX_UPDATES = 64;
+  localparam int  NULLING_MAX_TONES   = 128;
+  localparam int  NULLING_WORD_DELAY  = 100;
+
+  // A measured tone passes when |Cl y| / |Cl x| is at most the factor times
+  // the ratio that the exact regularized Q leaves, plus the floor (2^-13).
+  localparam real NULLING_FACTOR      = 2.0;
+  localparam real NULLING_FLOOR       = 1.0 / 8192.0;
+
+  logic [31:0]  nulling_index        [3];
+  logic [31:0]  nulling_probe_words  [NULLING_MAX_UPDATES * NULLING_PROBE_WORDS];
+  logic [31:0]  nulling_c_words      [NULLING_MAX_UPDATES * NULLING_C_WORDS];
+  logic [31:0]  nulling_tone_words   [NULLING_MAX_TONES * NULLING_TONE_WORDS];
+  int           nulling_measured     [SUBBANDS];
+  int           nulling_over         [SUBBANDS];
+  real          nulling_largest      = 0.0;
+
+  task automatic load_nulling(input string folder, output int rounds, output int updates, output int tones);
+    nulling_index = '{default: 32'hFFFFFFFF};
+    $readmemh({folder, "/index.hex"}, nulling_index);
+    $readmemh({folder, "/probes.hex"}, nulling_probe_words);
+    $readmemh({folder, "/coefficients.hex"}, nulling_c_words);
+    $readmemh({folder, "/tones.hex"}, nulling_tone_words);
+    rounds  = int'(nulling_index[0]);
+    updates = int'(nulling_index[1]);
+    tones   = int'(nulling_index[2]);
+    if (!checked("model vectors", updates >= 0 && updates <= NULLING_MAX_UPDATES && tones >= 0 &&
+                                  tones <= NULLING_MAX_TONES && rounds >= 0 && rounds <= updates)) begin
+      report("model vectors", $sformatf("%s holds %0d rounds, %0d updates and %0d tones", folder, rounds, updates,
+                                        tones));
+      rounds  = 0;
+      updates = 0;
+      tones   = 0;
+    end
+    foreach (nulling_over[subband]) begin
+      nulling_measured[subband] = 0;
+      nulling_over[subband]     = 0;
+    end
+    nulling_largest = 0.0;
+  endtask
+
+  // Coupling kept through the block's own lane C, |Cl y| / |Cl x|
+  function automatic void check_nulling(input string group, input int tone, input logic [1023:0] x,
+                                        input logic [1023:0] y);
+    real         power_x;
+    real         power_y;
+    real         c_re;
+    real         c_im;
+    real         cx_re;
+    real         cx_im;
+    real         cy_re;
+    real         cy_im;
+    real         ratio;
+    real         reference;
+    real         limit;
+    logic [31:0] coefficient;
+    logic [31:0] sample_x;
+    logic [31:0] sample_y;
+    int          base;
+    int          record;
+    int          subband;
+    int          round;
+    base      = tone * NULLING_TONE_WORDS;
+    subband   = int'(nulling_tone_words[base][7:0]);
+    round     = int'(nulling_tone_words[base][15:8]);
+    record    = int'(nulling_tone_words[base + 1]);
+    reference = $bitstoreal({nulling_tone_words[base + 2], nulling_tone_words[base + 3]});
+
+    power_x = 0.0;
+    power_y = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      cx_re = 0.0;
+      cx_im = 0.0;
+      cy_re = 0.0;
+      cy_im = 0.0;
+      for (int j = 0; j < 32; j++) begin
+        coefficient = nulling_c_words[record * NULLING_C_WORDS + 32 * i + j];
+        sample_x    = x[32 * j +: 32];
+        sample_y    = y[32 * j +: 32];
+        c_re        = real'(real_part(coefficient));
+        c_im        = real'(imag_part(coefficient));
+        cx_re += c_re * real'(real_part(sample_x)) - c_im * real'(imag_part(sample_x));
+        cx_im += c_re * real'(imag_part(sample_x)) + c_im * real'(real_part(sample_x));
+        cy_re += c_re * real'(real_part(sample_y)) - c_im * real'(imag_part(sample_y));
+        cy_im += c_re * real'(imag_part(sample_y)) + c_im * real'(real_part(sample_y));
+      end
+      power_x += cx_re * cx_re + cx_im * cx_im;
+      power_y += cy_re * cy_re + cy_im * cy_im;
+    end
+    ratio = (power_x > 0.0) ? $sqrt(power_y / power_x) : 1.0;
+    limit = NULLING_FACTOR * reference + NULLING_FLOOR;
+    $display("NOTE %s subband %0d update %0d ratio %0.3e reference %0.3e qexp %0d", group, subband, round + 1, ratio,
+             reference, nulling_tone_words[base + 4]);
+
+    nulling_measured[subband]++;
+    if (ratio > nulling_largest) begin
+      nulling_largest = ratio;
+    end
+    if (!checked(group, ratio <= limit)) begin
+      nulling_over[subband]++;
+      report(group, $sformatf("subband %0d after update %0d keeps %0.3e of its coupling, limit %0.3e", subband,
+                              round + 1, ratio, limit));
+    end
+  endfunction
+
+  // ==========================================================================
   // Stimulus data
   // ==========================================================================
 
@@ -482,6 +594,9 @@ module seaway_tb;
     int             exact_version;
     string          group;
     bit             random_data;
+    bit             word_given;
+    logic [127:0]   word;
+    int             nulling;
   } tone_t;
 
   typedef struct {
@@ -602,6 +717,9 @@ module seaway_tb;
     tone.exact_version     = -1;
     tone.group             = "tone data";
     tone.random_data       = 1'b0;
+    tone.word_given        = 1'b0;
+    tone.word              = '0;
+    tone.nulling           = -1;
     next_tone_id++;
     send_queue.push_back(tone);
   endfunction
@@ -766,6 +884,11 @@ module seaway_tb;
       return;
     end
 
+    if (entry.tone.nulling >= 0) begin
+      check_nulling(group, entry.tone.nulling, x, y);
+      return;
+    end
+
     low  = (entry.version_floor > version_seen[subband]) ? entry.version_floor : version_seen[subband];
     high = version_high[subband];
     if (entry.tone.exact_version >= 0) begin
@@ -851,7 +974,13 @@ module seaway_tb;
 
     if (entry.tone.probe && entry.tone.observation >= 0) begin
       pending_words--;
-      queue_observation(int'(entry.tone.subband), entry.tone.observation, cycle + entry.tone.observation_delay);
+      if (entry.tone.word_given) begin
+        queue_word(int'(entry.tone.subband), entry.tone.word, cycle + entry.tone.observation_delay);
+        solves_expected++;
+        matches_expected++;
+      end else begin
+        queue_observation(int'(entry.tone.subband), entry.tone.observation, cycle + entry.tone.observation_delay);
+      end
     end
   endfunction
 
@@ -1896,6 +2025,8 @@ module seaway_tb;
     expect_register("rls clipping", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[7]);
 
     saturate_c();
+    run_nulling("tests/cases/nulling_probes", "nulling probes");
+    run_nulling("tests/cases/nulling_rows", "nulling rows");
   endtask
 
   // Updates of subband 14 that drive C[3][0] into saturation, on lane 3 and
@@ -1930,6 +2061,75 @@ module seaway_tb;
     expect_equal("c saturation", "version of subband 14", 64'(version_seen[SATURATION_SUBBAND]), 64'(updates));
     check_update_counters("c saturation", 0, 0);
     expect_register("c saturation", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[SATURATION_SUBBAND]);
+  endtask
+
+  // Probes and their words from the model, with the ratio of ordinary tones
+  // measured after each round of updates. Every subband of the case starts
+  // from a core reset with the reset settings.
+  task automatic run_nulling(input string folder, input string group);
+    logic [1023:0] x;
+    logic [127:0]  word;
+    int            rounds;
+    int            updates;
+    int            tones;
+    int            probe;
+    int            tone;
+    int            base;
+    int            subbands;
+    int            over;
+    int            failing;
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+    wait_core_ready();
+    load_nulling(folder, rounds, updates, tones);
+
+    probe = 0;
+    tone  = 0;
+    for (int round = 0; round < rounds; round++) begin
+      while (probe < updates && int'(nulling_probe_words[probe * NULLING_PROBE_WORDS][15:8]) == round) begin
+        base = probe * NULLING_PROBE_WORDS;
+        for (int sample = 0; sample < 32; sample++) begin
+          x[32 * sample +: 32] = nulling_probe_words[base + 1 + sample];
+        end
+        for (int chain = 0; chain < 4; chain++) begin
+          word[32 * chain +: 32] = nulling_probe_words[base + 33 + chain];
+        end
+        pending_words++;
+        queue_tone(int'(nulling_probe_words[base][7:0]), 1'b1, x, 0, -1, 0, NULLING_WORD_DELAY);
+        send_queue[send_queue.size() - 1].word_given = 1'b1;
+        send_queue[send_queue.size() - 1].word       = word;
+        tag_last_tone(group);
+        probe++;
+      end
+      wait_updates_done(60000);
+
+      while (tone < tones && int'(nulling_tone_words[tone * NULLING_TONE_WORDS][15:8]) == round) begin
+        base = tone * NULLING_TONE_WORDS;
+        for (int sample = 0; sample < 32; sample++) begin
+          x[32 * sample +: 32] = nulling_tone_words[base + 5 + sample];
+        end
+        queue_tone(int'(nulling_tone_words[base][7:0]), 1'b0, x, 0, -1, -1, 0);
+        send_queue[send_queue.size() - 1].nulling = tone;
+        tag_last_tone(group);
+        tone++;
+      end
+      wait_drained();
+    end
+    expect_true("model vectors", $sformatf("%s: %0d of %0d updates and %0d of %0d tones sent", folder, probe, updates,
+                                           tone, tones), probe == updates && tone == tones && tones > 0);
+    check_update_counters(group, 0, 0);
+
+    subbands = 0;
+    over     = 0;
+    failing  = 0;
+    for (int subband = 0; subband < SUBBANDS; subband++) begin
+      subbands += (nulling_measured[subband] > 0) ? 1 : 0;
+      failing  += (nulling_over[subband] > 0) ? 1 : 0;
+      over     += nulling_over[subband];
+    end
+    $display("NOTE %s: %0d of %0d tones over the limit, in %0d of %0d subbands, largest ratio %0.3e", group, over,
+             tones, failing, subbands, nulling_largest);
   endtask
 
   // ==========================================================================
@@ -2461,10 +2661,29 @@ module seaway_tb;
   // Run tap: IDCODE, BYPASS, BIST and TAP resets
   // ==========================================================================
 
+  localparam int TAP_BUSY_LIMIT     = 400;
+  localparam int TAP_STOPPED_CYCLES = 3000;
+
+  // Polls the status through the TAP until a run has ended
+  task automatic tap_bist_result(input string group, input logic [53:0] wanted);
+    logic [63:0] value;
+    int          start;
+    start = cycle;
+    do begin
+      wait_cycles(400);
+      tap_scan_dr(56, 64'h0, value);
+    end while (!(value[1] && !value[0]) && cycle - start < 40000);
+    expect_equal(group, "status after the run", value[55:0], {8'h0, wanted, 2'b10});
+    expect_register(group, "BIST_STATUS", REG_BIST_STATUS, {29'h0, |wanted, 2'b10});
+    expect_register(group, "BIST_FAIL_LO", REG_BIST_FAIL_LO, wanted[31:0]);
+    expect_register(group, "BIST_FAIL_HI", REG_BIST_FAIL_HI, 32'(wanted[53:32]));
+  endtask
+
   task automatic run_tap();
     logic [63:0] value;
     logic [63:0] pattern;
     logic [53:0] wanted;
+    logic [31:0] status;
     int          start;
     bit          tdo;
     start_up();
@@ -2506,15 +2725,7 @@ module seaway_tb;
     tap_scan_dr(56, 64'h0, value);
     expect_equal("tap bist", "status before any run", value[55:0], 64'h0);
     tap_scan_dr(56, 64'h1, value);
-    start = cycle;
-    do begin
-      wait_cycles(400);
-      tap_scan_dr(56, 64'h0, value);
-    end while (!(value[1] && !value[0]) && cycle - start < 40000);
-    expect_equal("tap bist", "status after the run", value[55:0], {8'h0, wanted, 2'b10});
-    expect_register("tap bist", "BIST_STATUS", REG_BIST_STATUS, {29'h0, |wanted, 2'b10});
-    expect_register("tap bist", "BIST_FAIL_LO", REG_BIST_FAIL_LO, wanted[31:0]);
-    expect_register("tap bist", "BIST_FAIL_HI", REG_BIST_FAIL_HI, 32'(wanted[53:32]));
+    tap_bist_result("tap bist", wanted);
 
     // trst_n with TCK stopped in Shift-DR. TMS 0, 1, 0, 0 from the first
     // rising edge after the release reaches Shift-DR for an IDCODE scan.
@@ -2555,6 +2766,33 @@ module seaway_tb;
     tap_read_idcode("tap first edge");
     expect_true("tap first edge", "TMS was not 0 at the first rising edge after the release",
                 tms_at_first_edge === 1'b0);
+
+    // BIST requested in Update-DR with TCK then stopped low. tap_scan_dr
+    // returns 5 ns after the falling edge in Update-DR, inside the low phase,
+    // so TCK stops before the rising edge that would leave Update-DR.
+    @(negedge tck);
+    tap_tms = 1'b1;
+    trst_n  = 1'b0;
+    #4;
+    trst_n  = 1'b1;
+    tap_idle_step();
+    tap_instruction(IR_BIST);
+    tap_scan_dr(56, 64'h1, value);
+    tck_running = 1'b0;
+    start       = cycle;
+    do begin
+      read_register(REG_BIST_STATUS, status);
+    end while (!status[0] && cycle - start < TAP_STOPPED_CYCLES);
+    $display("NOTE BIST_STATUS 0x%0h and tone_in_ready %b %0d cycles after Update-DR with TCK stopped", status,
+             tone_in_ready, cycle - start);
+    if (!checked("tap update", status[0] && cycle - start <= TAP_BUSY_LIMIT)) begin
+      report("tap update", $sformatf("BUSY not read within %0d cycles of Update-DR with TCK stopped", TAP_BUSY_LIMIT));
+    end
+    expect_true("tap update", "tone_in_ready high with BUSY set", !status[0] || tone_in_ready === 1'b0);
+
+    // The first rising edge leaves Update-DR for Run-Test/Idle.
+    start_tck();
+    tap_bist_result("tap update", wanted);
   endtask
 
   // ==========================================================================
@@ -2854,8 +3092,10 @@ module seaway_tb;
     limit_us = 80.0;
     if (test_name == "workload") begin
       limit_us = 60.0 * WORKLOAD_SYMBOLS + 40.0;
-    end else if (test_name == "bist" || test_name == "rls") begin
+    end else if (test_name == "bist") begin
       limit_us = 160.0;
+    end else if (test_name == "rls") begin
+      limit_us = 320.0;
     end else if (test_name == "rls_long") begin
       limit_us = 900.0;
     end
