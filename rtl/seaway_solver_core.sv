@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// seaway_solver_core.sv  Gram matrix, floating sweep and Q rows
+// seaway_solver_core.sv  Gram matrix, factors of G and Q columns
 // ----------------------------------------------------------------------------
 module seaway_solver_core (
   input  logic         clk,
@@ -25,40 +25,47 @@ module seaway_solver_core (
   localparam int WIDTH_BANK     = 38;
   localparam int WIDTH_ROW      = 44;
   localparam int WIDTH_B        = 16;
+  localparam int WIDTH_BLOCK    = 16;
+
+  // A tone column's Z values are held until their block exponent is known,
+  // so the next column's first Z value must not arrive before the block
+  // rounding has read them. Z columns therefore start at least this many
+  // cycles apart, which costs cycles only at the start of a run.
+  localparam int COLUMN_GAP = 16;
 
   // ---------------------------------------------------------------------------
   // Operation format
   // ---------------------------------------------------------------------------
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     KIND_MAC,
-    KIND_BARRIER,
-    KIND_DIVIDE
+    KIND_WAIT,
+    KIND_DIVIDE,
+    KIND_RECIPROCAL,
+    KIND_END
   } kind_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     SOURCE_ZERO,
     SOURCE_COLUMN,
     SOURCE_BANK,
     SOURCE_SCALED,
     SOURCE_RECIPROCAL,
     SOURCE_ONE,
-    SOURCE_EPSILON,
-    SOURCE_SAME
+    SOURCE_BLOCK
   } source_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     ADDEND_NONE,
     ADDEND_INTEGER,
-    ADDEND_BANK,
-    ADDEND_NEGATED,
-    ADDEND_SCALED
+    ADDEND_BANK
   } addend_t;
 
   typedef enum logic [2:0] {
     DEST_INTEGER,
     DEST_BANK,
     DEST_SCALED,
-    DEST_RESIDUAL,
+    DEST_Z,
+    DEST_EXPONENT,
     DEST_Q
   } dest_t;
 
@@ -80,12 +87,12 @@ module seaway_solver_core (
   } tag_t;
 
   typedef struct packed {
-    kind_t      kind;
+    logic       mac;
     source_t    a_source;
     logic [3:0] a_index;
     logic       a_conj;
     source_t    b_source;
-    logic [1:0] b_index;
+    logic [2:0] b_index;
     logic       b_conj;
     logic       neg;
     logic       chain_start;
@@ -98,25 +105,59 @@ module seaway_solver_core (
     preload_t   preload;
   } op_t;
 
-  localparam op_t OP_NONE = '{kind: KIND_BARRIER, a_source: SOURCE_ZERO, b_source: SOURCE_ZERO,
+  typedef struct packed {
+    kind_t      kind;
+    logic [3:0] limit;
+    logic [1:0] pivot;
+    op_t        op;
+  } slot_t;
+
+  localparam op_t OP_NONE = '{a_source: SOURCE_ZERO, b_source: SOURCE_ZERO,
                               write: '{dest: DEST_INTEGER, default: '0},
                               preload: '{addend: ADDEND_NONE, default: '0}, default: '0};
 
+  // Floating operations have a 24-bit b operand and take two beats of the
+  // 24x16 multiplier, its upper twelve bits first. Beat 0 is a whole product.
+  localparam logic [1:0] BEAT_FIRST  = 2'd1;
+  localparam logic [1:0] BEAT_SECOND = 2'd2;
+
   // ---------------------------------------------------------------------------
-  // Upper-triangle indexing
+  // Triangle indexing
   // ---------------------------------------------------------------------------
-  // Entries r <= c of a Hermitian 4x4 matrix are stored in the order
-  // (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3).
+  // Bank entries r <= c of a 4x4 matrix are stored in the order
+  // (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3). The scaled
+  // registers hold the six entries r < c in the same order.
+  localparam logic [3:0] B00 = 4'd0;
+  localparam logic [3:0] B01 = 4'd1;
+  localparam logic [3:0] B02 = 4'd2;
+  localparam logic [3:0] B03 = 4'd3;
+  localparam logic [3:0] B11 = 4'd4;
+  localparam logic [3:0] B12 = 4'd5;
+  localparam logic [3:0] B13 = 4'd6;
+  localparam logic [3:0] B22 = 4'd7;
+  localparam logic [3:0] B23 = 4'd8;
+  localparam logic [3:0] B33 = 4'd9;
+  localparam logic [2:0] S01 = 3'd0;
+  localparam logic [2:0] S02 = 3'd1;
+  localparam logic [2:0] S03 = 3'd2;
+  localparam logic [2:0] S12 = 3'd3;
+  localparam logic [2:0] S13 = 3'd4;
+  localparam logic [2:0] S23 = 3'd5;
+
   function automatic logic [3:0] upper_index(input int row, input int column);
-    int low;
-    int high;
-    low  = (row < column) ? row : column;
-    high = (row < column) ? column : row;
-    case (low)
-      0:       return 4'(high);
-      1:       return 4'(3 + high);
-      2:       return 4'(5 + high);
+    case (row)
+      0:       return 4'(column);
+      1:       return 4'(3 + column);
+      2:       return 4'(5 + column);
       default: return 4'd9;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] off_index(input int row, input int column);
+    case (row)
+      0:       return 3'(column - 1);
+      1:       return 3'(column + 1);
+      default: return 3'd5;
     endcase
   endfunction
 
@@ -142,186 +183,258 @@ module seaway_solver_core (
     return 2'd3;
   endfunction
 
-  function automatic logic [3:0] diagonal(input int row);
-    return upper_index(row, row);
+  function automatic logic is_diagonal(input logic [3:0] index);
+    return (index == B00) || (index == B11) || (index == B22) || (index == B33);
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Inversion program
-  // ---------------------------------------------------------------------------
-  // Slots 0..63, sixteen a pivot k: divide, three scaled values s_i, wait,
-  // six updates of the rest of the upper triangle, the swept column and the
-  // pivot, wait. Slots 64..83 sum the column energies t_i of W into the
-  // scaled registers, four rows of four columns with a wait after each row.
-  // Slots 84..88 subtract the epsilon term.
-
-  // Rows other than k
-  function automatic int other(input int k, input int position);
-    return (position < k) ? position : position + 1;
-  endfunction
-
-  // Pairs of those rows
-  function automatic int pair_first(input int pair);
-    case (pair)
-      0, 1, 2: return 0;
-      3, 4:    return 1;
-      default: return 2;
+  // Imaginary parts of the bank entries off the diagonal
+  function automatic int off_slot(input logic [3:0] index);
+    case (index)
+      B01:     return 0;
+      B02:     return 1;
+      B03:     return 2;
+      B12:     return 3;
+      B13:     return 4;
+      default: return 5;
     endcase
   endfunction
 
-  function automatic int pair_second(input int pair);
-    case (pair)
-      0:       return 0;
-      1, 3:    return 1;
-      default: return 2;
+  // ---------------------------------------------------------------------------
+  // Factor program
+  // ---------------------------------------------------------------------------
+  // The factorization leaves U in the scaled registers and 1/d in the
+  // reciprocals. V = U^-1 is then formed in the bank above the diagonal, and
+  // T = V D^-1 in the scaled registers, each T entry once its U entry has
+  // been read for the last time. Results retire in issue order, so a wait
+  // for at most n operations in flight holds until every operation issued
+  // before the last n has written its result. A divide starts the divider
+  // and the program goes on. A reciprocal slot waits for its result.
+  function automatic slot_t slot_wait(input logic [3:0] limit);
+    slot_t slot;
+    slot       = '{kind: KIND_WAIT, op: OP_NONE, default: '0};
+    slot.limit = limit;
+    return slot;
+  endfunction
+
+  function automatic slot_t slot_divide(input logic [1:0] pivot, input logic [3:0] limit);
+    slot_t slot;
+    slot       = '{kind: KIND_DIVIDE, op: OP_NONE, default: '0};
+    slot.limit = limit;
+    slot.pivot = pivot;
+    return slot;
+  endfunction
+
+  function automatic slot_t slot_kind(input kind_t kind);
+    slot_t slot;
+    slot = '{kind: kind, op: OP_NONE, default: '0};
+    return slot;
+  endfunction
+
+  function automatic slot_t slot_product(
+    input source_t    a_source,
+    input logic [3:0] a_index,
+    input source_t    b_source,
+    input logic [2:0] b_index,
+    input dest_t      dest,
+    input logic [3:0] dest_index
+  );
+    slot_t slot;
+    slot                     = '{kind: KIND_MAC, op: OP_NONE, default: '0};
+    slot.op.mac              = 1'b1;
+    slot.op.a_source         = a_source;
+    slot.op.a_index          = a_index;
+    slot.op.b_source         = b_source;
+    slot.op.b_index          = b_index;
+    slot.op.chain_start      = 1'b1;
+    slot.op.chain_last       = 1'b1;
+    slot.op.align            = 1'b1;
+    slot.op.write.dest       = dest;
+    slot.op.write.dest_index = dest_index;
+    return slot;
+  endfunction
+
+  // bank[row] * reciprocal[pivot] into scaled[target]
+  function automatic slot_t slot_multiply(
+    input logic [3:0] row,
+    input logic [1:0] pivot,
+    input logic [2:0] target
+  );
+    return slot_product(SOURCE_BANK, row, SOURCE_RECIPROCAL, {1'b0, pivot}, DEST_SCALED,
+                        {1'b0, target});
+  endfunction
+
+  // F(bank[dest] or 0, a, b, -1) into bank[dest], b conjugated where asked
+  function automatic slot_t slot_fused(
+    input logic       has_addend,
+    input source_t    a_source,
+    input logic [3:0] a_index,
+    input logic [2:0] b_index,
+    input logic       b_conj,
+    input logic [3:0] dest_index
+  );
+    slot_t slot;
+    slot                         = slot_product(a_source, a_index, SOURCE_SCALED, b_index, DEST_BANK,
+                                                dest_index);
+    slot.op.b_conj               = b_conj;
+    slot.op.neg                  = 1'b1;
+    slot.op.real_only            = is_diagonal(dest_index);
+    slot.op.preload.addend       = has_addend ? ADDEND_BANK : ADDEND_NONE;
+    slot.op.preload.addend_index = dest_index;
+    return slot;
+  endfunction
+
+  function automatic slot_t program_step(input logic [5:0] counter);
+    case (counter)
+      // k = 0
+      6'd0:  return slot_divide(2'd0, 4'd9);
+      6'd1:  return slot_kind(KIND_RECIPROCAL);
+      6'd2:  return slot_multiply(B01, 2'd0, S01);
+      6'd3:  return slot_multiply(B02, 2'd0, S02);
+      6'd4:  return slot_multiply(B03, 2'd0, S03);
+      6'd5:  return slot_wait(4'd2);
+      6'd6:  return slot_fused(1'b1, SOURCE_BANK, B01, S01, 1'b1, B11);
+      6'd7:  return slot_fused(1'b1, SOURCE_BANK, B02, S01, 1'b1, B12);
+      6'd8:  return slot_fused(1'b1, SOURCE_BANK, B03, S01, 1'b1, B13);
+      6'd9:  return slot_wait(4'd4);
+      6'd10: return slot_fused(1'b1, SOURCE_BANK, B02, S02, 1'b1, B22);
+      6'd11: return slot_fused(1'b1, SOURCE_BANK, B03, S02, 1'b1, B23);
+      6'd12: return slot_wait(4'd5);
+      6'd13: return slot_fused(1'b1, SOURCE_BANK, B03, S03, 1'b1, B33);
+
+      // k = 1
+      6'd14: return slot_divide(2'd1, 4'd5);
+      6'd15: return slot_kind(KIND_RECIPROCAL);
+      6'd16: return slot_multiply(B12, 2'd1, S12);
+      6'd17: return slot_multiply(B13, 2'd1, S13);
+      6'd18: return slot_wait(4'd1);
+      6'd19: return slot_fused(1'b1, SOURCE_BANK, B12, S12, 1'b1, B22);
+      6'd20: return slot_fused(1'b1, SOURCE_BANK, B13, S12, 1'b1, B23);
+      6'd21: return slot_wait(4'd2);
+      6'd22: return slot_fused(1'b1, SOURCE_BANK, B13, S13, 1'b1, B33);
+
+      // k = 2
+      6'd23: return slot_divide(2'd2, 4'd2);
+      6'd24: return slot_kind(KIND_RECIPROCAL);
+      6'd25: return slot_multiply(B23, 2'd2, S23);
+      6'd26: return slot_wait(4'd0);
+      6'd27: return slot_fused(1'b1, SOURCE_BANK, B23, S23, 1'b1, B33);
+
+      // V next to the diagonal, k = 3 beside it
+      6'd28: return slot_fused(1'b0, SOURCE_ONE, 4'd0, S23, 1'b0, B23);
+      6'd29: return slot_fused(1'b0, SOURCE_ONE, 4'd0, S12, 1'b0, B12);
+      6'd30: return slot_fused(1'b0, SOURCE_ONE, 4'd0, S01, 1'b0, B01);
+      6'd31: return slot_divide(2'd3, 4'd3);
+
+      // V[1][3] and V[0][2]
+      6'd32: return slot_wait(4'd2);
+      6'd33: return slot_fused(1'b0, SOURCE_BANK, B23, S12, 1'b0, B13);
+      6'd34: return slot_wait(4'd2);
+      6'd35: return slot_fused(1'b0, SOURCE_BANK, B12, S01, 1'b0, B02);
+      6'd36: return slot_multiply(B12, 2'd2, S12);
+      6'd37: return slot_wait(4'd2);
+      6'd38: return slot_fused(1'b1, SOURCE_ONE, 4'd0, S13, 1'b0, B13);
+      6'd39: return slot_wait(4'd2);
+      6'd40: return slot_fused(1'b1, SOURCE_ONE, 4'd0, S02, 1'b0, B02);
+      6'd41: return slot_kind(KIND_RECIPROCAL);
+      6'd42: return slot_multiply(B23, 2'd3, S23);
+
+      // V[0][3] and the rest of T
+      6'd43: return slot_wait(4'd2);
+      6'd44: return slot_fused(1'b0, SOURCE_BANK, B13, S01, 1'b0, B03);
+      6'd45: return slot_multiply(B13, 2'd3, S13);
+      6'd46: return slot_wait(4'd1);
+      6'd47: return slot_fused(1'b1, SOURCE_BANK, B23, S02, 1'b0, B03);
+      6'd48: return slot_multiply(B01, 2'd1, S01);
+      6'd49: return slot_multiply(B02, 2'd2, S02);
+      6'd50: return slot_wait(4'd2);
+      6'd51: return slot_fused(1'b1, SOURCE_ONE, 4'd0, S03, 1'b0, B03);
+      6'd52: return slot_wait(4'd0);
+      6'd53: return slot_multiply(B03, 2'd3, S03);
+      6'd54: return slot_wait(4'd0);
+      default: return slot_kind(KIND_END);
     endcase
   endfunction
 
-  function automatic op_t program_step(input logic [6:0] counter);
-    op_t op;
-    int  k;
-    int  slot;
-    int  i;
-    int  j;
-    int  first;
-    int  second;
-    op       = OP_NONE;
-    op.align = 1'b1;
-    if (counter < 7'd64) begin
-      k    = int'(counter[5:4]);
-      slot = int'(counter[3:0]);
-      if (slot == 0) begin
-        op.kind = KIND_DIVIDE;
-      end else if (slot <= 3) begin
-        i                   = other(k, slot - 1);
-        op.kind             = KIND_MAC;
-        op.a_source         = SOURCE_BANK;
-        op.a_index          = upper_index(i, k);
-        op.a_conj           = (i > k);
-        op.b_source         = SOURCE_RECIPROCAL;
-        op.write.dest       = DEST_SCALED;
-        op.write.dest_index = 4'(i);
-      end else if (slot >= 5 && slot <= 10) begin
-        i                       = other(k, pair_first(slot - 5));
-        j                       = other(k, pair_second(slot - 5));
-        op.kind                 = KIND_MAC;
-        op.a_source             = SOURCE_BANK;
-        op.a_index              = upper_index(j, k);
-        op.a_conj               = (j < k);
-        op.b_source             = SOURCE_SCALED;
-        op.b_index              = 2'(i);
-        op.neg                  = 1'b1;
-        op.real_only            = (i == j);
-        op.preload.addend       = ADDEND_BANK;
-        op.preload.addend_index = upper_index(i, j);
-        op.write.dest           = DEST_BANK;
-        op.write.dest_index     = upper_index(i, j);
-      end else if (slot >= 11 && slot <= 13) begin
-        i                   = other(k, slot - 11);
-        op.kind             = KIND_MAC;
-        op.a_source         = SOURCE_ONE;
-        op.b_source         = SOURCE_SCALED;
-        op.b_index          = 2'(i);
-        op.b_conj           = (i > k);
-        op.write.dest       = DEST_BANK;
-        op.write.dest_index = upper_index(i, k);
-      end else if (slot == 14) begin
-        op.kind             = KIND_MAC;
-        op.a_source         = SOURCE_RECIPROCAL;
-        op.b_source         = SOURCE_ONE;
-        op.neg              = 1'b1;
-        op.real_only        = 1'b1;
-        op.write.dest       = DEST_BANK;
-        op.write.dest_index = diagonal(k);
-      end
-    end else if (counter < 7'd84) begin
-      // t_i = t_i + W[a][i] conj(W[a][i]), row a = 0..3
-      first  = (int'(counter) - 64) / 5;
-      second = (int'(counter) - 64) % 5;
-      if (second < 4) begin
-        op.kind             = KIND_MAC;
-        op.a_source         = SOURCE_BANK;
-        op.a_index          = upper_index(first, second);
-        op.a_conj           = (first > second);
-        op.b_source         = SOURCE_SAME;
-        op.b_conj           = (first <= second);
-        op.real_only        = 1'b1;
-        op.write.dest       = DEST_SCALED;
-        op.write.dest_index = 4'(second);
-        if (first > 0) begin
-          op.preload.addend       = ADDEND_SCALED;
-          op.preload.addend_index = 4'(second);
-        end
-      end
-    end else if (counter < 7'd88) begin
-      // n_i = -W[i][i] - t_i * epsilon
-      i                       = int'(counter) - 84;
-      op.kind                 = KIND_MAC;
-      op.a_source             = SOURCE_EPSILON;
-      op.b_source             = SOURCE_SCALED;
-      op.b_index              = 2'(i);
-      op.neg                  = 1'b1;
-      op.real_only            = 1'b1;
-      op.preload.addend       = ADDEND_NEGATED;
-      op.preload.addend_index = diagonal(i);
-      op.write.dest           = DEST_RESIDUAL;
-      op.write.dest_index     = 4'(i);
+  // ---------------------------------------------------------------------------
+  // Tone column steps
+  // ---------------------------------------------------------------------------
+  // A tone column takes ten Z products, chains j = 0..3 of a = 0..j, and ten
+  // products of Q, chains i = 0..3 of j = i..3.
+  function automatic logic [1:0] z_chain(input logic [3:0] step);
+    if (step == 4'd0) begin
+      return 2'd0;
+    end else if (step < 4'd3) begin
+      return 2'd1;
+    end else if (step < 4'd6) begin
+      return 2'd2;
     end
-    if (op.kind == KIND_MAC) begin
-      op.chain_start = 1'b1;
-      op.chain_last  = 1'b1;
-    end
-    return op;
+    return 2'd3;
   endfunction
 
-  localparam logic [6:0] PROGRAM_LAST = 7'd88;
+  function automatic logic [1:0] z_term(input logic [3:0] step);
+    if (step == 4'd0) begin
+      return 2'd0;
+    end else if (step < 4'd3) begin
+      return 2'(step - 4'd1);
+    end else if (step < 4'd6) begin
+      return 2'(step - 4'd3);
+    end
+    return 2'(step - 4'd6);
+  endfunction
 
-  // Floating operations have a 24-bit b operand and take two beats of the
-  // 24x16 multiplier, its upper twelve bits first. Beat 0 is a whole product.
-  localparam logic [1:0] BEAT_FIRST  = 2'd1;
-  localparam logic [1:0] BEAT_SECOND = 2'd2;
+  function automatic logic [1:0] q_chain(input logic [3:0] step);
+    if (step < 4'd4) begin
+      return 2'd0;
+    end else if (step < 4'd7) begin
+      return 2'd1;
+    end else if (step < 4'd9) begin
+      return 2'd2;
+    end
+    return 2'd3;
+  endfunction
+
+  function automatic logic [1:0] q_term(input logic [3:0] step);
+    if (step < 4'd4) begin
+      return 2'(step);
+    end else if (step < 4'd7) begin
+      return 2'(step - 4'd3);
+    end else if (step < 4'd9) begin
+      return 2'(step - 4'd5);
+    end
+    return 2'd3;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
-  // Bank: G, then A, then W
+  // Bank: G, then A, then V above the diagonal
   logic signed [WIDTH_BANK-1:0]     bank_re             [10];
   logic signed [WIDTH_BANK-1:0]     bank_im             [10];
   logic signed [WIDTH_BANK-1:0]     off_im              [6];
   logic signed [WIDTH_EXP-1:0]      bank_exponent       [10];
   logic [9:0]                       bank_zero;
-  logic signed [WIDTH_MANTISSA-1:0] scaled_re           [4];
-  logic signed [WIDTH_MANTISSA-1:0] scaled_im           [4];
-  logic signed [WIDTH_EXP-1:0]      scaled_exponent     [4];
-  logic [3:0]                       scaled_zero;
-  logic signed [WIDTH_MANTISSA-1:0] reciprocal;
-  logic signed [WIDTH_EXP-1:0]      reciprocal_exponent;
-  logic signed [WIDTH_MANTISSA-1:0] epsilon;
-  logic signed [WIDTH_EXP-1:0]      epsilon_exponent;
-  logic                             epsilon_zero;
-  logic signed [WIDTH_EXP-1:0]      column_exponent     [4];
-  logic signed [6:0]                q_shift             [4];
+
+  // Scaled: U, then T, above the diagonal
+  logic signed [WIDTH_MANTISSA-1:0] scaled_re           [6];
+  logic signed [WIDTH_MANTISSA-1:0] scaled_im           [6];
+  logic signed [WIDTH_EXP-1:0]      scaled_exponent     [6];
+  logic [5:0]                       scaled_zero;
+
+  // Reciprocals of the pivots, the diagonal of D^-1 and of T
+  logic signed [WIDTH_MANTISSA-1:0] reciprocal          [4];
+  logic signed [WIDTH_EXP-1:0]      reciprocal_exponent [4];
+
+  // Column exponents xt_j of T, then row exponents xv_i of V
+  logic signed [WIDTH_EXP-1:0]      line_exponent       [8];
+
+  // Q exponents
   logic signed [WIDTH_EXP-1:0]      qexp_needed;
-
-  // Imaginary parts off the diagonal
-  function automatic logic is_diagonal(input logic [3:0] index);
-    return (index == 4'd0) || (index == 4'd4) || (index == 4'd7) || (index == 4'd9);
-  endfunction
-
-  function automatic int off_slot(input int index);
-    case (index)
-      1:       return 0;
-      2:       return 1;
-      3:       return 2;
-      5:       return 3;
-      6:       return 4;
-      default: return 5;
-    endcase
-  endfunction
+  logic signed [WIDTH_EXP-1:0]      q_base              [4];
+  logic                             singular;
 
   always_comb begin
     for (int e = 0; e < 10; e++) begin
-      bank_im[e] = is_diagonal(4'(e)) ? '0 : off_im[off_slot(e)];
+      bank_im[e] = is_diagonal(4'(e)) ? '0 : off_im[off_slot(4'(e))];
     end
   end
 
@@ -331,38 +444,49 @@ module seaway_solver_core (
   typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_GRAM,
-    STATE_GRAM_WAIT,
     STATE_LOAD,
     STATE_PROGRAM,
-    STATE_DIVIDE,
-    STATE_CHECK,
-    STATE_SHIFTS,
-    STATE_CLEAR,
-    STATE_ROWS,
+    STATE_ALIGN,
+    STATE_COLUMNS,
+    STATE_QEXP,
+    STATE_BASE,
     STATE_FINISH
   } state_t;
 
   state_t     state;
   op_t        op_next;
   op_t        op;
-  op_t        program_op;
-  logic [4:0] column;
+  slot_t      program_slot;
   logic [3:0] step;
-  logic [6:0] pc;
+  logic [4:0] column;
+  logic [5:0] pc;
   logic [5:0] in_flight;
   logic       issue_last;
   logic       second_beat;
   logic       retire_integer;
   logic       retire_float;
+  logic       retire_length;
   logic       column_ready;
-  logic       nonzero;
 
-  assign program_op = program_step(pc);
+  // Tone column passes
+  logic       second_run;
+  logic       z_phase;
+  logic [5:0] z_column;
+  logic [4:0] q_column;
+  logic [3:0] column_gap;
+  logic [1:0] block_ready;
+  logic       z_issue;
+  logic       q_issue;
+
+  assign program_slot = program_step(pc);
 
   // A column's last operation releases it in the cycle after issue, so the
   // next column must already be buffered behind it.
-  assign column_ready = (op.kind == KIND_MAC && op.last_of_column) ? (columns >= 3'd2) :
-                                                                      column_valid;
+  assign column_ready = (op.mac && op.last_of_column) ? (columns >= 3'd2) : column_valid;
+
+  assign z_issue = (state == STATE_COLUMNS) && z_phase && column_ready &&
+                   (step != 4'd0 || column_gap == '0);
+  assign q_issue = (state == STATE_COLUMNS) && !z_phase && block_ready[q_column[0]];
 
   always_comb begin
     op_next = OP_NONE;
@@ -370,11 +494,11 @@ module seaway_solver_core (
       STATE_GRAM: begin
         // G[r][c] += Cl[r][k] conj(Cl[c][k])
         if (column_ready) begin
-          op_next.kind                 = KIND_MAC;
+          op_next.mac                  = 1'b1;
           op_next.a_source             = SOURCE_COLUMN;
           op_next.a_index              = {2'b00, upper_row(step)};
           op_next.b_source             = SOURCE_COLUMN;
-          op_next.b_index              = upper_column(step);
+          op_next.b_index              = {1'b0, upper_column(step)};
           op_next.b_conj               = 1'b1;
           op_next.chain_start          = 1'b1;
           op_next.chain_last           = 1'b1;
@@ -386,7 +510,7 @@ module seaway_solver_core (
       end
       STATE_LOAD: begin
         // A = N(G, 0)
-        op_next.kind                 = KIND_MAC;
+        op_next.mac                  = 1'b1;
         op_next.chain_start          = 1'b1;
         op_next.chain_last           = 1'b1;
         op_next.preload.addend       = ADDEND_INTEGER;
@@ -395,27 +519,40 @@ module seaway_solver_core (
         op_next.write.dest_index     = step;
       end
       STATE_PROGRAM: begin
-        if (program_op.kind == KIND_MAC) begin
-          op_next      = program_op;
+        if (program_slot.kind == KIND_MAC) begin
+          op_next      = program_slot.op;
           op_next.beat = second_beat ? BEAT_SECOND : BEAT_FIRST;
         end
       end
-      STATE_ROWS: begin
-        // Q[k][i] = -sum_a conj(Cl[a][k]) Wb[a][i], step = {i, a}
-        if (column_ready) begin
-          op_next.kind             = KIND_MAC;
-          op_next.a_source         = SOURCE_BANK;
-          op_next.a_index          = upper_index(int'(step[1:0]), int'(step[3:2]));
-          op_next.a_conj           = (step[1:0] > step[3:2]);
-          op_next.b_source         = SOURCE_COLUMN;
-          op_next.b_index          = step[1:0];
-          op_next.b_conj           = 1'b1;
-          op_next.neg              = 1'b1;
-          op_next.chain_start      = (step[1:0] == 2'd0);
-          op_next.chain_last       = (step[1:0] == 2'd3);
-          op_next.last_of_column   = (step == 4'd15);
-          op_next.write.dest       = DEST_Q;
-          op_next.write.dest_index = {2'b00, step[3:2]};
+      STATE_COLUMNS: begin
+        if (z_issue) begin
+          // Z[k][j] = sum_a conj(Cl[a][k]) Tb[a][j], step = (j, a)
+          op_next.mac                 = 1'b1;
+          op_next.a_source            = (z_term(step) == z_chain(step)) ? SOURCE_RECIPROCAL :
+                                                                          SOURCE_SCALED;
+          op_next.a_index             = (z_term(step) == z_chain(step)) ?
+                                        {2'b00, z_chain(step)} :
+                                        {1'b0, off_index(int'(z_term(step)), int'(z_chain(step)))};
+          op_next.b_source            = SOURCE_COLUMN;
+          op_next.b_index             = {1'b0, z_term(step)};
+          op_next.b_conj              = 1'b1;
+          op_next.chain_start         = (z_term(step) == 2'd0);
+          op_next.chain_last          = (z_term(step) == z_chain(step));
+          op_next.last_of_column      = (step == 4'd9);
+          op_next.write.dest          = DEST_Z;
+          op_next.write.dest_index    = {1'b0, z_column[0], z_chain(step)};
+        end else if (q_issue) begin
+          // acc[k][i] = sum_j Zb[k][j] conj(Vb[i][j]), step = (i, j)
+          op_next.mac                 = 1'b1;
+          op_next.a_source            = (q_term(step) == q_chain(step)) ? SOURCE_ONE : SOURCE_BANK;
+          op_next.a_index             = upper_index(int'(q_chain(step)), int'(q_term(step)));
+          op_next.a_conj              = 1'b1;
+          op_next.b_source            = SOURCE_BLOCK;
+          op_next.b_index             = {q_column[0], q_term(step)};
+          op_next.chain_start         = (q_term(step) == q_chain(step));
+          op_next.chain_last          = (q_term(step) == 2'd3);
+          op_next.write.dest          = second_run ? DEST_Q : DEST_EXPONENT;
+          op_next.write.dest_index    = {2'b00, q_chain(step)};
         end
       end
       default: begin
@@ -424,8 +561,7 @@ module seaway_solver_core (
   end
 
   // Issue and results in flight
-  assign issue_last = (op_next.kind == KIND_MAC) && op_next.chain_last &&
-                      (op_next.beat != BEAT_FIRST);
+  assign issue_last = op_next.mac && op_next.chain_last && (op_next.beat != BEAT_FIRST);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -433,11 +569,12 @@ module seaway_solver_core (
       in_flight <= '0;
     end else begin
       op        <= op_next;
-      in_flight <= in_flight + 6'(issue_last) - 6'(retire_integer) - 6'(retire_float);
+      in_flight <= in_flight + 6'(issue_last) - 6'(retire_integer) - 6'(retire_float) -
+                   6'(retire_length);
     end
   end
 
-  assign column_release = (op.kind == KIND_MAC) && op.last_of_column;
+  assign column_release = op.mac && op.last_of_column;
 
   // The mantissa muxes load the operand selects of op with over a hundred
   // pins, so the exponent side, which feeds the adders ahead of fetched,
@@ -445,7 +582,7 @@ module seaway_solver_core (
   source_t    exponent_a_source;
   logic [3:0] exponent_a_index;
   source_t    exponent_b_source;
-  logic [1:0] exponent_b_index;
+  logic [2:0] exponent_b_index;
   addend_t    exponent_addend;
   logic [3:0] exponent_addend_index;
   dest_t      exponent_dest;
@@ -473,7 +610,6 @@ module seaway_solver_core (
     end
   end
 
-
   // ---------------------------------------------------------------------------
   // Pivot reciprocal
   // ---------------------------------------------------------------------------
@@ -482,15 +618,17 @@ module seaway_solver_core (
   logic                             divide_start;
   logic                             divide_done;
   logic [23:0]                      divide_quotient;
+  logic                             divide_busy;
+  logic [1:0]                       divide_row;
+  logic signed [WIDTH_EXP-1:0]      divide_exponent;
   logic signed [WIDTH_MANTISSA-1:0] pivot;
-  logic signed [WIDTH_EXP-1:0]      pivot_exponent;
   logic                             pivot_ready;
 
-  assign pivot          = bank_re[diagonal(int'(pc[5:4]))][WIDTH_MANTISSA-1:0];
-  assign pivot_exponent = bank_exponent[diagonal(int'(pc[5:4]))];
-  assign pivot_ready    = (state == STATE_PROGRAM) && (program_op.kind == KIND_DIVIDE) &&
-                          (in_flight == '0);
-  assign divide_start   = pivot_ready && (pivot > 24'sd0);
+  assign pivot        = bank_re[upper_index(int'(program_slot.pivot), int'(program_slot.pivot))]
+                        [WIDTH_MANTISSA-1:0];
+  assign pivot_ready  = (state == STATE_PROGRAM) && (program_slot.kind == KIND_DIVIDE) &&
+                        (in_flight <= 6'(program_slot.limit)) && !divide_busy;
+  assign divide_start = pivot_ready && (pivot > 24'sd0);
 
   seaway_solver_divider #(
     .WIDTH_DEN (24),
@@ -505,123 +643,125 @@ module seaway_solver_core (
     .quotient    (divide_quotient)
   );
 
-  // ---------------------------------------------------------------------------
-  // Exponents of Q
-  // ---------------------------------------------------------------------------
-  // Column exponents and shifts
-  logic signed [WIDTH_EXP-1:0] column_largest [4];
-  logic signed [WIDTH_EXP-1:0] column_shift   [4];
-  logic signed [6:0]           q_shift_next   [4];
-  logic                        diagonal_negative;
-  logic [3:0]                  qexp_limited;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      column_largest[i] = bank_exponent[diagonal(i)];
-      for (int a = 0; a < 4; a++) begin
-        if (!bank_zero[upper_index(a, i)] &&
-            bank_exponent[upper_index(a, i)] > column_largest[i]) begin
-          column_largest[i] = bank_exponent[upper_index(a, i)];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_busy     <= 1'b0;
+      divide_row      <= '0;
+      divide_exponent <= '0;
+      for (int k = 0; k < 4; k++) begin
+        reciprocal[k]          <= '0;
+        reciprocal_exponent[k] <= '0;
+      end
+    end else begin
+      if (divide_start) begin
+        divide_busy     <= 1'b1;
+        divide_row      <= program_slot.pivot;
+        divide_exponent <= bank_exponent[upper_index(int'(program_slot.pivot),
+                                                     int'(program_slot.pivot))];
+      end else if (divide_done) begin
+        divide_busy <= 1'b0;
+        if (divide_quotient[23]) begin
+          reciprocal[divide_row]          <= 24'sd4194304;
+          reciprocal_exponent[divide_row] <= -WIDTH_EXP'(44) - divide_exponent;
+        end else begin
+          reciprocal[divide_row]          <= divide_quotient;
+          reciprocal_exponent[divide_row] <= -WIDTH_EXP'(45) - divide_exponent;
         end
       end
     end
-    diagonal_negative = (bank_re[0] < 0) && (bank_re[4] < 0) && (bank_re[7] < 0) &&
-                        (bank_re[9] < 0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line exponents
+  // ---------------------------------------------------------------------------
+  // xt_j over T[a][j] (a < j) and r_j, xv_i over one and V[i][j] (j > i),
+  // each over the nonzero entries
+  logic signed [WIDTH_EXP-1:0] line_largest [8];
+  logic [3:0]                  qexp_limited;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      line_largest[j] = reciprocal_exponent[j];
+      for (int a = 0; a < j; a++) begin
+        if (!scaled_zero[off_index(a, j)] &&
+            scaled_exponent[off_index(a, j)] > line_largest[j]) begin
+          line_largest[j] = scaled_exponent[off_index(a, j)];
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      line_largest[4+i] = -WIDTH_EXP'(22);
+      for (int j = i + 1; j < 4; j++) begin
+        if (!bank_zero[upper_index(i, j)] &&
+            bank_exponent[upper_index(i, j)] > line_largest[4+i]) begin
+          line_largest[4+i] = bank_exponent[upper_index(i, j)];
+        end
+      end
+    end
     if (qexp_needed > WIDTH_EXP'(14)) begin
       qexp_limited = 4'd14;
     end else begin
       qexp_limited = 4'(qexp_needed);
-    end
-    for (int i = 0; i < 4; i++) begin
-      column_shift[i] = WIDTH_EXP'(qexp) - WIDTH_EXP'(30) - column_exponent[i];
-      if (column_shift[i] > WIDTH_EXP'(63)) begin
-        q_shift_next[i] = 7'sd63;
-      end else if (column_shift[i] < -WIDTH_EXP'(64)) begin
-        q_shift_next[i] = -7'sd64;
-      end else begin
-        q_shift_next[i] = 7'(column_shift[i]);
-      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------
-  // Epsilon as a floating value
-  logic [4:0] epsilon_length;
-
-  always_comb begin
-    epsilon_length = '0;
-    for (int b = 0; b < 16; b++) begin
-      if (cfg_epsilon[b]) begin
-        epsilon_length = 5'(b + 1);
-      end
-    end
-  end
-
-  // Sequencer state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state               <= STATE_IDLE;
-      column              <= '0;
-      step                <= '0;
-      pc                  <= '0;
-      nonzero             <= 1'b0;
-      second_beat         <= 1'b0;
-      reciprocal          <= '0;
-      reciprocal_exponent <= '0;
-      epsilon             <= '0;
-      epsilon_exponent    <= '0;
-      epsilon_zero        <= 1'b1;
-      qexp                <= '0;
-      fetch               <= 1'b0;
-      done                <= 1'b0;
+      state       <= STATE_IDLE;
+      column      <= '0;
+      step        <= '0;
+      pc          <= '0;
+      second_beat <= 1'b0;
+      singular    <= 1'b0;
+      second_run  <= 1'b0;
+      z_phase     <= 1'b1;
+      z_column    <= '0;
+      q_column    <= '0;
+      column_gap  <= '0;
+      qexp        <= '0;
+      fetch       <= 1'b0;
+      done        <= 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        line_exponent[e] <= '0;
+      end
       for (int i = 0; i < 4; i++) begin
-        column_exponent[i] <= '0;
-        q_shift[i]         <= '0;
+        q_base[i] <= '0;
       end
     end else begin
       fetch <= 1'b0;
       done  <= 1'b0;
-      if (column_release && column_data != '0 &&
-          (state == STATE_GRAM || state == STATE_GRAM_WAIT)) begin
-        nonzero <= 1'b1;
+      if (column_gap != '0) begin
+        column_gap <= column_gap - 4'd1;
       end
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state            <= STATE_GRAM;
-            column           <= '0;
-            step             <= '0;
-            nonzero          <= 1'b0;
-            epsilon          <= WIDTH_MANTISSA'(cfg_epsilon) << (5'd23 - epsilon_length);
-            epsilon_exponent <= WIDTH_EXP'(epsilon_length) - WIDTH_EXP'(23);
-            epsilon_zero     <= (cfg_epsilon == '0);
+            state    <= STATE_GRAM;
+            column   <= '0;
+            step     <= '0;
+            singular <= 1'b0;
           end
         end
 
         STATE_GRAM: begin
-          if (op_next.kind == KIND_MAC) begin
+          if (op_next.mac) begin
             step <= step + 4'd1;
             if (step == 4'd9) begin
               step   <= '0;
               column <= column + 5'd1;
               if (column == 5'd31) begin
-                state <= STATE_GRAM_WAIT;
+                state <= STATE_LOAD;
                 fetch <= 1'b1;
               end
             end
           end
         end
 
-        // Zero C skips the inversion
-        STATE_GRAM_WAIT: begin
-          if (in_flight == '0) begin
-            state <= nonzero ? STATE_LOAD : STATE_CLEAR;
-            step  <= '0;
-          end
-        end
-
+        // LOAD reads each G entry ten operations after its last Gram write,
+        // as the Gram chains read their own sums.
         STATE_LOAD: begin
           step <= step + 4'd1;
           if (step == 4'd9) begin
@@ -632,76 +772,97 @@ module seaway_solver_core (
         end
 
         STATE_PROGRAM: begin
-          case (program_op.kind)
+          case (program_slot.kind)
             KIND_MAC: begin
               second_beat <= !second_beat;
               if (second_beat) begin
-                pc <= pc + 7'd1;
+                pc <= pc + 6'd1;
               end
             end
+            KIND_WAIT: begin
+              if (in_flight <= 6'(program_slot.limit)) begin
+                pc <= pc + 6'd1;
+              end
+            end
+            // A pivot of zero or below gives the special result.
             KIND_DIVIDE: begin
               if (pivot_ready) begin
-                state <= (pivot > 24'sd0) ? STATE_DIVIDE : STATE_CLEAR;
+                if (pivot > 24'sd0) begin
+                  pc <= pc + 6'd1;
+                end else begin
+                  singular <= 1'b1;
+                  state    <= STATE_ALIGN;
+                end
+              end
+            end
+            KIND_RECIPROCAL: begin
+              if (!divide_busy) begin
+                pc <= pc + 6'd1;
               end
             end
             default: begin
-              if (in_flight == '0) begin
-                pc <= pc + 7'd1;
-                if (pc == PROGRAM_LAST) begin
-                  state <= STATE_CHECK;
-                end
-              end
+              state <= STATE_ALIGN;
             end
           endcase
         end
 
-        STATE_DIVIDE: begin
-          if (divide_done) begin
-            if (divide_quotient[23]) begin
-              reciprocal          <= 24'sd4194304;
-              reciprocal_exponent <= -WIDTH_EXP'(44) - pivot_exponent;
-            end else begin
-              reciprocal          <= divide_quotient;
-              reciprocal_exponent <= -WIDTH_EXP'(45) - pivot_exponent;
+        STATE_ALIGN: begin
+          for (int e = 0; e < 8; e++) begin
+            line_exponent[e] <= line_largest[e];
+          end
+          state      <= STATE_COLUMNS;
+          second_run <= 1'b0;
+          z_phase    <= 1'b1;
+          z_column   <= '0;
+          q_column   <= '0;
+          step       <= '0;
+        end
+
+        // Z(0), Z(1), Q(0), Z(2), Q(1), ..., Z(31), Q(30), Q(31)
+        STATE_COLUMNS: begin
+          if (z_issue) begin
+            step <= (step == 4'd9) ? 4'd0 : step + 4'd1;
+            if (step == 4'd0) begin
+              column_gap <= 4'(COLUMN_GAP - 1);
             end
-            pc    <= pc + 7'd1;
-            state <= STATE_PROGRAM;
-          end
-        end
-
-        STATE_CHECK: begin
-          for (int i = 0; i < 4; i++) begin
-            column_exponent[i] <= column_largest[i];
-          end
-          qexp  <= qexp_limited;
-          state <= diagonal_negative ? STATE_SHIFTS : STATE_CLEAR;
-        end
-
-        STATE_SHIFTS: begin
-          for (int i = 0; i < 4; i++) begin
-            q_shift[i] <= q_shift_next[i];
-          end
-          state <= STATE_ROWS;
-          step  <= '0;
-        end
-
-        // Special results, Q and qexp zero
-        STATE_CLEAR: begin
-          qexp  <= '0;
-          state <= STATE_ROWS;
-          step  <= '0;
-        end
-
-        STATE_ROWS: begin
-          if (op_next.kind == KIND_MAC) begin
-            step <= step + 4'd1;
-            if (step == 4'd15) begin
-              column <= column + 5'd1;
-              if (column == 5'd31) begin
-                state <= STATE_FINISH;
+            if (step == 4'd9) begin
+              z_column <= z_column + 6'd1;
+              z_phase  <= (z_column == 6'd0);
+              if (z_column == 6'd31 && !second_run) begin
+                fetch <= 1'b1;
+              end
+            end
+          end else if (q_issue) begin
+            step <= (step == 4'd9) ? 4'd0 : step + 4'd1;
+            if (step == 4'd9) begin
+              q_column <= q_column + 5'd1;
+              if (!z_column[5]) begin
+                z_phase <= 1'b1;
+              end else if (q_column == 5'd31) begin
+                state <= second_run ? STATE_FINISH : STATE_QEXP;
               end
             end
           end
+        end
+
+        // qexp = min(14, max(0, bits(acc) + xq)) over the first run
+        STATE_QEXP: begin
+          if (in_flight == '0) begin
+            qexp  <= singular ? 4'd0 : qexp_limited;
+            state <= STATE_BASE;
+          end
+        end
+
+        STATE_BASE: begin
+          for (int i = 0; i < 4; i++) begin
+            q_base[i] <= WIDTH_EXP'(qexp) - WIDTH_EXP'(30) - line_exponent[4+i];
+          end
+          state      <= STATE_COLUMNS;
+          second_run <= 1'b1;
+          z_phase    <= 1'b1;
+          z_column   <= '0;
+          q_column   <= '0;
+          step       <= '0;
         end
 
         STATE_FINISH: begin
@@ -721,48 +882,6 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Operand fetch
   // ---------------------------------------------------------------------------
-  // Column values and bank entries
-  logic signed [WIDTH_MANTISSA-1:0] column_re [4];
-  logic signed [WIDTH_MANTISSA-1:0] column_im [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      column_re[i] = WIDTH_MANTISSA'($signed(column_data[32*i+:16]));
-      column_im[i] = WIDTH_MANTISSA'($signed(column_data[32*i+16+:16]));
-    end
-  end
-
-  typedef struct packed {
-    logic signed [WIDTH_MANTISSA-1:0] re;
-    logic signed [WIDTH_MANTISSA-1:0] im;
-    logic signed [WIDTH_EXP-1:0]      exponent;
-    logic                             zero;
-  } number_t;
-
-  number_t bank_entry [10];
-
-  always_comb begin
-    for (int e = 0; e < 10; e++) begin
-      bank_entry[e] = '{re: bank_re[e][WIDTH_MANTISSA-1:0], im: bank_im[e][WIDTH_MANTISSA-1:0],
-                        exponent: bank_exponent[e], zero: bank_zero[e]};
-    end
-  end
-
-  function automatic number_t bank_number(input logic [3:0] index, input number_t entries [10]);
-    number_t value;
-    value = '0;
-    for (int e = 0; e < 10; e++) begin
-      if (index == 4'(e)) begin
-        value = entries[e];
-      end
-    end
-    return value;
-  endfunction
-
-  localparam number_t NUMBER_ONE  = '{re: 24'sd4194304, im: '0, exponent: -WIDTH_EXP'(22),
-                                      zero: 1'b0};
-
-  // Operand selection
   typedef struct packed {
     logic signed [WIDTH_MANTISSA-1:0] re;
     logic signed [WIDTH_MANTISSA-1:0] im;
@@ -773,6 +892,65 @@ module seaway_solver_core (
     logic                        zero;
   } scale_t;
 
+  localparam logic signed [WIDTH_MANTISSA-1:0] MANTISSA_ONE = 24'sd4194304;
+  localparam logic signed [WIDTH_EXP-1:0]      EXPONENT_ONE = -WIDTH_EXP'(22);
+
+  logic signed [WIDTH_MANTISSA-1:0] column_re [4];
+  logic signed [WIDTH_MANTISSA-1:0] column_im [4];
+  logic signed [WIDTH_BLOCK-1:0]    block_re  [2][4];
+  logic signed [WIDTH_BLOCK-1:0]    block_im  [2][4];
+  logic signed [WIDTH_EXP-1:0]      block_exponent [2];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      column_re[i] = WIDTH_MANTISSA'($signed(column_data[32*i+:16]));
+      column_im[i] = WIDTH_MANTISSA'($signed(column_data[32*i+16+:16]));
+    end
+  end
+
+  // Entries pass as arguments, so that simulation follows their changes.
+  // Scaled entries 6 to 9 do not exist and read as zero.
+  mantissa_t bank_mantissas   [10];
+  scale_t    bank_scales      [10];
+  mantissa_t scaled_mantissas [10];
+  scale_t    scaled_scales    [10];
+
+  always_comb begin
+    for (int e = 0; e < 10; e++) begin
+      bank_mantissas[e]   = '{re: bank_re[e][WIDTH_MANTISSA-1:0], im: bank_im[e][WIDTH_MANTISSA-1:0]};
+      bank_scales[e]      = '{exponent: bank_exponent[e], zero: bank_zero[e]};
+      scaled_mantissas[e] = '0;
+      scaled_scales[e]    = '{exponent: '0, zero: 1'b1};
+    end
+    for (int e = 0; e < 6; e++) begin
+      scaled_mantissas[e] = '{re: scaled_re[e], im: scaled_im[e]};
+      scaled_scales[e]    = '{exponent: scaled_exponent[e], zero: scaled_zero[e]};
+    end
+  end
+
+  function automatic mantissa_t pick_mantissa(input logic [3:0] index, input mantissa_t entries [10]);
+    mantissa_t value;
+    value = '0;
+    for (int e = 0; e < 10; e++) begin
+      if (index == 4'(e)) begin
+        value = entries[e];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic scale_t pick_scale(input logic [3:0] index, input scale_t entries [10]);
+    scale_t value;
+    value = '{exponent: '0, zero: 1'b1};
+    for (int e = 0; e < 10; e++) begin
+      if (index == 4'(e)) begin
+        value = entries[e];
+      end
+    end
+    return value;
+  endfunction
+
+  // Operand selection
   mantissa_t operand_a;
   mantissa_t operand_b;
   scale_t    scale_a;
@@ -784,17 +962,16 @@ module seaway_solver_core (
         operand_a = '{re: column_re[op.a_index[1:0]], im: column_im[op.a_index[1:0]]};
       end
       SOURCE_BANK: begin
-        operand_a = '{re: bank_number(op.a_index, bank_entry).re,
-                      im: bank_number(op.a_index, bank_entry).im};
+        operand_a = pick_mantissa(op.a_index, bank_mantissas);
       end
-      SOURCE_EPSILON: begin
-        operand_a = '{re: epsilon, im: '0};
+      SOURCE_SCALED: begin
+        operand_a = pick_mantissa(op.a_index, scaled_mantissas);
       end
       SOURCE_RECIPROCAL: begin
-        operand_a = '{re: reciprocal, im: '0};
+        operand_a = '{re: reciprocal[op.a_index[1:0]], im: '0};
       end
       SOURCE_ONE: begin
-        operand_a = '{re: NUMBER_ONE.re, im: NUMBER_ONE.im};
+        operand_a = '{re: MANTISSA_ONE, im: '0};
       end
       default: begin
         operand_a = '0;
@@ -803,22 +980,17 @@ module seaway_solver_core (
 
     case (op.b_source)
       SOURCE_COLUMN: begin
-        operand_b = '{re: column_re[op.b_index], im: column_im[op.b_index]};
+        operand_b = '{re: column_re[op.b_index[1:0]], im: column_im[op.b_index[1:0]]};
       end
       SOURCE_SCALED: begin
-        operand_b = '{re: scaled_re[op.b_index], im: scaled_im[op.b_index]};
+        operand_b = pick_mantissa({1'b0, op.b_index}, scaled_mantissas);
       end
       SOURCE_RECIPROCAL: begin
-        operand_b = '{re: reciprocal, im: '0};
+        operand_b = '{re: reciprocal[op.b_index[1:0]], im: '0};
       end
-      SOURCE_ONE: begin
-        operand_b = '{re: NUMBER_ONE.re, im: NUMBER_ONE.im};
-      end
-      SOURCE_EPSILON: begin
-        operand_b = '{re: epsilon, im: '0};
-      end
-      SOURCE_SAME: begin
-        operand_b = operand_a;
+      SOURCE_BLOCK: begin
+        operand_b = '{re: WIDTH_MANTISSA'(block_re[op.b_index[2]][op.b_index[1:0]]),
+                      im: WIDTH_MANTISSA'(block_im[op.b_index[2]][op.b_index[1:0]])};
       end
       default: begin
         operand_b = '0;
@@ -832,17 +1004,16 @@ module seaway_solver_core (
         scale_a = '{exponent: '0, zero: 1'b0};
       end
       SOURCE_BANK: begin
-        scale_a = '{exponent: bank_number(exponent_a_index, bank_entry).exponent,
-                    zero:     bank_number(exponent_a_index, bank_entry).zero};
+        scale_a = pick_scale(exponent_a_index, bank_scales);
       end
-      SOURCE_EPSILON: begin
-        scale_a = '{exponent: epsilon_exponent, zero: epsilon_zero};
+      SOURCE_SCALED: begin
+        scale_a = pick_scale(exponent_a_index, scaled_scales);
       end
       SOURCE_RECIPROCAL: begin
-        scale_a = '{exponent: reciprocal_exponent, zero: 1'b0};
+        scale_a = '{exponent: reciprocal_exponent[exponent_a_index[1:0]], zero: 1'b0};
       end
       SOURCE_ONE: begin
-        scale_a = '{exponent: NUMBER_ONE.exponent, zero: NUMBER_ONE.zero};
+        scale_a = '{exponent: EXPONENT_ONE, zero: 1'b0};
       end
       default: begin
         scale_a = '{exponent: '0, zero: 1'b1};
@@ -850,23 +1021,15 @@ module seaway_solver_core (
     endcase
 
     case (exponent_b_source)
-      SOURCE_COLUMN: begin
+      SOURCE_COLUMN,
+      SOURCE_BLOCK: begin
         scale_b = '{exponent: '0, zero: 1'b0};
       end
       SOURCE_SCALED: begin
-        scale_b = '{exponent: scaled_exponent[exponent_b_index], zero: scaled_zero[exponent_b_index]};
+        scale_b = pick_scale({1'b0, exponent_b_index}, scaled_scales);
       end
       SOURCE_RECIPROCAL: begin
-        scale_b = '{exponent: reciprocal_exponent, zero: 1'b0};
-      end
-      SOURCE_ONE: begin
-        scale_b = '{exponent: NUMBER_ONE.exponent, zero: NUMBER_ONE.zero};
-      end
-      SOURCE_EPSILON: begin
-        scale_b = '{exponent: epsilon_exponent, zero: epsilon_zero};
-      end
-      SOURCE_SAME: begin
-        scale_b = scale_a;
+        scale_b = '{exponent: reciprocal_exponent[exponent_b_index[1:0]], zero: 1'b0};
       end
       default: begin
         scale_b = '{exponent: '0, zero: 1'b1};
@@ -875,24 +1038,53 @@ module seaway_solver_core (
   end
 
   // Exponent of the addend for the alignment of a fused operation
-  logic signed [WIDTH_EXP-1:0] addend_exponent;
-  logic                        addend_zero;
+  scale_t addend_scale;
 
   always_comb begin
-    addend_exponent = '0;
-    addend_zero     = 1'b1;
-    case (exponent_addend)
-      ADDEND_BANK,
-      ADDEND_NEGATED: begin
-        addend_exponent = bank_number(exponent_addend_index, bank_entry).exponent;
-        addend_zero     = bank_number(exponent_addend_index, bank_entry).zero;
-      end
-      ADDEND_SCALED: begin
-        addend_exponent = scaled_exponent[exponent_addend_index[1:0]];
-        addend_zero     = scaled_zero[exponent_addend_index[1:0]];
-      end
-      default: begin
-      end
+    addend_scale = '{exponent: '0, zero: 1'b1};
+    if (exponent_addend == ADDEND_BANK) begin
+      addend_scale = pick_scale(exponent_addend_index, bank_scales);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Exponents of the tone column products
+  // ---------------------------------------------------------------------------
+  // The a operand of a Z product is T[a][j], brought to xt_j, and that of a Q
+  // product is V[i][j], brought to xv_i. A Z result carries xt_j. A Q result
+  // carries zx_k + xv_i + 15 in the first run and its rounding shift
+  // qexp - 30 - zx_k - xv_i in the second.
+  logic                        pass_product;
+  logic [2:0]                  line_index;
+  logic signed [WIDTH_EXP-1:0] line_shift;
+  logic signed [WIDTH_EXP-1:0] pass_exponent;
+  logic signed [WIDTH_EXP-1:0] q_shift;
+  logic signed [WIDTH_EXP-1:0] block_exponent_of;
+
+  function automatic logic signed [WIDTH_EXP-1:0] limit_round(
+    input logic signed [WIDTH_EXP-1:0] shift
+  );
+    if (shift > WIDTH_EXP'(63)) begin
+      return WIDTH_EXP'(63);
+    end else if (shift < -WIDTH_EXP'(64)) begin
+      return -WIDTH_EXP'(64);
+    end
+    return shift;
+  endfunction
+
+  always_comb begin
+    pass_product      = (exponent_dest == DEST_Z) || (exponent_dest == DEST_EXPONENT) ||
+                        (exponent_dest == DEST_Q);
+    line_index        = {exponent_dest != DEST_Z, exponent_dest_index};
+    line_shift        = line_exponent[line_index] - scale_a.exponent;
+    block_exponent_of = block_exponent[exponent_b_index[2]];
+    q_shift           = q_base[exponent_dest_index] - block_exponent_of;
+    case (exponent_dest)
+      DEST_Z:        pass_exponent = line_exponent[line_index];
+      DEST_EXPONENT: pass_exponent = block_exponent_of + line_exponent[line_index] +
+                                     WIDTH_EXP'(15);
+      DEST_Q:        pass_exponent = limit_round(q_shift);
+      default:       pass_exponent = '0;
     endcase
   end
 
@@ -918,20 +1110,18 @@ module seaway_solver_core (
     logic                             product_zero;
     logic signed [WIDTH_EXP-1:0]      addend_exponent;
     logic                             addend_zero;
+    logic signed [WIDTH_EXP-1:0]      pass_exponent;
     write_t                           write;
     preload_t                         preload;
   } fetched_t;
 
   fetched_t fetched;
-  logic signed [WIDTH_EXP-1:0] row_shift;
-
-  assign row_shift = column_exponent[exponent_dest_index] - scale_a.exponent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetched <= '0;
     end else begin
-      fetched.valid            <= (op.kind == KIND_MAC);
+      fetched.valid            <= op.mac;
       fetched.a_re             <= operand_a.re;
       fetched.a_im             <= operand_a.im;
       fetched.b_re             <= operand_b.re;
@@ -947,27 +1137,28 @@ module seaway_solver_core (
       fetched.product_exponent <= (WIDTH_EXP+1)'(scale_a.exponent) +
                                   (WIDTH_EXP+1)'(scale_b.exponent);
       fetched.product_zero     <= scale_a.zero || scale_b.zero;
-      fetched.addend_exponent  <= addend_exponent;
-      fetched.addend_zero      <= addend_zero;
+      fetched.addend_exponent  <= addend_scale.exponent;
+      fetched.addend_zero      <= addend_scale.zero;
+      fetched.pass_exponent    <= pass_exponent;
       fetched.write            <= op.write;
       fetched.preload          <= op.preload;
-      if (exponent_dest != DEST_Q || row_shift < 0) begin
+      if (!pass_product || line_shift < 0) begin
         fetched.round <= '0;
-      end else if (row_shift > WIDTH_EXP'(24)) begin
+      end else if (line_shift > WIDTH_EXP'(24)) begin
         fetched.round <= 5'd24;
       end else begin
-        fetched.round <= 5'(row_shift);
+        fetched.round <= 5'(line_shift);
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Alignment and second-pass operand rounding
+  // Alignment and operand rounding
   // ---------------------------------------------------------------------------
   // c + sign a b is summed in a 58-bit window whose top is the higher of
-  // c.x + 24 and a.x + b.x + 48. The second pass rounds W[a][i] to its
-  // column exponent. A conjugated entry rounds -mQ, which is
-  // -floor((mQ + 2^(s-1) - 1) / 2^s), so the MAC can still negate it.
+  // c.x + 24 and a.x + b.x + 48. Tone column products round the a operand to
+  // its line exponent first, so a conjugated entry is conjugated after its
+  // rounding.
   logic signed [WIDTH_EXP+1:0]      difference;
   logic                             addend_on_top;
   logic signed [WIDTH_EXP+1:0]      shift_wide;
@@ -975,7 +1166,6 @@ module seaway_solver_core (
   logic signed [6:0]                align_shift;
   logic signed [WIDTH_EXP-1:0]      window_exponent;
   logic signed [WIDTH_MANTISSA:0]   half;
-  logic signed [WIDTH_MANTISSA:0]   half_im;
   logic signed [WIDTH_MANTISSA-1:0] rounded_re;
   logic signed [WIDTH_MANTISSA-1:0] rounded_im;
   logic signed [WIDTH_B-1:0]        b_part_re;
@@ -1008,26 +1198,18 @@ module seaway_solver_core (
       align_mode      = 2'd1;
     end
     align_shift = limit_shift(shift_wide);
-    // Q operations carry their rounding shift in the exponent field.
     if (!fetched.align) begin
       align_mode      = 2'd0;
       align_shift     = '0;
-      window_exponent = '0;
-      if (fetched.write.dest == DEST_Q) begin
-        window_exponent = WIDTH_EXP'(q_shift[fetched.write.dest_index[1:0]]);
-      end
+      window_exponent = fetched.pass_exponent;
     end
 
     half = '0;
     if (fetched.round != 5'd0) begin
       half[fetched.round-5'd1] = 1'b1;
     end
-    half_im = half;
-    if (fetched.a_conj && fetched.round != 5'd0) begin
-      half_im = half - (WIDTH_MANTISSA+1)'(1);
-    end
     rounded_re = WIDTH_MANTISSA'(((WIDTH_MANTISSA+1)'(fetched.a_re) + half) >>> fetched.round);
-    rounded_im = WIDTH_MANTISSA'(((WIDTH_MANTISSA+1)'(fetched.a_im) + half_im) >>> fetched.round);
+    rounded_im = WIDTH_MANTISSA'(((WIDTH_MANTISSA+1)'(fetched.a_im) + half) >>> fetched.round);
 
     case (fetched.beat)
       BEAT_FIRST: begin
@@ -1120,13 +1302,6 @@ module seaway_solver_core (
         preload_re = WIDTH_BANK'($signed(addend_re[WIDTH_MANTISSA-1:0]));
         preload_im = WIDTH_BANK'($signed(addend_im[WIDTH_MANTISSA-1:0]));
       end
-      ADDEND_NEGATED: begin
-        preload_re = -WIDTH_BANK'($signed(addend_re[WIDTH_MANTISSA-1:0]));
-      end
-      ADDEND_SCALED: begin
-        preload_re = WIDTH_BANK'(scaled_re[preload_select.addend_index[1:0]]);
-        preload_im = WIDTH_BANK'(scaled_im[preload_select.addend_index[1:0]]);
-      end
       default: begin
       end
     endcase
@@ -1135,16 +1310,16 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Integer results and Q rounding
   // ---------------------------------------------------------------------------
-  // Gram write and Q rounding
   logic        gram_valid;
-  logic        is_float;
   logic        q_round;
+  logic        length_in;
   logic [15:0] q_re;
   logic [15:0] q_im;
 
-  assign is_float   = (mac_tag.write.dest != DEST_INTEGER) && (mac_tag.write.dest != DEST_Q);
   assign gram_valid = mac_valid && mac_tag.chain_last && (mac_tag.write.dest == DEST_INTEGER);
   assign q_round    = mac_valid && mac_tag.chain_last && (mac_tag.write.dest == DEST_Q);
+  assign length_in  = mac_valid && mac_tag.chain_last &&
+                      ((mac_tag.write.dest == DEST_Z) || (mac_tag.write.dest == DEST_EXPONENT));
 
   seaway_solver_round #(
     .WIDTH_IN  (WIDTH_ROW),
@@ -1172,6 +1347,9 @@ module seaway_solver_core (
   logic signed [WIDTH_EXP-1:0]      float_exponent;
   logic                             float_zero;
   write_t                           float_write;
+  logic                             is_float;
+
+  assign is_float = (mac_tag.write.dest == DEST_BANK) || (mac_tag.write.dest == DEST_SCALED);
 
   seaway_solver_normalize #(
     .WIDTH_IN  (WIDTH_ACC),
@@ -1195,19 +1373,231 @@ module seaway_solver_core (
 
   assign retire_float = float_valid;
 
-  // q_i = ceil((bitlength(nI) + n.x + 30) / 2) for a positive residual
-  logic [4:0]                  residual_length;
-  logic signed [WIDTH_EXP-1:0] residual_needed;
+  // ---------------------------------------------------------------------------
+  // Bit lengths of Z and of the first run's Q values
+  // ---------------------------------------------------------------------------
+  // top = bits(v) + exponent. The largest top of a tone column's four Z
+  // values sets its block exponent, and that of every Q value sets qexp.
+  logic                          length_valid1;
+  logic                          length_z1;
+  logic                          length_side1;
+  logic [1:0]                    length_index1;
+  logic signed [WIDTH_EXP-1:0]   length_exponent1;
+  logic [WIDTH_ROW-1:0]          magnitude1;
+  logic signed [WIDTH_ROW-1:0]   z_hold_re [4];
+  logic signed [WIDTH_ROW-1:0]   z_hold_im [4];
+  logic [WIDTH_ROW-1:0]          magnitude [2];
 
   always_comb begin
-    residual_length = '0;
-    for (int b = 0; b < WIDTH_MANTISSA; b++) begin
-      if (float_re[b]) begin
-        residual_length = 5'(b + 1);
+    magnitude[0] = mac_re[WIDTH_ROW-1] ? WIDTH_ROW'(-mac_re[WIDTH_ROW-1:0]) :
+                                         WIDTH_ROW'(mac_re[WIDTH_ROW-1:0]);
+    magnitude[1] = mac_im[WIDTH_ROW-1] ? WIDTH_ROW'(-mac_im[WIDTH_ROW-1:0]) :
+                                         WIDTH_ROW'(mac_im[WIDTH_ROW-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_valid1    <= 1'b0;
+      length_z1        <= 1'b0;
+      length_side1     <= 1'b0;
+      length_index1    <= '0;
+      length_exponent1 <= '0;
+      magnitude1       <= '0;
+      for (int j = 0; j < 4; j++) begin
+        z_hold_re[j] <= '0;
+        z_hold_im[j] <= '0;
+      end
+    end else begin
+      length_valid1    <= length_in;
+      length_z1        <= (mac_tag.write.dest == DEST_Z);
+      length_side1     <= mac_tag.write.dest_index[2];
+      length_index1    <= mac_tag.write.dest_index[1:0];
+      length_exponent1 <= mac_tag.exponent;
+      magnitude1       <= magnitude[0] | magnitude[1];
+      if (length_in && mac_tag.write.dest == DEST_Z) begin
+        z_hold_re[mac_tag.write.dest_index[1:0]] <= mac_re[WIDTH_ROW-1:0];
+        z_hold_im[mac_tag.write.dest_index[1:0]] <= mac_im[WIDTH_ROW-1:0];
       end
     end
-    residual_needed = ($signed(WIDTH_EXP'(residual_length)) + float_exponent +
-                       WIDTH_EXP'(31)) >>> 1;
+  end
+
+  logic                        length_valid2;
+  logic                        length_z2;
+  logic                        length_side2;
+  logic [1:0]                  length_index2;
+  logic signed [WIDTH_EXP-1:0] length_exponent2;
+  logic [5:0]                  length2;
+  logic                        nonzero2;
+  logic [5:0]                  length;
+
+  always_comb begin
+    length = '0;
+    for (int b = 0; b < WIDTH_ROW; b++) begin
+      if (magnitude1[b]) begin
+        length = 6'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      length_valid2    <= 1'b0;
+      length_z2        <= 1'b0;
+      length_side2     <= 1'b0;
+      length_index2    <= '0;
+      length_exponent2 <= '0;
+      length2          <= '0;
+      nonzero2         <= 1'b0;
+    end else begin
+      length_valid2    <= length_valid1;
+      length_z2        <= length_z1;
+      length_side2     <= length_side1;
+      length_index2    <= length_index1;
+      length_exponent2 <= length_exponent1;
+      length2          <= length;
+      nonzero2         <= (magnitude1 != '0);
+    end
+  end
+
+  assign retire_length = length_valid2;
+
+  // Largest tops
+  logic signed [WIDTH_EXP-1:0] top;
+  logic signed [WIDTH_EXP-1:0] column_top;
+  logic                        column_live;
+  logic                        column_done;
+  logic                        column_side;
+
+  assign top = WIDTH_EXP'(length2) + length_exponent2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_top    <= '0;
+      column_live   <= 1'b0;
+      column_done   <= 1'b0;
+      column_side   <= 1'b0;
+      qexp_needed   <= '0;
+    end else begin
+      column_done <= length_valid2 && length_z2 && (length_index2 == 2'd3);
+      column_side <= length_side2;
+      if (length_valid2 && length_z2) begin
+        if (length_index2 == 2'd0) begin
+          column_top  <= top;
+          column_live <= nonzero2;
+        end else if (nonzero2 && (!column_live || top > column_top)) begin
+          column_top  <= top;
+          column_live <= 1'b1;
+        end
+      end
+      if (state == STATE_ALIGN) begin
+        qexp_needed <= '0;
+      end else if (length_valid2 && !length_z2 && nonzero2 && top > qexp_needed) begin
+        qexp_needed <= top;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block rounding of Z
+  // ---------------------------------------------------------------------------
+  // Zb[k][j] = S16(R(Z[k][j], zx_k - xt_j)) with zx_k = largest top - 15, one
+  // value a cycle through the rounding unit.
+  logic signed [WIDTH_EXP-1:0]   block_next;
+  logic signed [WIDTH_EXP-1:0]   block_pending;
+  logic signed [6:0]             block_shift [4];
+  logic                          block_side;
+  logic [2:0]                    block_count;
+  logic                          rounding;
+  logic [1:0]                    rounding_index;
+  logic                          rounded_valid;
+  logic [1:0]                    rounded_index;
+  logic                          rounded_side;
+  logic [WIDTH_BLOCK-1:0]        rounded_block_re;
+  logic [WIDTH_BLOCK-1:0]        rounded_block_im;
+  logic [1:0]                    index_delay [2];
+  logic [1:0]                    side_delay;
+
+  assign block_next     = column_live ? column_top - WIDTH_EXP'(15) : '0;
+  assign rounding       = (block_count != '0);
+  assign rounding_index = 2'(3'd4 - block_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_pending <= '0;
+      block_side    <= 1'b0;
+      block_count   <= '0;
+      for (int j = 0; j < 4; j++) begin
+        block_shift[j] <= '0;
+      end
+    end else begin
+      if (column_done) begin
+        block_pending <= block_next;
+        block_side    <= column_side;
+        for (int j = 0; j < 4; j++) begin
+          block_shift[j] <= 7'(limit_round(block_next - line_exponent[j]));
+        end
+      end
+      if (column_done) begin
+        block_count <= 3'd4;
+      end else if (rounding) begin
+        block_count <= block_count - 3'd1;
+      end
+    end
+  end
+
+  seaway_solver_round #(
+    .WIDTH_IN  (WIDTH_ROW),
+    .WIDTH_OUT (WIDTH_BLOCK)
+  ) u_block_round (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (rounding),
+    .in_re     (z_hold_re[rounding_index]),
+    .in_im     (z_hold_im[rounding_index]),
+    .in_shift  (block_shift[rounding_index]),
+    .out_valid (rounded_valid),
+    .out_re    (rounded_block_re),
+    .out_im    (rounded_block_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      index_delay[0] <= '0;
+      index_delay[1] <= '0;
+      side_delay     <= '0;
+    end else begin
+      index_delay[0] <= rounding_index;
+      index_delay[1] <= index_delay[0];
+      side_delay     <= {side_delay[0], block_side};
+    end
+  end
+
+  assign rounded_index = index_delay[1];
+  assign rounded_side  = side_delay[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_ready <= '0;
+      for (int p = 0; p < 2; p++) begin
+        block_exponent[p] <= '0;
+        for (int j = 0; j < 4; j++) begin
+          block_re[p][j] <= '0;
+          block_im[p][j] <= '0;
+        end
+      end
+    end else begin
+      if (rounded_valid) begin
+        block_re[rounded_side][rounded_index] <= rounded_block_re;
+        block_im[rounded_side][rounded_index] <= rounded_block_im;
+        if (rounded_index == 2'd3) begin
+          block_ready[rounded_side]    <= 1'b1;
+          block_exponent[rounded_side] <= block_pending;
+        end
+      end
+      if (q_issue && step == 4'd9) begin
+        block_ready[q_column[0]] <= 1'b0;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1227,16 +1617,7 @@ module seaway_solver_core (
     end else if (state == STATE_IDLE && start) begin
       bank_zero <= '1;
       for (int e = 0; e < 10; e++) begin
-        bank_re[e]       <= (e == 0 || e == 4 || e == 7 || e == 9) ? WIDTH_BANK'(cfg_epsilon) : '0;
-        bank_exponent[e] <= '0;
-      end
-      for (int e = 0; e < 6; e++) begin
-        off_im[e] <= '0;
-      end
-    end else if (state == STATE_CLEAR) begin
-      bank_zero <= '1;
-      for (int e = 0; e < 10; e++) begin
-        bank_re[e]       <= '0;
+        bank_re[e]       <= is_diagonal(4'(e)) ? WIDTH_BANK'(cfg_epsilon) : '0;
         bank_exponent[e] <= '0;
       end
       for (int e = 0; e < 6; e++) begin
@@ -1245,12 +1626,12 @@ module seaway_solver_core (
     end else if (gram_valid) begin
       bank_re[mac_tag.write.dest_index] <= mac_re[WIDTH_BANK-1:0];
       if (!is_diagonal(mac_tag.write.dest_index)) begin
-        off_im[off_slot(int'(mac_tag.write.dest_index))] <= mac_im[WIDTH_BANK-1:0];
+        off_im[off_slot(mac_tag.write.dest_index)] <= mac_im[WIDTH_BANK-1:0];
       end
     end else if (float_valid && float_write.dest == DEST_BANK) begin
       bank_re[float_write.dest_index]       <= WIDTH_BANK'(float_re);
       if (!is_diagonal(float_write.dest_index)) begin
-        off_im[off_slot(int'(float_write.dest_index))] <= WIDTH_BANK'(float_im);
+        off_im[off_slot(float_write.dest_index)] <= WIDTH_BANK'(float_im);
       end
       bank_exponent[float_write.dest_index] <= float_exponent;
       bank_zero[float_write.dest_index]     <= float_zero;
@@ -1260,39 +1641,23 @@ module seaway_solver_core (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scaled_zero <= '1;
-      qexp_needed <= '0;
-      for (int i = 0; i < 4; i++) begin
-        scaled_re[i]       <= '0;
-        scaled_im[i]       <= '0;
-        scaled_exponent[i] <= '0;
+      for (int e = 0; e < 6; e++) begin
+        scaled_re[e]       <= '0;
+        scaled_im[e]       <= '0;
+        scaled_exponent[e] <= '0;
       end
-    end else begin
-      if (state == STATE_IDLE) begin
-        qexp_needed <= '0;
-      end
-      if (float_valid) begin
-        case (float_write.dest)
-          DEST_SCALED: begin
-            scaled_re[float_write.dest_index[1:0]]       <= float_re;
-            scaled_im[float_write.dest_index[1:0]]       <= float_im;
-            scaled_exponent[float_write.dest_index[1:0]] <= float_exponent;
-            scaled_zero[float_write.dest_index[1:0]]     <= float_zero;
-          end
-          DEST_RESIDUAL: begin
-            if (float_re > 0 && residual_needed > qexp_needed) begin
-              qexp_needed <= residual_needed;
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
+    end else if (float_valid && float_write.dest == DEST_SCALED) begin
+      scaled_re[float_write.dest_index[2:0]]       <= float_re;
+      scaled_im[float_write.dest_index[2:0]]       <= float_im;
+      scaled_exponent[float_write.dest_index[2:0]] <= float_exponent;
+      scaled_zero[float_write.dest_index[2:0]]     <= float_zero;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Q values
   // ---------------------------------------------------------------------------
-  assign q_value = {q_im, q_re};
+  // A singular G sends zeros.
+  assign q_value = singular ? '0 : {q_im, q_re};
 
 endmodule
