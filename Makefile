@@ -220,7 +220,7 @@ ci-cases:
 
 ci-rtl-checks:
 	$(ci_start)
-	$(MAKE) -j2 check-survivors check-proofs check-window
+	$(MAKE) -j2 check-survivors check-proofs check-window check-solver
 	$(ci_passed)
 
 ci-part-place:

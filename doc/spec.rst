@@ -349,9 +349,9 @@ idle slot. Its arithmetic is given in section 4.8.
 Because each subband updates once a symbol at the carrier rate, the solver must
 finish 18 solves a symbol, one every 42,700 / 18 = 2,370 cycles. The solver
 has one complex multiplier of up to 24 x 24 bits and a serial divider, and a
-solve is estimated at about 2,000 cycles (section 4.8). Its request queue
+solve takes at most about 2,020 cycles (section 4.8). Its request queue
 holds 18 entries, one a subband, and even a full queue is served within
-18 x 2,000 = 36,000 cycles, 0.84 of a symbol.
+18 x 2,020 = 36,360 cycles, 0.85 of a symbol.
 
 =============
 4. Arithmetic
@@ -633,20 +633,23 @@ rounding when ``EPSILON`` is below about 2^-23 of the largest diagonal.
 A = N(G, 0) rounds each entry of G to 24 bits, an error of up to 2^-24 of the
 largest diagonal. The factors are thus those of G plus a small perturbation,
 which leaves the strong directions solved to 24 bits. Directions of C weaker
-than that error are regularized by it rather than by E alone, and cancel
-somewhat less than the exact Q would cancel them. Their share of the coupling
-is small, since it is weak. On the model, the tones keep at most about twice
-the coupling that the exact regularized Q in lane format leaves (the model's
-nulling check, on coefficient sets of rank 1 and 2, on the lane C after each
-of three probes, and on four receive chains that see the array alike).
+than that error are regularized by it rather than by E alone. The 24 bits of
+T limit the precision of Z in a weak direction, where C^H T cancels by about
+the ratio of the strong to the weak singular value of C. The error reaches
+the tones only through their small weak component. The precoded tones keep
+about 1e-3 of the coupling in the nulling runs of the testbench, as the exact
+regularized Q in lane format does. A few tones keep up to 3.4 times the exact
+Q's share, which the testbench's limit of twice that share plus 2^-13 counts
+as misses. The model shows that a T of about 28 bits removes them.
 
-A solve is estimated at about 2,000 cycles with one complex multiplier, a
-count from the sequence that a solver test measures. Pass 1 takes about 330
-cycles with the reads of C. The factorization takes four reciprocals of about
-26 cycles, 6 products and 10 fused operations, the inverse of U 10 fused
-operations and T 6 products, at about 8 cycles a floating operation. Each run
-of pass 2 reads C again and takes 20 integer products a tone column, 640 in
-all.
+A solve takes 1,949 cycles with one complex multiplier and the partition's
+reads answered in 8 cycles, and up to 2,022 with each read up to 6 cycles
+later (the solver testbench, ``make check-solver``). Pass 1 takes 336
+cycles with the reads of C. The factorization, the inverse of U and T take
+265 cycles as a program of 55 operations on the multiplier and the divider,
+in which a dependent floating operation waits 15 cycles for its operand and
+the fourth reciprocal overlaps the inverse of U. Each run of pass 2 reads C
+again and takes 20 integer products a tone column, 654 cycles in all.
 
 ===========
 5. Top

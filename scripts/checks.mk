@@ -7,7 +7,7 @@
 # ============================================================================
 
 .PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases \
-        check-survivors check-proofs check-window
+        check-survivors check-proofs check-window check-solver
 
 CHECK_CASES   := tests/cases/checks
 CHECK_RUNS    ?= $(BUILD)/checks
@@ -89,3 +89,8 @@ check-proofs:
 # tone, the lowered limit and the scheduler without its empty end failing
 check-window:
 	tools/sim_window.sh $(CHECK_RUNS)/window
+
+# The solver alone against the model's Q and qexp, on its own cases and on
+# every version of the chain cases
+check-solver:
+	tools/sim_solver.sh $(CHECK_RUNS)/solver
