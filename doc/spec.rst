@@ -1320,25 +1320,27 @@ tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
 The following table sets the planned sizes beside the first synthesis and
-the placed and routed layouts of the RTL of commit e48bce4 (partition layout
-P23, top layout T19a). Placed instances are the standard cells of the routed
-layout, tree, hold and repair cells included, without the tap, fill and
-decoupling cells and without the memories and partitions (placed cells).
+the placed and routed layouts of the RTL of commit 4855121 (partition layout
+P24, the same DEF and netlist as P23, and top layout T20c). Placed instances
+are the standard cells of the routed layout, tree, hold and repair cells
+included, without the tap, fill and decoupling cells and without the
+memories and partitions (placed cells).
 
 ======================  =============  =======  ===============  ===================  ====================
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
-partition               50,000         50,000   64,805           64,845               72,748 (P23)
-top                     30,000         36,000   61,398           62,679               78,796 (T19a)
-block (six partitions)  about 330,000  336,000  450,228          451,749              515,284
+partition               50,000         50,000   64,805           64,845               72,748 (P24)
+top                     30,000         36,000   61,398           66,644               83,651 (T20c)
+block (six partitions)  about 330,000  336,000  450,228          455,714              520,139
 ======================  =============  =======  ===============  ===================  ====================
 
-The placed block is 56% over the requirement's estimate: the partition 45%
-and the top 163%. Of the top's 23,632 flops, the six link buffers and the
-six collector buffers take 12,288 and the observation queues 3,072, and the
-top's tree, hold and repair cells add 16,117 to its synthesized cells. With
-the 3,580 taps of each partition and the top's 8,163 the block places
-544,927 instances, and with fill and decoupling cells 1,405,693. ``LANES``
+The placed block is 58% over the requirement's estimate: the partition 45%
+and the top 179%. Of the top's 25,059 flops, the six link buffers and the
+six collector buffers take 12,288, the observation queues 3,072 and the
+solver 5,298, and the top's tree, hold and repair cells add 17,007 to its
+synthesized cells. With the 3,580 taps of each partition and the top's 8,163
+the block places 549,782 instances, and with fill and decoupling cells
+1,413,928. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.
