@@ -75,6 +75,7 @@ check-cases:
 	! $(PYTHON) scripts/scan_chains.py --level seaway_part --chains $(CHECK_CASES)/chain_muxed.txt \
 	  --netlist $(CHECK_CASES)/chain_unchained.v --output $(CHECK_RUNS)/cases/chains/unchained.txt
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
+	! MUTANT_PATCH=tests/cases/mutant23/survivor23.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors_clean clean
 
 # The monitors and the proof that answer the partition's surviving mutants,
 # each patch failing on its own check
