@@ -20,7 +20,9 @@ was then fixed, and the fixed plan was reviewed a second time in the same way.
 Findings of the first review are numbered DR-1 to DR-13 and those of the
 second review R2-1 to R2-6. Cases R3-1 to R3-3 were raised against the RLS
 pause from the requirements and the specification, without a run, and were
-then run on the RTL (section 4). A finding is high when the block would lose or
+then run on the RTL (section 4). Case S-1 was raised against the solver's
+arithmetic of the specification (section 4.8) after both levels were laid
+out, and was run on the model and the RTL (section 5). A finding is high when the block would lose or
 corrupt data or miss a target of the specification, and medium when a budget
 or margin was wrong but the fix stays local.
 
@@ -404,8 +406,41 @@ tones with no contention, largest latency        18, 89        37, 89
 ``peak``                                         113.50 M/s    113.50 M/s
 ===============================================  ============  ============
 
+=====================================
+5. Case against the solver arithmetic
+=====================================
+
+The case was run on the model and on the RTL with the testbench's nulling
+checks (the ``rls`` run) and the model's nulling check, as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 18 46
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covering run and result
+   * - S-1
+     - With C of rank 1 to 3 and G near a condition number of 10^7, the
+       Gauss-Jordan sweep on 24-bit mantissas leaves G^-1 wrong in the
+       strong directions of C, and the column energies behind qexp cancel to
+       rounding. The rank-1 set Cl[a][j] = ((a+1)(1000 + 100j), 0) kept 6.4%
+       of the coupling at qexp 10, the rank-2 set 82% at qexp 8, and three
+       probes from a fresh state left up to 117%.
+     - The solver factors G, inverts the unit triangle and forms each Q
+       value from C in two integer sums, with qexp from a first run over the
+       Q values (section 4.8, commits 019b668 and 1d67018).
+     - The model's nulling check passes (rank 1 1.1e-4, rank 2 1.7e-4 of
+       the coupling) and fails on the previous model in every case. In the
+       ``rls`` run, 6 of 108 probe-draw tones and 1 of 36 proportional-row
+       tones still exceed twice the exact regularized Q's share plus 2^-13
+       (before: 100 and 32), at up to 3.4 times that share, from the 24 bits
+       of T. The case stays open as a listed miss (``signoff/pending``).
+
 =======================
-5. Budgets found sound
+6. Budgets found sound
 =======================
 
 The reviewers recomputed the following and found them sound: the memory

@@ -33,8 +33,9 @@ T20c          10:13 to 10:15  six more cells (63 changed in all)
 F12c          10:15 to 10:16  flat timing of T20c: every mode and corner passes
 H05           10:16 to 10:20  layout checks, skew, equivalence, scan and reset checks; hand-off
                               views and routed-netlist simulations (10:47 to 10:54)
-S49           10:45 to        whole run of the partition with ``--record``
-S50           10:45 to        whole run of the top with ``--record``
+S49           10:45 to 12:07  whole run of the partition with ``--record``
+S50           10:45 to 12:24  whole run of the top with ``--record``, stopped during drc
+S51           12:25 to 13:29  the checks that S50 had not ended, drc at 12 jobs
 ============  ==============  ================================================================
 
 A picture target called with 4 threads at 10:25 rebuilt both levels at that
@@ -141,4 +142,30 @@ flat timing on the bad input              fails setup and hold, as it must
 5. Sign-off
 ==================
 
-S49 and S50 are recorded in section 6 when they end.
+S49, the partition's whole run, ends SIGNOFF OPEN: 24 checks pass, six are
+not applicable, and bench, coverage, mutants and gate-level simulation are
+open, all on ``signoff/pending``. Its bench fails only the ``rls`` run, with
+the figures of section 2, and the gate-level runs fail that run alone on
+both netlists, from every start, with the same ratios. The partition's
+setup slack is 0 ps at its lockup latches, its hold +3.0 ps at FF and its
+static IR drop 0.33% and 0.39%, as P23's in S43.
+
+S50, the top's whole run, had ended 22 checks when it was stopped during
+drc, which reads 1,027 windows and had read 46 of them in 75 minutes at four
+jobs beside S49. Of the 22, 18 pass (crossings among them, with the BIST
+busy bit now a register and its waiver gone) and four are open as in S49.
+The top's setup slack is 0 ps at a lockup latch and +6.5 ps at flip-flops
+(``u_hub.g_skid[1].data[70]``), its hold +9.4 ps at FF, its worst slew
+272.7 ps at ``rebuffer17470/A`` and its static IR drop 1.57% and 1.65%.
+S51 ran the checks that S50 left (drc, levels, clocks, sdc, constrained,
+exceptions and goals) at 12 jobs, ending at 13:29. Clocks, sdc, constrained,
+exceptions and drc (1,027 windows drawn of 5,135, the draw of every run) pass,
+and frozen, rebuilt and antenna are not applicable. Levels is open, because
+the partition's run S49 is open for the listed items. Goals ends in error,
+because its figures (bench rates and latency, die area) come from checks that
+S50 ran and S51 did not. S49's bench measured the same rates and latency
+(113.5 and 92.1 M tones/s, 89 cycles) and the top's outline check the die
+(504,561 um2), within their goals, but no sign-off run has judged the goals
+on this layout. The top has therefore no completed whole run on this RTL.
+
+Short excerpts of S49, S50, S51 and F12c are in ``excerpts/``.
