@@ -6,19 +6,20 @@ from arith import ZERO, cconj, cmul, cround, csat
 
 ROWS = 4
 COLUMNS = 32
-MANTISSA_LIMIT = 1 << 23
-WINDOW = 56
+MANTISSA_BITS = 36
+MANTISSA_LIMIT = 1 << (MANTISSA_BITS - 1)
+WINDOW = 2 * MANTISSA_BITS + 8
 
 
 # ----------------------------------------------------------------------------
-# Floating values: complex 24-bit mantissa, one exponent
+# Floating values: complex 36-bit mantissa, one exponent
 # ----------------------------------------------------------------------------
 
 def normalize(value, exponent):
     largest = max(abs(value[0]), abs(value[1]))
     if largest == 0:
         return (ZERO, 0)
-    shift = largest.bit_length() - 23
+    shift = largest.bit_length() - (MANTISSA_BITS - 1)
     mantissa = cround(value, shift)
     if max(abs(mantissa[0]), abs(mantissa[1])) >= MANTISSA_LIMIT:
         shift += 1
@@ -51,9 +52,9 @@ def float_multiply_add(addend, first, second, sign, real=False):
     product_exponent = first[1] + second[1]
     tops = []
     if not is_zero(addend):
-        tops.append(addend[1] + 24)
+        tops.append(addend[1] + MANTISSA_BITS)
     if product != ZERO:
-        tops.append(product_exponent + 48)
+        tops.append(product_exponent + 2 * MANTISSA_BITS)
     if not tops:
         return (ZERO, 0)
     low = max(tops) - WINDOW
@@ -68,24 +69,24 @@ def float_multiply_add(addend, first, second, sign, real=False):
 def reciprocal(pivot):
     mantissa = pivot[0][0]
     exponent = pivot[1]
-    remainder = 1 << 21
+    remainder = 1 << (MANTISSA_BITS - 3)
     quotient = 0
-    for bit in range(23, -1, -1):
+    for bit in range(MANTISSA_BITS - 1, -1, -1):
         remainder = 2 * remainder
         if remainder >= mantissa:
             remainder -= mantissa
             quotient += 1 << bit
     if quotient == MANTISSA_LIMIT:
-        return ((quotient >> 1, 0), -45 - exponent + 1)
-    return ((quotient, 0), -45 - exponent)
+        return ((quotient >> 1, 0), -(2 * MANTISSA_BITS - 3) - exponent + 1)
+    return ((quotient, 0), -(2 * MANTISSA_BITS - 3) - exponent)
 
 
 # ----------------------------------------------------------------------------
 # Gram matrix and its factors
 # ----------------------------------------------------------------------------
 
-ONE = ((1 << 22, 0), -22)
-BLOCK_BITS = 16
+ONE = ((1 << (MANTISSA_BITS - 2), 0), -(MANTISSA_BITS - 2))
+BLOCK_BITS = 20
 
 
 def element(matrix, row, column):
@@ -157,7 +158,7 @@ def align_group(entries):
 # ----------------------------------------------------------------------------
 
 def block_round(values, exponents):
-    """Exact integers at their exponents, rounded to 16-bit mantissas at one exponent."""
+    """Exact integers at their exponents, rounded to 20-bit mantissas at one exponent."""
     tops = [abs_bits(value) + exponent for value, exponent in zip(values, exponents)
             if value != ZERO]
     if not tops:
