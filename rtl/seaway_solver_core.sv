@@ -19,13 +19,18 @@ module seaway_solver_core (
   output logic [3:0]   qexp
 );
 
-  localparam int WIDTH_MANTISSA = 24;
+  localparam int WIDTH_MANTISSA = 36;
   localparam int WIDTH_EXP      = 12;
-  localparam int WIDTH_ACC      = 58;
+  localparam int WINDOW         = 2 * WIDTH_MANTISSA + 8;
+  localparam int WIDTH_ACC      = WINDOW + 2;
   localparam int WIDTH_BANK     = 38;
-  localparam int WIDTH_ROW      = 44;
-  localparam int WIDTH_B        = 16;
-  localparam int WIDTH_BLOCK    = 16;
+  localparam int WIDTH_ROW      = 58;
+  localparam int WIDTH_B        = 20;
+  localparam int WIDTH_BLOCK    = 20;
+  localparam int WIDTH_HALF     = WIDTH_MANTISSA / 2;
+
+  localparam logic signed [WIDTH_MANTISSA-1:0] MANTISSA_ONE = WIDTH_MANTISSA'(1) << (WIDTH_MANTISSA - 2);
+  localparam logic signed [WIDTH_EXP-1:0]      EXPONENT_ONE = -WIDTH_EXP'(WIDTH_MANTISSA - 2);
 
   // A tone column's Z values are held until their block exponent is known,
   // so the next column's first Z value must not arrive before the block
@@ -116,8 +121,9 @@ module seaway_solver_core (
                               write: '{dest: DEST_INTEGER, default: '0},
                               preload: '{addend: ADDEND_NONE, default: '0}, default: '0};
 
-  // Floating operations have a 24-bit b operand and take two beats of the
-  // 24x16 multiplier, its upper twelve bits first. Beat 0 is a whole product.
+  // Floating operations have a 36-bit b operand and take two beats of the
+  // 36x20 multiplier, its upper eighteen bits first. Beat 0 is a whole
+  // product.
   localparam logic [1:0] BEAT_FIRST  = 2'd1;
   localparam logic [1:0] BEAT_SECOND = 2'd2;
 
@@ -613,11 +619,15 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Pivot reciprocal
   // ---------------------------------------------------------------------------
-  // The reciprocal floor(2^45 / dI) of a normalized pivot lies in
-  // (2^22, 2^23]. The value 2^23 is kept as 2^22 with the exponent one higher.
+  // The reciprocal floor(2^69 / dI) of a normalized pivot lies in
+  // (2^34, 2^35]. The value 2^35 is kept as 2^34 with the exponent one higher.
+  localparam int                          WIDTH_NUMERATOR = 2 * WIDTH_MANTISSA;
+  localparam logic [WIDTH_NUMERATOR-1:0]  NUMERATOR       = WIDTH_NUMERATOR'(1) << (WIDTH_NUMERATOR - 3);
+  localparam logic signed [WIDTH_EXP-1:0] RECIPROCAL_BASE = WIDTH_EXP'(WIDTH_NUMERATOR - 3);
+
   logic                             divide_start;
   logic                             divide_done;
-  logic [23:0]                      divide_quotient;
+  logic [WIDTH_MANTISSA-1:0]        divide_quotient;
   logic                             divide_busy;
   logic [1:0]                       divide_row;
   logic signed [WIDTH_EXP-1:0]      divide_exponent;
@@ -628,16 +638,16 @@ module seaway_solver_core (
                         [WIDTH_MANTISSA-1:0];
   assign pivot_ready  = (state == STATE_PROGRAM) && (program_slot.kind == KIND_DIVIDE) &&
                         (in_flight <= 6'(program_slot.limit)) && !divide_busy;
-  assign divide_start = pivot_ready && (pivot > 24'sd0);
+  assign divide_start = pivot_ready && (pivot > '0);
 
   seaway_solver_divider #(
-    .WIDTH_DEN (24),
-    .WIDTH_QUO (24)
+    .WIDTH_DEN (WIDTH_MANTISSA),
+    .WIDTH_QUO (WIDTH_MANTISSA)
   ) u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (divide_start),
-    .numerator   (48'h2000_0000_0000),
+    .numerator   (NUMERATOR),
     .denominator (pivot),
     .done        (divide_done),
     .quotient    (divide_quotient)
@@ -660,12 +670,12 @@ module seaway_solver_core (
                                                      int'(program_slot.pivot))];
       end else if (divide_done) begin
         divide_busy <= 1'b0;
-        if (divide_quotient[23]) begin
-          reciprocal[divide_row]          <= 24'sd4194304;
-          reciprocal_exponent[divide_row] <= -WIDTH_EXP'(44) - divide_exponent;
+        if (divide_quotient[WIDTH_MANTISSA-1]) begin
+          reciprocal[divide_row]          <= MANTISSA_ONE;
+          reciprocal_exponent[divide_row] <= -RECIPROCAL_BASE + WIDTH_EXP'(1) - divide_exponent;
         end else begin
           reciprocal[divide_row]          <= divide_quotient;
-          reciprocal_exponent[divide_row] <= -WIDTH_EXP'(45) - divide_exponent;
+          reciprocal_exponent[divide_row] <= -RECIPROCAL_BASE - divide_exponent;
         end
       end
     end
@@ -690,7 +700,7 @@ module seaway_solver_core (
       end
     end
     for (int i = 0; i < 4; i++) begin
-      line_largest[4+i] = -WIDTH_EXP'(22);
+      line_largest[4+i] = EXPONENT_ONE;
       for (int j = i + 1; j < 4; j++) begin
         if (!bank_zero[upper_index(i, j)] &&
             bank_exponent[upper_index(i, j)] > line_largest[4+i]) begin
@@ -787,7 +797,7 @@ module seaway_solver_core (
             // A pivot of zero or below gives the special result.
             KIND_DIVIDE: begin
               if (pivot_ready) begin
-                if (pivot > 24'sd0) begin
+                if (pivot > '0) begin
                   pc <= pc + 6'd1;
                 end else begin
                   singular <= 1'b1;
@@ -891,9 +901,6 @@ module seaway_solver_core (
     logic signed [WIDTH_EXP-1:0] exponent;
     logic                        zero;
   } scale_t;
-
-  localparam logic signed [WIDTH_MANTISSA-1:0] MANTISSA_ONE = 24'sd4194304;
-  localparam logic signed [WIDTH_EXP-1:0]      EXPONENT_ONE = -WIDTH_EXP'(22);
 
   logic signed [WIDTH_MANTISSA-1:0] column_re [4];
   logic signed [WIDTH_MANTISSA-1:0] column_im [4];
@@ -1105,7 +1112,7 @@ module seaway_solver_core (
     logic [1:0]                       beat;
     logic                             align;
     logic                             real_only;
-    logic [4:0]                       round;
+    logic [5:0]                       round;
     logic signed [WIDTH_EXP:0]        product_exponent;
     logic                             product_zero;
     logic signed [WIDTH_EXP-1:0]      addend_exponent;
@@ -1144,10 +1151,10 @@ module seaway_solver_core (
       fetched.preload          <= op.preload;
       if (!pass_product || line_shift < 0) begin
         fetched.round <= '0;
-      end else if (line_shift > WIDTH_EXP'(24)) begin
-        fetched.round <= 5'd24;
+      end else if (line_shift > WIDTH_EXP'(WIDTH_MANTISSA)) begin
+        fetched.round <= 6'(WIDTH_MANTISSA);
       end else begin
-        fetched.round <= 5'(line_shift);
+        fetched.round <= 6'(line_shift);
       end
     end
   end
@@ -1155,30 +1162,36 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Alignment and operand rounding
   // ---------------------------------------------------------------------------
-  // c + sign a b is summed in a 58-bit window whose top is the higher of
-  // c.x + 24 and a.x + b.x + 48. Tone column products round the a operand to
-  // its line exponent first, so a conjugated entry is conjugated after its
+  // c + sign a b is summed in a window of WINDOW bits whose top is the higher
+  // of c.x + WIDTH_MANTISSA and a.x + b.x + 2 WIDTH_MANTISSA. The operand
+  // below the top is placed ADDEND_LOW bits up in the multiplier and shifted
+  // right by align_shift. Tone column products round the a operand to its
+  // line exponent first, so a conjugated entry is conjugated after its
   // rounding.
+  localparam int ADDEND_LOW  = WINDOW - WIDTH_MANTISSA;
+  localparam int PRODUCT_LOW = WINDOW - 2 * WIDTH_MANTISSA;
+
   logic signed [WIDTH_EXP+1:0]      difference;
   logic                             addend_on_top;
   logic signed [WIDTH_EXP+1:0]      shift_wide;
   logic [1:0]                       align_mode;
-  logic signed [6:0]                align_shift;
+  logic [6:0]                       align_shift;
   logic signed [WIDTH_EXP-1:0]      window_exponent;
-  logic signed [WIDTH_MANTISSA:0]   half;
+  logic signed [WIDTH_MANTISSA:0]   halved_re;
+  logic signed [WIDTH_MANTISSA:0]   halved_im;
   logic signed [WIDTH_MANTISSA-1:0] rounded_re;
   logic signed [WIDTH_MANTISSA-1:0] rounded_im;
   logic signed [WIDTH_B-1:0]        b_part_re;
   logic signed [WIDTH_B-1:0]        b_part_im;
   tag_t                             tag;
 
-  function automatic logic signed [6:0] limit_shift(
+  function automatic logic [6:0] limit_shift(
     input logic signed [WIDTH_EXP+1:0] shift
   );
-    if (shift < -(WIDTH_EXP+2)'(63)) begin
-      return -7'sd63;
-    end else if (shift > (WIDTH_EXP+2)'(32)) begin
-      return 7'sd32;
+    if (shift < '0) begin
+      return '0;
+    end else if (shift > (WIDTH_EXP+2)'(127)) begin
+      return 7'd127;
     end
     return 7'(shift);
   endfunction
@@ -1187,14 +1200,15 @@ module seaway_solver_core (
     difference    = (WIDTH_EXP+2)'(fetched.product_exponent) -
                     (WIDTH_EXP+2)'(fetched.addend_exponent);
     addend_on_top = fetched.product_zero ||
-                    (!fetched.addend_zero && difference <= -(WIDTH_EXP+2)'(24));
+                    (!fetched.addend_zero &&
+                     difference <= -(WIDTH_EXP+2)'(WIDTH_MANTISSA));
     if (addend_on_top) begin
-      shift_wide      = difference + (WIDTH_EXP+2)'(32);
-      window_exponent = fetched.addend_exponent - WIDTH_EXP'(32);
+      shift_wide      = -difference;
+      window_exponent = fetched.addend_exponent - WIDTH_EXP'(ADDEND_LOW);
       align_mode      = 2'd2;
     end else begin
-      shift_wide      = (WIDTH_EXP+2)'(8) - difference;
-      window_exponent = WIDTH_EXP'(fetched.product_exponent) - WIDTH_EXP'(8);
+      shift_wide      = difference + (WIDTH_EXP+2)'(WIDTH_MANTISSA);
+      window_exponent = WIDTH_EXP'(fetched.product_exponent) - WIDTH_EXP'(PRODUCT_LOW);
       align_mode      = 2'd1;
     end
     align_shift = limit_shift(shift_wide);
@@ -1204,21 +1218,20 @@ module seaway_solver_core (
       window_exponent = fetched.pass_exponent;
     end
 
-    half = '0;
-    if (fetched.round != 5'd0) begin
-      half[fetched.round-5'd1] = 1'b1;
-    end
-    rounded_re = WIDTH_MANTISSA'(((WIDTH_MANTISSA+1)'(fetched.a_re) + half) >>> fetched.round);
-    rounded_im = WIDTH_MANTISSA'(((WIDTH_MANTISSA+1)'(fetched.a_im) + half) >>> fetched.round);
+    // R(a, s) = (floor(2a / 2^s) + 1) >> 1, which also holds for s = 0
+    halved_re  = ((WIDTH_MANTISSA+1)'(fetched.a_re) <<< 1) >>> fetched.round;
+    halved_im  = ((WIDTH_MANTISSA+1)'(fetched.a_im) <<< 1) >>> fetched.round;
+    rounded_re = WIDTH_MANTISSA'((halved_re + (WIDTH_MANTISSA+1)'(1)) >>> 1);
+    rounded_im = WIDTH_MANTISSA'((halved_im + (WIDTH_MANTISSA+1)'(1)) >>> 1);
 
     case (fetched.beat)
       BEAT_FIRST: begin
-        b_part_re = WIDTH_B'(fetched.b_re >>> 12);
-        b_part_im = WIDTH_B'(fetched.b_im >>> 12);
+        b_part_re = WIDTH_B'(fetched.b_re >>> WIDTH_HALF);
+        b_part_im = WIDTH_B'(fetched.b_im >>> WIDTH_HALF);
       end
       BEAT_SECOND: begin
-        b_part_re = WIDTH_B'({1'b0, fetched.b_re[11:0]});
-        b_part_im = WIDTH_B'({1'b0, fetched.b_im[11:0]});
+        b_part_re = WIDTH_B'({1'b0, fetched.b_re[WIDTH_HALF-1:0]});
+        b_part_im = WIDTH_B'({1'b0, fetched.b_im[WIDTH_HALF-1:0]});
       end
       default: begin
         b_part_re = fetched.b_re[WIDTH_B-1:0];
@@ -1246,8 +1259,11 @@ module seaway_solver_core (
   seaway_solver_mac #(
     .WIDTH_A           (WIDTH_MANTISSA),
     .WIDTH_B           (WIDTH_B),
+    .WIDTH_PRODUCT     (2 * WIDTH_MANTISSA + 1),
+    .MERGE_SHIFT       (WIDTH_HALF),
     .WIDTH_PRELOAD     (WIDTH_BANK),
     .WIDTH_ACC         (WIDTH_ACC),
+    .WINDOW            (WINDOW),
     .WIDTH_TAG         ($bits(tag_t)),
     .WIDTH_PRELOAD_TAG ($bits(preload_t))
   ) u_mac (
@@ -1353,6 +1369,7 @@ module seaway_solver_core (
 
   seaway_solver_normalize #(
     .WIDTH_IN  (WIDTH_ACC),
+    .WIDTH_OUT (WIDTH_MANTISSA),
     .WIDTH_EXP (WIDTH_EXP),
     .WIDTH_TAG ($bits(write_t))
   ) u_normalize (
@@ -1500,7 +1517,7 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Block rounding of Z
   // ---------------------------------------------------------------------------
-  // Zb[k][j] = S16(R(Z[k][j], zx_k - xt_j)) with zx_k = largest top - 15, one
+  // Zb[k][j] = S20(R(Z[k][j], zx_k - xt_j)) with zx_k = largest top - 19, one
   // value a cycle through the rounding unit.
   logic signed [WIDTH_EXP-1:0]   block_next;
   logic signed [WIDTH_EXP-1:0]   block_pending;
@@ -1517,7 +1534,7 @@ module seaway_solver_core (
   logic [1:0]                    index_delay [2];
   logic [1:0]                    side_delay;
 
-  assign block_next     = column_live ? column_top - WIDTH_EXP'(15) : '0;
+  assign block_next     = column_live ? column_top - WIDTH_EXP'(WIDTH_BLOCK - 1) : '0;
   assign rounding       = (block_count != '0);
   assign rounding_index = 2'(3'd4 - block_count);
 

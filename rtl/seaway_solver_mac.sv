@@ -2,12 +2,13 @@
 // seaway_solver_mac.sv  Pipelined complex multiply, align and accumulate
 // ----------------------------------------------------------------------------
 module seaway_solver_mac #(
-  parameter int WIDTH_A           = 24,
-  parameter int WIDTH_B           = 16,
-  parameter int WIDTH_PRODUCT     = 49,
-  parameter int MERGE_SHIFT       = 12,
+  parameter int WIDTH_A           = 36,
+  parameter int WIDTH_B           = 20,
+  parameter int WIDTH_PRODUCT     = 73,
+  parameter int MERGE_SHIFT       = 18,
   parameter int WIDTH_PRELOAD     = 38,
-  parameter int WIDTH_ACC         = 58,
+  parameter int WIDTH_ACC         = 82,
+  parameter int WINDOW            = 80,
   parameter int WIDTH_TAG         = 8,
   parameter int WIDTH_PRELOAD_TAG = 8
 ) (
@@ -25,7 +26,7 @@ module seaway_solver_mac #(
   input  logic                            in_start,
   input  logic [1:0]                      in_beat,
   input  logic [1:0]                      in_align,
-  input  logic signed [6:0]               in_shift,
+  input  logic [6:0]                      in_shift,
   input  logic [WIDTH_TAG-1:0]            in_tag,
   input  logic [WIDTH_PRELOAD_TAG-1:0]    in_preload_tag,
 
@@ -54,17 +55,20 @@ module seaway_solver_mac #(
   localparam logic [1:0] BEAT_SECOND = 2'd2;
 
   // ALIGN_NONE adds product and preload unshifted. ALIGN_PRODUCT shifts the
-  // product left by 8 and the preload by the variable amount. ALIGN_PRELOAD
-  // shifts the preload left by 32 and the product by the variable amount.
+  // product left by PRODUCT_LEFT and the preload by the variable amount.
+  // ALIGN_PRELOAD shifts the preload left by PRELOAD_LEFT and the product by
+  // the variable amount.
   localparam logic [1:0] ALIGN_NONE    = 2'd0;
   localparam logic [1:0] ALIGN_PRODUCT = 2'd1;
   localparam logic [1:0] ALIGN_PRELOAD = 2'd2;
+  localparam int         PRODUCT_LEFT  = WINDOW - 2 * WIDTH_A;
+  localparam int         PRELOAD_LEFT  = WINDOW - WIDTH_A;
 
   typedef struct packed {
     logic                         start;
     logic [1:0]                   beat;
     logic [1:0]                   align;
-    logic signed [6:0]            shift;
+    logic [6:0]                   shift;
     logic [WIDTH_PRELOAD_TAG-1:0] preload_tag;
     logic [WIDTH_TAG-1:0]         tag;
   } control_t;
@@ -72,7 +76,7 @@ module seaway_solver_mac #(
   typedef struct packed {
     logic                 start;
     logic [1:0]           align;
-    logic signed [6:0]    shift;
+    logic [6:0]           shift;
     logic [WIDTH_TAG-1:0] tag;
   } align_t;
 
@@ -270,21 +274,28 @@ module seaway_solver_mac #(
   // ---------------------------------------------------------------------------
   // Stage 4: alignment
   // ---------------------------------------------------------------------------
-  // A positive shift moves the lower operand left, a negative one right with
-  // floor, as the fused multiply-add of the floating sweep needs.
-  logic                        valid4;
-  logic signed [WIDTH_ACC-1:0] upper4 [2];
-  logic signed [WIDTH_ACC-1:0] lower4 [2];
-  accumulate_t                 control4;
-  logic signed [WIDTH_ACC-1:0] product_wide [2];
-  logic signed [WIDTH_ACC-1:0] preload_wide [2];
-  logic signed [WIDTH_ACC-1:0] lower [2];
+  // The lower operand is placed PRELOAD_LEFT bits up and shifted right by
+  // in_shift with floor, so one right shifter serves both directions of the
+  // fused multiply-add's alignment.
+  localparam int WIDTH_PLACED = WIDTH_ACC + PRELOAD_LEFT;
+
+  logic                           valid4;
+  logic signed [WIDTH_ACC-1:0]    upper4 [2];
+  logic signed [WIDTH_ACC-1:0]    lower4 [2];
+  accumulate_t                    control4;
+  logic signed [WIDTH_ACC-1:0]    product_wide [2];
+  logic signed [WIDTH_ACC-1:0]    preload_wide [2];
+  logic signed [WIDTH_PLACED-1:0] placed [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       product_wide[c] = WIDTH_ACC'(sum3[c]);
       preload_wide[c] = WIDTH_ACC'(preload3[c]);
-      lower[c]        = (control3.align == ALIGN_PRELOAD) ? product_wide[c] : preload_wide[c];
+      if (control3.align == ALIGN_PRELOAD) begin
+        placed[c] = {product_wide[c], {PRELOAD_LEFT{1'b0}}};
+      end else begin
+        placed[c] = {preload_wide[c], {PRELOAD_LEFT{1'b0}}};
+      end
     end
   end
 
@@ -301,16 +312,14 @@ module seaway_solver_mac #(
       control4 <= '{start: control3.start, tag: control3.tag};
       for (int c = 0; c < 2; c++) begin
         case (control3.align)
-          ALIGN_PRODUCT: upper4[c] <= product_wide[c] <<< 8;
-          ALIGN_PRELOAD: upper4[c] <= preload_wide[c] <<< 32;
+          ALIGN_PRODUCT: upper4[c] <= product_wide[c] <<< PRODUCT_LEFT;
+          ALIGN_PRELOAD: upper4[c] <= preload_wide[c] <<< PRELOAD_LEFT;
           default:       upper4[c] <= product_wide[c];
         endcase
         if (control3.align == ALIGN_NONE) begin
           lower4[c] <= preload_wide[c];
-        end else if (control3.shift < 7'sd0) begin
-          lower4[c] <= lower[c] >>> (-control3.shift);
         end else begin
-          lower4[c] <= lower[c] <<< control3.shift;
+          lower4[c] <= WIDTH_ACC'(placed[c] >>> control3.shift);
         end
       end
     end
