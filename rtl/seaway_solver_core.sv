@@ -1292,7 +1292,7 @@ module seaway_solver_core (
     .out_tag          (mac_tag)
   );
 
-  // The addend is read two stages into the multiply, so a Gram entry written
+  // The addend is read three stages into the multiply, so a Gram entry written
   // ten operations earlier is already back in the bank.
   logic signed [WIDTH_BANK-1:0] addend_re;
   logic signed [WIDTH_BANK-1:0] addend_im;

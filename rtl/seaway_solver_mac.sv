@@ -226,72 +226,97 @@ module seaway_solver_mac #(
     end
   end
 
-  assign preload_tag = control2.preload_tag;
-
   // ---------------------------------------------------------------------------
-  // Stage 3: complex combine and preload
+  // Stage 3: complex combine
   // ---------------------------------------------------------------------------
-  logic                            valid3;
-  logic signed [WIDTH_SUM-1:0]     term [4];
-  logic signed [WIDTH_PRODUCT-1:0] combined [2];
-  logic signed [WIDTH_PRODUCT-1:0] sum3 [2];
-  logic signed [WIDTH_PRELOAD-1:0] preload3 [2];
-  align_t                          control3;
+  logic                        valid3;
+  logic signed [WIDTH_SUM-1:0] term [4];
+  logic signed [WIDTH_SUM-1:0] combined [2];
+  logic signed [WIDTH_SUM-1:0] combined3 [2];
+  control_t                    control3;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       term[p] = WIDTH_SUM'(product2[p]) ^ {WIDTH_SUM{negate2[p]}};
     end
-    combined[0] = WIDTH_PRODUCT'(term[0]) + WIDTH_PRODUCT'(term[1]) +
-                  WIDTH_PRODUCT'(negate2[0]) + WIDTH_PRODUCT'(negate2[1]);
-    combined[1] = WIDTH_PRODUCT'(term[2]) + WIDTH_PRODUCT'(term[3]) +
-                  WIDTH_PRODUCT'(negate2[2]) + WIDTH_PRODUCT'(negate2[3]);
-    if (control2.beat == BEAT_SECOND) begin
-      combined[0] = combined[0] + (sum3[0] <<< MERGE_SHIFT);
-      combined[1] = combined[1] + (sum3[1] <<< MERGE_SHIFT);
+    combined[0] = term[0] + term[1] + WIDTH_SUM'(negate2[0]) + WIDTH_SUM'(negate2[1]);
+    combined[1] = term[2] + term[3] + WIDTH_SUM'(negate2[2]) + WIDTH_SUM'(negate2[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid3       <= 1'b0;
+      combined3[0] <= '0;
+      combined3[1] <= '0;
+      control3     <= '0;
+    end else begin
+      valid3       <= valid2;
+      combined3[0] <= combined[0];
+      combined3[1] <= combined[1];
+      control3     <= control2;
+    end
+  end
+
+  assign preload_tag = control3.preload_tag;
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: beat merge and preload
+  // ---------------------------------------------------------------------------
+  logic                            valid4;
+  logic signed [WIDTH_PRODUCT-1:0] merged [2];
+  logic signed [WIDTH_PRODUCT-1:0] sum4 [2];
+  logic signed [WIDTH_PRELOAD-1:0] preload4 [2];
+  align_t                          control4;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      merged[c] = WIDTH_PRODUCT'(combined3[c]);
+      if (control3.beat == BEAT_SECOND) begin
+        merged[c] = merged[c] + (sum4[c] <<< MERGE_SHIFT);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid3      <= 1'b0;
-      sum3[0]     <= '0;
-      sum3[1]     <= '0;
-      preload3[0] <= '0;
-      preload3[1] <= '0;
-      control3    <= '0;
+      valid4      <= 1'b0;
+      sum4[0]     <= '0;
+      sum4[1]     <= '0;
+      preload4[0] <= '0;
+      preload4[1] <= '0;
+      control4    <= '0;
     end else begin
-      valid3      <= valid2 && (control2.beat != BEAT_FIRST);
-      sum3[0]     <= combined[0];
-      sum3[1]     <= combined[1];
-      preload3[0] <= preload_re;
-      preload3[1] <= preload_im;
-      control3    <= '{start: control2.start, align: control2.align, shift: control2.shift,
-                       tag: control2.tag};
+      valid4      <= valid3 && (control3.beat != BEAT_FIRST);
+      sum4[0]     <= merged[0];
+      sum4[1]     <= merged[1];
+      preload4[0] <= preload_re;
+      preload4[1] <= preload_im;
+      control4    <= '{start: control3.start, align: control3.align, shift: control3.shift,
+                       tag: control3.tag};
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: alignment
+  // Stage 5: alignment
   // ---------------------------------------------------------------------------
   // The lower operand is placed PRELOAD_LEFT bits up and shifted right by
   // in_shift with floor, so one right shifter serves both directions of the
   // fused multiply-add's alignment.
   localparam int WIDTH_PLACED = WIDTH_ACC + PRELOAD_LEFT;
 
-  logic                           valid4;
-  logic signed [WIDTH_ACC-1:0]    upper4 [2];
-  logic signed [WIDTH_ACC-1:0]    lower4 [2];
-  accumulate_t                    control4;
+  logic                           valid5;
+  logic signed [WIDTH_ACC-1:0]    upper5 [2];
+  logic signed [WIDTH_ACC-1:0]    lower5 [2];
+  accumulate_t                    control5;
   logic signed [WIDTH_ACC-1:0]    product_wide [2];
   logic signed [WIDTH_ACC-1:0]    preload_wide [2];
   logic signed [WIDTH_PLACED-1:0] placed [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      product_wide[c] = WIDTH_ACC'(sum3[c]);
-      preload_wide[c] = WIDTH_ACC'(preload3[c]);
-      if (control3.align == ALIGN_PRELOAD) begin
+      product_wide[c] = WIDTH_ACC'(sum4[c]);
+      preload_wide[c] = WIDTH_ACC'(preload4[c]);
+      if (control4.align == ALIGN_PRELOAD) begin
         placed[c] = {product_wide[c], {PRELOAD_LEFT{1'b0}}};
       end else begin
         placed[c] = {preload_wide[c], {PRELOAD_LEFT{1'b0}}};
@@ -301,32 +326,32 @@ module seaway_solver_mac #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid4    <= 1'b0;
-      upper4[0] <= '0;
-      upper4[1] <= '0;
-      lower4[0] <= '0;
-      lower4[1] <= '0;
-      control4  <= '0;
+      valid5    <= 1'b0;
+      upper5[0] <= '0;
+      upper5[1] <= '0;
+      lower5[0] <= '0;
+      lower5[1] <= '0;
+      control5  <= '0;
     end else begin
-      valid4   <= valid3;
-      control4 <= '{start: control3.start, tag: control3.tag};
+      valid5   <= valid4;
+      control5 <= '{start: control4.start, tag: control4.tag};
       for (int c = 0; c < 2; c++) begin
-        case (control3.align)
-          ALIGN_PRODUCT: upper4[c] <= product_wide[c] <<< PRODUCT_LEFT;
-          ALIGN_PRELOAD: upper4[c] <= preload_wide[c] <<< PRELOAD_LEFT;
-          default:       upper4[c] <= product_wide[c];
+        case (control4.align)
+          ALIGN_PRODUCT: upper5[c] <= product_wide[c] <<< PRODUCT_LEFT;
+          ALIGN_PRELOAD: upper5[c] <= preload_wide[c] <<< PRELOAD_LEFT;
+          default:       upper5[c] <= product_wide[c];
         endcase
-        if (control3.align == ALIGN_NONE) begin
-          lower4[c] <= preload_wide[c];
+        if (control4.align == ALIGN_NONE) begin
+          lower5[c] <= preload_wide[c];
         end else begin
-          lower4[c] <= WIDTH_ACC'(placed[c] >>> control3.shift);
+          lower5[c] <= WIDTH_ACC'(placed[c] >>> control4.shift);
         end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: accumulate
+  // Stage 6: accumulate
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,11 +360,11 @@ module seaway_solver_mac #(
       out_im    <= '0;
       out_tag   <= '0;
     end else begin
-      out_valid <= valid4;
-      out_tag   <= control4.tag;
-      if (valid4) begin
-        out_re <= (control4.start ? lower4[0] : out_re) + upper4[0];
-        out_im <= (control4.start ? lower4[1] : out_im) + upper4[1];
+      out_valid <= valid5;
+      out_tag   <= control5.tag;
+      if (valid5) begin
+        out_re <= (control5.start ? lower5[0] : out_re) + upper5[0];
+        out_im <= (control5.start ? lower5[1] : out_im) + upper5[1];
       end
     end
   end
