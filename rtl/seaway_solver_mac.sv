@@ -40,7 +40,7 @@ module seaway_solver_mac #(
   output logic [WIDTH_TAG-1:0]            out_tag
 );
 
-  localparam int CHUNK      = 6;
+  localparam int CHUNK      = 5;
   localparam int CHUNKS     = (WIDTH_B + CHUNK - 1) / CHUNK;
   localparam int TOP_BITS   = WIDTH_B - CHUNK * (CHUNKS - 1);
   localparam int WIDTH_LOW  = WIDTH_A + CHUNK;
@@ -88,9 +88,11 @@ module seaway_solver_mac #(
   // ---------------------------------------------------------------------------
   // Stage 0: operand registers
   // ---------------------------------------------------------------------------
+  // Each of the four products has its own copy of its b operand, because
+  // every digit of b selects a whole row of partial products.
   logic                      valid0;
   logic signed [WIDTH_A-1:0] a0 [2];
-  logic signed [WIDTH_B-1:0] b0 [2];
+  logic signed [WIDTH_B-1:0] b0 [4];
   logic [3:0]                negate0;
   control_t                  control0;
 
@@ -101,6 +103,8 @@ module seaway_solver_mac #(
       a0[1]    <= '0;
       b0[0]    <= '0;
       b0[1]    <= '0;
+      b0[2]    <= '0;
+      b0[3]    <= '0;
       negate0  <= '0;
       control0 <= '0;
     end else begin
@@ -109,6 +113,8 @@ module seaway_solver_mac #(
       a0[1]                  <= in_a_im;
       b0[0]                  <= in_b_re;
       b0[1]                  <= in_b_im;
+      b0[2]                  <= in_b_re;
+      b0[3]                  <= in_b_im;
       negate0[0]             <= in_neg;
       negate0[1]             <= in_neg ^ (in_conj_a ~^ in_conj_b);
       negate0[2]             <= in_neg ^ in_conj_a;
@@ -126,7 +132,7 @@ module seaway_solver_mac #(
   // Stage 1: partial products
   // ---------------------------------------------------------------------------
   // Products 0..3 are a_re*b_re, a_im*b_im, a_im*b_re and a_re*b_im. The b
-  // operand is cut into unsigned 6-bit digits and a signed top digit, so a
+  // operand is cut into unsigned 5-bit digits and a signed top digit, so a
   // stage holds one short product.
   logic                         valid1;
   logic signed [WIDTH_LOW-1:0]  low1 [4][CHUNKS-1];
@@ -134,7 +140,6 @@ module seaway_solver_mac #(
   logic [3:0]                   negate1;
   control_t                     control1;
   logic signed [WIDTH_A-1:0]    a_of [4];
-  logic signed [WIDTH_B-1:0]    b_of [4];
 
   function automatic logic signed [WIDTH_LOW-1:0] low_product(
     input logic signed [WIDTH_A-1:0] a,
@@ -157,13 +162,9 @@ module seaway_solver_mac #(
 
   always_comb begin
     a_of[0] = a0[0];
-    b_of[0] = b0[0];
     a_of[1] = a0[1];
-    b_of[1] = b0[1];
     a_of[2] = a0[1];
-    b_of[2] = b0[0];
     a_of[3] = a0[0];
-    b_of[3] = b0[1];
   end
 
   always_ff @(posedge clk) begin
@@ -182,9 +183,9 @@ module seaway_solver_mac #(
       negate1  <= negate0;
       control1 <= control0;
       for (int p = 0; p < 4; p++) begin
-        high1[p] <= high_product(a_of[p], b_of[p]);
+        high1[p] <= high_product(a_of[p], b0[p]);
         for (int c = 0; c < CHUNKS - 1; c++) begin
-          low1[p][c] <= low_product(a_of[p], b_of[p], c);
+          low1[p][c] <= low_product(a_of[p], b0[p], c);
         end
       end
     end
