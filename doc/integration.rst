@@ -500,7 +500,7 @@ sends long bursts must allow for the delays derived in section 2.4 of the
 specification, which include a tone that reaches its partition just as a
 burst ends.
 
-A solve takes at most about 2,020 cycles, and the budget is one solve every
+A solve takes at most about 2,090 cycles, and the budget is one solve every
 2,370 cycles, 18 a symbol. The radio's probe schedule must
 therefore send at most one probe a subband a symbol, each followed by its
 observation within the programmed age window. An observation that arrives

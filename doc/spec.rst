@@ -348,10 +348,10 @@ idle slot. Its arithmetic is given in section 4.8.
 
 Because each subband updates once a symbol at the carrier rate, the solver must
 finish 18 solves a symbol, one every 42,700 / 18 = 2,370 cycles. The solver
-has one complex multiplier of up to 24 x 24 bits and a serial divider, and a
-solve takes at most about 2,020 cycles (section 4.8). Its request queue
-holds 18 entries, one a subband, and even a full queue is served within
-18 x 2,020 = 36,360 cycles, 0.85 of a symbol.
+has one complex multiplier of 36 x 20 bits, which forms a 36 x 36 product in
+two beats, and a serial divider, and a solve takes at most about 2,090 cycles
+(section 4.8). Its request queue holds 18 entries, one a subband, and even a
+full queue is served within 18 x 2,090 = 37,620 cycles, 0.88 of a symbol.
 
 =============
 4. Arithmetic
@@ -538,8 +538,8 @@ of Cl' and rm = 32767 from q = 32768 are not counted.
 The solver computes Q from the lane coefficients Cl (4x32) of the idle slot.
 After the first few updates C has rank 1 to 3, and G then reaches a condition
 number of about 10^7. An explicit G^-1 holds the strong directions of C about
-2^27 below its largest entries, which no 24-bit format keeps, so the solver
-never forms G^-1. It factors G, and each value of Q is formed from C and the
+2^27 below its largest entries, where a floating format keeps only its low
+bits, so the solver never forms G^-1. It factors G, and each value of Q is formed from C and the
 factors by two integer products, so that the strong directions are solved to
 the precision of the factors.
 
@@ -551,36 +551,36 @@ Pass 1 forms the Gram matrix for a <= b, exactly in 38 bits::
 If all diagonals of G are 0 before E is added (Cl all zero), then Ql = 0 and
 qexp = 0, and pass 2 sends zeros.
 
-A floating value is a complex mantissa m of 24-bit signed I and Q with a 9-bit
+A floating value is a complex mantissa m of 36-bit signed I and Q with a 9-bit
 signed exponent x, and stands for m * 2^x. Zero is m = 0 with x = 0. The
 solver uses the following operations, where abs() is the magnitude of an
 integer and bits(v) is the bit length of max(abs(vI), abs(vQ))::
 
     N(v, x)           t   = max(abs(vI), abs(vQ)), zero if t = 0
-                      sh  = bitlength(t) - 23
+                      sh  = bitlength(t) - 35
                       m   = R(v, sh)
-                      if max(abs(mI), abs(mQ)) >= 2^23: sh = sh + 1, m = R(v, sh)
+                      if max(abs(mI), abs(mQ)) >= 2^35: sh = sh + 1, m = R(v, sh)
                       result (m, x + sh)
     Mul(a, b)         N(a.m * b.m, a.x + b.x)
     F(c, a, b, sign)  p   = sign * a.m * b.m, xp = a.x + b.x
-                      top = max(c.x + 24 if c is not zero, xp + 48 if p is not zero)
-                      lo  = top - 56
+                      top = max(c.x + 36 if c is not zero, xp + 72 if p is not zero)
+                      lo  = top - 80
                       cc  = c.m * 2^(c.x - lo)
                       pp  = p * 2^(xp - lo)
                       result N(cc + pp, lo)
 
 N normalizes an exact complex integer v at exponent x, so that the larger of
-abs(mI) and abs(mQ) lies in [2^22, 2^23 - 1]. Mul rounds the exact 49-bit
+abs(mI) and abs(mQ) lies in [2^34, 2^35 - 1]. Mul rounds the exact 73-bit
 product once. F forms c + sign * a * b with one rounding, and is zero when c
 and p are both zero. In F the operands shifted to the right lose their low
-bits by floor, without a sticky bit, and the sum fits 58 bits. A real F sets
+bits by floor, without a sticky bit, and the sum fits 82 bits. A real F sets
 the Q part of cc + pp to 0 before N. The conjugate negates mQ and keeps x.
-The value one is ((2^22, 0), -22).
+The value one is ((2^34, 0), -34).
 
 The reciprocal of a positive real pivot d, whose I mantissa dI lies in
-[2^22, 2^23), comes from a restoring divider that starts from rem = 2^21 and
-forms 24 quotient bits, q = floor(2^45 / dI). If q = 2^23 the reciprocal is
-((2^22, 0), -44 - d.x), and otherwise ((q, 0), -45 - d.x).
+[2^34, 2^35), comes from a restoring divider that starts from rem = 2^33 and
+forms 36 quotient bits, q = floor(2^69 / dI). If q = 2^35 the reciprocal is
+((2^34, 0), -68 - d.x), and otherwise ((q, 0), -69 - d.x).
 
 The factorization G = U^H D U, with U unit upper triangular, starts from
 A[a][b] = N(G[a][b], 0) for a <= b and runs in place. For k = 0, 1, 2 and 3
@@ -610,11 +610,11 @@ of V (V[i][i] = one and V[i][j], j > i) to its largest exponent xv_i::
 
 Pass 2 forms the values of Q for each tone column k = 0 to 31 in two exact
 integer sums. The first gives row k of C^H T, whose four values are rounded to
-16-bit mantissas at one exponent zx_k, the largest of bits(Z[k][j]) + xt_j
-over the nonzero Z[k][j], less 15. The second multiplies by V^H::
+20-bit mantissas at one exponent zx_k, the largest of bits(Z[k][j]) + xt_j
+over the nonzero Z[k][j], less 19. The second multiplies by V^H::
 
     Z[k][j]   = sum over a <= j of conj(Cl[a][k]) * Tb[a][j]
-    Zb[k][j]  = S16(R(Z[k][j], zx_k - xt_j))
+    Zb[k][j]  = S20(R(Z[k][j], zx_k - xt_j))
     acc[k][i] = sum over j >= i of Zb[k][j] * conj(Vb[i][j])
 
 acc[k][i] stands for Q[k][i] at the exponent xq = zx_k + xv_i + 15. Pass 2
@@ -628,28 +628,26 @@ Ql clips only by the rounding of an extreme value. Ql[k][i] is sent as value
 n = 4k + i, and qexp with ``cin_done``. When Cl is all zero or a pivot has
 dI <= 0, the result is Ql = 0 and qexp = 0, and the subband's tones leave with
 y = x. A pivot of zero or below comes only from an ``EPSILON`` of 0, or from
-rounding when ``EPSILON`` is below about 2^-23 of the largest diagonal.
+rounding when ``EPSILON`` is below about 2^-35 of the largest diagonal.
 
-A = N(G, 0) rounds each entry of G to 24 bits, an error of up to 2^-24 of the
-largest diagonal. The factors are thus those of G plus a small perturbation,
-which leaves the strong directions solved to 24 bits. Directions of C weaker
-than that error are regularized by it rather than by E alone. The 24 bits of
-T limit the precision of Z in a weak direction, where C^H T cancels by about
-the ratio of the strong to the weak singular value of C. The error reaches
-the tones only through their small weak component. The precoded tones keep
-about 1e-3 of the coupling in the nulling runs of the testbench, as the exact
-regularized Q in lane format does. A few tones keep up to 3.4 times the exact
-Q's share, which the testbench's limit of twice that share plus 2^-13 counts
-as misses. The model shows that a T of about 28 bits removes them.
+Three roundings set how well a weak direction of C is cancelled: A = N(G, 0)
+rounds G to the mantissa width, which perturbs it by up to 2^-36 of its
+largest diagonal, T is rounded to the same width, and Z to the block width,
+where C^H T cancels by about the ratio of the strong to the weak singular
+value of C. With 24-bit mantissas and a 16-bit block, each of the three alone
+left tones of the testbench's nulling runs above the limit of twice the exact
+regularized Q's share plus 2^-13 (at 24 bits the perturbation of G is close
+to E). The model at 36 and 20 bits leaves none of the 144 tones above it, and
+the worst keeps 1.63 times the exact Q's share. The precoded tones keep about
+1e-3 of the coupling in those runs, as the exact regularized Q in lane format
+does.
 
-A solve takes 1,949 cycles with one complex multiplier and the partition's
-reads answered in 8 cycles, and up to 2,022 with each read up to 6 cycles
-later (the solver testbench, ``make check-solver``). Pass 1 takes 336
-cycles with the reads of C. The factorization, the inverse of U and T take
-265 cycles as a program of 55 operations on the multiplier and the divider,
-in which a dependent floating operation waits 15 cycles for its operand and
-the fourth reciprocal overlaps the inverse of U. Each run of pass 2 reads C
-again and takes 20 integer products a tone column, 654 cycles in all.
+A solve takes 2,011 cycles with the partition's reads answered in 8 cycles,
+and up to 2,084 with each read up to 6 cycles later (the solver testbench,
+``make check-solver``). The multiplier has seven stages, and a dependent
+floating operation waits 16 cycles for its operand. The divider forms a
+reciprocal in 36 cycles. Each run of pass 2 reads C again and takes 20
+integer products a tone column.
 
 ===========
 5. Top
