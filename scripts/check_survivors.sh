@@ -45,28 +45,8 @@ for case in "${cases[@]}"; do
     if [[ $survivor == clean ]]; then
         status=0
         tools/sim_monitors.sh "$work/clean" "${clean_tests[@]}" > "$work/clean.log" 2>&1 || status=$?
-        # The rls run's nulling checks are a listed miss of the bench
-        # (signoff/pending). A clean run that fails them alone, with no other
-        # failed group and no other error, still shows the monitors quiet.
-        listed=""
-        if [[ $status -ne 0 ]]; then
-            listed=yes
-            for test in "${clean_tests[@]}"; do
-                log=$work/clean/$test.log
-                grep -q "^PASS $test\$" "$work/clean.log" && continue
-                if [[ $test != rls ]] \
-                    || ! grep -qE "^FAIL $test +simulator exit 0," "$work/clean.log" \
-                    || grep -E '^CHECK ' "$log" | grep -vE '^CHECK nulling (probes|rows) ' | grep -qvE ' 0 failed$' \
-                    || grep -E '^ERROR' "$log" | grep -qvE '^ERROR nulling (probes|rows): '; then
-                    listed=""
-                fi
-            done
-        fi
         if [[ $status -eq 0 ]]; then
             verdict clean "${#clean_tests[@]} runs" PASS $(( $(date +%s) - start )) "every run passes"
-        elif [[ -n $listed ]]; then
-            verdict clean "${#clean_tests[@]} runs" PASS $(( $(date +%s) - start )) \
-                "every run passes but the listed nulling checks of rls"
         else
             verdict clean "${#clean_tests[@]} runs" FAIL $(( $(date +%s) - start )) "$(grep -m1 '^FAIL' "$work/clean.log" || echo "exit $status")"
         fi
