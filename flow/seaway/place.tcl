@@ -24,6 +24,32 @@ stage_hook constraints
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # ============================================================================
+# Collector reset synchronizer
+# ============================================================================
+
+# tone_out_valid falls with the collector's synchronized reset through one
+# gate, so its synchronizer is moved beside the valid register. Where the
+# placer left it, among the collector's other reset loads, the path to the
+# port was 500 um long and missed flat setup by 16.8 ps at SS (T21).
+set block [ord::get_db_block]
+set valid_register [$block findInst {u_collector.output_valid$_DFF_P_}]
+if {$valid_register eq "NULL"} {
+    error "place: no output valid register in the collector"
+}
+lassign [$valid_register getLocation] valid_x valid_y
+set moved 0
+foreach inst [$block getInsts] {
+    if {[string match {u_collector_reset.stage*} [$inst getName]]
+            && [string match {DFFASRHQN*} [[$inst getMaster] getName]]} {
+        $inst setLocation $valid_x $valid_y
+        incr moved
+    }
+}
+if {$moved != 2} {
+    error "place: expected the two stages of the collector reset synchronizer, found $moved"
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
