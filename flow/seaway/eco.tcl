@@ -43,9 +43,11 @@ while {[gets $channel line] >= 0} {
     puts "eco: $name from [[$inst getMaster] getName] to $cell"
     $inst swapMaster $master
     lappend resized $inst
+
+    # A resized clock buffer's tree nets are routed again as well.
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && $net ne "" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] in {SIGNAL CLOCK}} {
             lappend changes $net
         }
     }
