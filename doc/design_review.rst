@@ -431,13 +431,15 @@ following table.
        probes from a fresh state left up to 117%.
      - The solver factors G, inverts the unit triangle and forms each Q
        value from C in two integer sums, with qexp from a first run over the
-       Q values (section 4.8, commits 019b668 and 1d67018).
-     - The model's nulling check passes (rank 1 1.1e-4, rank 2 1.7e-4 of
-       the coupling) and fails on the previous model in every case. In the
-       ``rls`` run, 6 of 108 probe-draw tones and 1 of 36 proportional-row
-       tones still exceed twice the exact regularized Q's share plus 2^-13
-       (before: 100 and 32), at up to 3.4 times that share, from the 24 bits
-       of T. The case stays open as a listed miss (``signoff/pending``).
+       Q values (section 4.8, commits 019b668 and 1d67018). Its floating
+       values have 36-bit mantissas and Z a 20-bit block (section 4.8,
+       commits 2e4869b to 1325db1).
+     - The model's nulling check passes (rank 1 1.1e-4, rank 2 2.1e-4 of
+       the coupling) and fails on the first model in every case. In the
+       ``rls`` run no tone of the 108 probe-draw tones and 36
+       proportional-row tones exceeds twice the exact regularized Q's share
+       plus 2^-13 (before: 100 and 32 with the sweep, 6 and 1 with the
+       factored solve at 24 and 16 bits). Sign-off runs S53 and S54.
 
 =======================
 6. Budgets found sound

@@ -634,11 +634,11 @@ Three roundings set how well a weak direction of C is cancelled: A = N(G, 0)
 rounds G to the mantissa width, which perturbs it by up to 2^-36 of its
 largest diagonal, T is rounded to the same width, and Z to the block width,
 where C^H T cancels by about the ratio of the strong to the weak singular
-value of C. With 24-bit mantissas and a 16-bit block, each of the three alone
-left tones of the testbench's nulling runs above the limit of twice the exact
-regularized Q's share plus 2^-13 (at 24 bits the perturbation of G is close
-to E). The model at 36 and 20 bits leaves none of the 144 tones above it, and
-the worst keeps 1.63 times the exact Q's share. The precoded tones keep about
+value of C. At 24-bit mantissas or a 16-bit block, each of the three alone
+leaves tones of the testbench's nulling runs above the limit of twice the
+exact regularized Q's share plus 2^-13 (at 24 bits the perturbation of G is
+close to E). At 36 and 20 bits the model leaves none of the 144 tones above
+it, and the worst keeps 1.63 times the exact Q's share. The precoded tones keep about
 1e-3 of the coupling in those runs, as the exact regularized Q in lane format
 does.
 
@@ -1318,8 +1318,8 @@ tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
 The following table sets the planned sizes beside the first synthesis and
-the placed and routed layouts of the RTL of commit 4855121 (partition layout
-P24, the same DEF and netlist as P23, and top layout T20c). Placed instances
+the placed and routed layouts of the RTL of commit 1325db1 (partition layout
+P25, the same DEF and netlist as P23, and top layout T22c). Placed instances
 are the standard cells of the routed layout, tree, hold and repair cells
 included, without the tap, fill and decoupling cells and without the
 memories and partitions (placed cells).
@@ -1327,18 +1327,18 @@ memories and partitions (placed cells).
 ======================  =============  =======  ===============  ===================  ====================
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
-partition               50,000         50,000   64,805           64,845               72,748 (P24)
-top                     30,000         36,000   61,398           66,644               83,651 (T20c)
-block (six partitions)  about 330,000  336,000  450,228          455,714              520,139
+partition               50,000         50,000   64,805           64,845               72,748 (P25)
+top                     30,000         36,000   61,398           75,962               93,958 (T22c)
+block (six partitions)  about 330,000  336,000  450,228          465,032              530,446
 ======================  =============  =======  ===============  ===================  ====================
 
-The placed block is 58% over the requirement's estimate: the partition 45%
-and the top 179%. Of the top's 25,059 flops, the six link buffers and the
+The placed block is 61% over the requirement's estimate: the partition 45%
+and the top 213%. Of the top's 26,502 flops, the six link buffers and the
 six collector buffers take 12,288, the observation queues 3,072 and the
-solver 5,298, and the top's tree, hold and repair cells add 17,007 to its
+solver 6,741, and the top's tree, hold and repair cells add 17,996 to its
 synthesized cells. With the 3,580 taps of each partition and the top's 8,163
-the block places 549,782 instances, and with fill and decoupling cells
-1,413,928. ``LANES``
+the block places 560,089 instances, and with fill and decoupling cells
+1,424,646. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.
