@@ -3,20 +3,20 @@ seaway,bench_carried_mtps,92.1
 seaway,bench_lanes,4
 seaway,bench_latency_cycles,89
 seaway,bench_peak_mtps,113.5
-seaway,cell_area_um2,14451.7
+seaway,cell_area_um2,16908
 seaway,core_area_um2,356472
 seaway,die_area_um2,504561
 seaway,excepted_endpoints,2228
 seaway,exceptions,25
-seaway,hold_slack_ns,0.012381
+seaway,hold_slack_ns,0.010518
 seaway,latency_overhead_cycles,25
 seaway,max_delays_ns,18.333
 seaway,period_ns,0.833
-seaway,power_mw,581.561
+seaway,power_mw,593.011
 seaway,setup_slack_ns,0
-seaway,synth_cells,62679
-seaway,timed_endpoints,199398
-seaway,wire_length_um,1.23407e+06
+seaway,synth_cells,75956
+seaway,timed_endpoints,220198
+seaway,wire_length_um,1.34709e+06
 seaway_part,bench_carried_mtps,92.1
 seaway_part,bench_lanes,4
 seaway_part,bench_latency_cycles,89
@@ -28,7 +28,7 @@ seaway_part,excepted_endpoints,0
 seaway_part,exceptions,9
 seaway_part,hold_slack_ns,0.002955
 seaway_part,period_ns,0.833
-seaway_part,power_mw,91.3176
+seaway_part,power_mw,91.2147
 seaway_part,setup_slack_ns,0
 seaway_part,synth_cells,64845
 seaway_part,timed_endpoints,116708
