@@ -269,16 +269,16 @@ wherever the chain changes clock or edge, and its flops in shift order from
 The chains of the final layouts (partition P25 and top T22c) are summarized
 in the following table.
 
-=================  ============  ======  ============================================  ========
-Chains             Level         Length  Clocks in shift order                         Inverted
-=================  ============  ======  ============================================  ========
-4p                 ``u_partp``   3,444   ``clk``                                       no
-4p+1 to 4p+3       ``u_partp``   3,445   ``clk``                                       yes
-24                 ``seaway``    3,312   ``clk``, ``pclk``, ``tck``, ``tck`` falling,  no
-                                         ``clk``
-28                 ``seaway``    3,312   ``clk``                                       no
-25 to 27, 29 to 31 ``seaway``    3,313   ``clk``                                       yes
-=================  ============  ======  ============================================  ========
+==================  ============  ======  ============================================  ========
+Chains              Level         Length  Clocks in shift order                         Inverted
+==================  ============  ======  ============================================  ========
+4p                  ``u_partp``   3,444   ``clk``                                       no
+4p+1 to 4p+3        ``u_partp``   3,445   ``clk``                                       yes
+24                  ``seaway``    3,312   ``clk``, ``pclk``, ``tck``, ``tck`` falling,  no
+                                          ``clk``
+28                  ``seaway``    3,312   ``clk``                                       no
+25 to 27, 29 to 31  ``seaway``    3,313   ``clk``                                       yes
+==================  ============  ======  ============================================  ========
 
 Each chain starts with a lockup latch on ``clk``, and chain 24 has three more,
 one at each change of clock. The flops with a clear lie on chain 24 (the two

@@ -172,9 +172,9 @@ nets before. S54 was stopped during drc, since every check that it had
 ended but clocks passed, its top mutant group among them (survivor 94, as
 before), and the layout had changed.
 
-=================================
+=====================================
 4. The project's checks (H06, H07)
-=================================
+=====================================
 
 The project's own checks gave the following results, H06 on P25 and T22b
 and H07 on P25 and T22c. H07 did not repeat the reset simulations, whose
