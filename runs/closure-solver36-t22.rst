@@ -41,6 +41,9 @@ S56           16:50 to 17:45  clocks, slack and electrical on T22c, beside S55: 
                               electrical pass, stopped during clocks once S55 had passed it
 H07           16:51 to 17:08  the project's layout, skew, equivalence, scan and hand-off checks
                               on T22c
+C04           18:37 to 19:08  clean CI of commit 599bb0a in a fresh clone: every step passes
+                              (1,833 s), and its routed DEF of both levels equals P25's and
+                              T22c's byte for byte
 ============  ==============  ================================================================
 
 S53 was started before the top's ECO, since the partition's inputs do not
