@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import random
 import sys
 
@@ -258,6 +259,29 @@ def nulling_cases(settings, generator):
         state.update(probe, noisy)
         if update in (2, 5, 11):
             cases.append((f"alike {update + 1}", state.lane_c()))
+
+    # The same with stronger coupling, shape entries up to 0.3 and probes up
+    # to 15,000
+    shape = numpy.array([complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3))
+                         for _ in range(COLUMNS)])
+    true = numpy.array([generator.uniform(0.5, 1.5) * shape for _ in range(ROWS)])
+    state = RlsState(settings)
+    for update in range(12):
+        probe = [(generator.randint(-15000, 15000), generator.randint(-15000, 15000))
+                 for _ in range(COLUMNS)]
+        response = true @ to_vector(probe)
+        noisy = [(int(round(value.real + generator.choice((-1, 0, 1)))),
+                  int(round(value.imag + generator.choice((-1, 0, 1))))) for value in response]
+        state.update(probe, noisy)
+        cases.append((f"alike 0.3 {update + 1}", state.lane_c()))
+
+    # Proportional rows at 8,000 with a small pattern added, given directly
+    gains = (1.0, 0.75, 1.25, 0.5)
+    cases.append(("rows 8000", [[(int(math.floor(gains[a] * 8000 * math.cos(0.3 * j) + 0.5))
+                                  + (3 * a + 5 * j) % 5 - 2,
+                                  int(math.floor(gains[a] * 8000 * math.sin(1.3 * j) + 0.5))
+                                  + (7 * a + 2 * j) % 5 - 2)
+                                 for j in range(COLUMNS)] for a in range(ROWS)]))
     return cases
 
 

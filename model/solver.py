@@ -6,13 +6,13 @@ from arith import ZERO, cconj, cmul, cround, csat
 
 ROWS = 4
 COLUMNS = 32
-MANTISSA_BITS = 36
+MANTISSA_BITS = 48
 MANTISSA_LIMIT = 1 << (MANTISSA_BITS - 1)
 WINDOW = 2 * MANTISSA_BITS + 8
 
 
 # ----------------------------------------------------------------------------
-# Floating values: complex 36-bit mantissa, one exponent
+# Floating values: complex 48-bit mantissa, one exponent
 # ----------------------------------------------------------------------------
 
 def normalize(value, exponent):
@@ -86,7 +86,7 @@ def reciprocal(pivot):
 # ----------------------------------------------------------------------------
 
 ONE = ((1 << (MANTISSA_BITS - 2), 0), -(MANTISSA_BITS - 2))
-BLOCK_BITS = 20
+BLOCK_BITS = 26
 
 
 def element(matrix, row, column):
@@ -158,7 +158,7 @@ def align_group(entries):
 # ----------------------------------------------------------------------------
 
 def block_round(values, exponents):
-    """Exact integers at their exponents, rounded to 20-bit mantissas at one exponent."""
+    """Exact integers at their exponents, rounded to 26-bit mantissas at one exponent."""
     tops = [abs_bits(value) + exponent for value, exponent in zip(values, exponents)
             if value != ZERO]
     if not tops:
