@@ -84,7 +84,8 @@ proc clock_gate_root {net} {
     return ""
 }
 
-# Nets of the register tree: those driven by the tree builder's buffers
+# Nets of the register tree: those driven by the tree builder's buffers,
+# with their load count and whether they drive registers only
 proc register_tree_nets {block dbu} {
     set nets {}
     foreach inst [$block getInsts] {
@@ -100,21 +101,32 @@ proc register_tree_nets {block dbu} {
             continue
         }
         set places {}
+        set loads 0
+        set leaf 1
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 lassign [$iterm getAvgXY] found x y
                 lappend places [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
             }
+            if {![$iterm isOutputSignal]} {
+                incr loads
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set leaf 0
+                }
+            }
         }
-        lappend nets [list $net $arrival $places [clock_gate_root $net]]
+        lappend nets [list $net $arrival $places [clock_gate_root $net] $loads $leaf]
     }
     return $nets
 }
 
 # Move every output port register later than the target by more than the
 # tolerance onto a tree net within reach, and put it back where that made
-# it no better.
-proc clock_port_registers {block target tolerance reach} {
+# it no better. With leaves_only, a register goes only to a leaf net, and a
+# leaf takes registers only up to the largest load count of the leaves
+# behind its clock gate, because a branch net given the registers breaks the
+# clock slew limit and makes the leaves below it late.
+proc clock_port_registers {block target tolerance reach {leaves_only 0}} {
     set dbu [$block getDefUnits]
     set late {}
     foreach pin [output_port_registers $block] {
@@ -124,6 +136,15 @@ proc clock_port_registers {block target tolerance reach} {
         }
     }
     set tree_nets [register_tree_nets $block $dbu]
+    set limits [dict create]
+    set loads [dict create]
+    foreach entry_net $tree_nets {
+        lassign $entry_net net net_arrival places root load_count is_leaf
+        dict set loads $net $load_count
+        if {$is_leaf && (![dict exists $limits $root] || $load_count > [dict get $limits $root])} {
+            dict set limits $root $load_count
+        }
+    }
 
     set moved {}
     foreach entry $late {
@@ -148,8 +169,11 @@ proc clock_port_registers {block target tolerance reach} {
         set root [clock_gate_root $old_net]
         set best ""
         foreach entry_net $tree_nets {
-            lassign $entry_net net net_arrival places net_root
+            lassign $entry_net net net_arrival places net_root load_count is_leaf
             if {$net eq $old_net || $root eq "" || $net_root ne $root} {
+                continue
+            }
+            if {$leaves_only && (!$is_leaf || ![dict exists $limits $root] || [dict get $loads $net] >= [dict get $limits $root])} {
                 continue
             }
             set distance 1e9
@@ -166,8 +190,10 @@ proc clock_port_registers {block target tolerance reach} {
             }
         }
         if {$best ne ""} {
+            set net [lindex $best 1]
             $iterm disconnect
-            $iterm connect [lindex $best 1]
+            $iterm connect $net
+            dict incr loads $net
             lappend moved [list $iterm $old_net $pin $arrival]
         }
     }

@@ -304,7 +304,7 @@ puts [format "cts: %d delay buffers after %d rounds" [llength $delays] $round]
 # to the mean arrival, which the output budgets count from.
 source flow/common/port_clock.tcl
 set register_mean [mean [register_arrivals $register_pins slow]]
-clock_port_registers $block [expr {$register_mean - 10.0}] 5.0 20.0
+clock_port_registers $block [expr {$register_mean - 10.0}] 5.0 20.0 1
 
 # ============================================================================
 # Scan order
