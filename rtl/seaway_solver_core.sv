@@ -633,12 +633,14 @@ module seaway_solver_core (
   logic signed [WIDTH_EXP-1:0]      divide_exponent;
   logic signed [WIDTH_MANTISSA-1:0] pivot;
   logic                             pivot_ready;
+  logic                             pivot_positive;
 
-  assign pivot        = bank_re[upper_index(int'(program_slot.pivot), int'(program_slot.pivot))]
-                        [WIDTH_MANTISSA-1:0];
-  assign pivot_ready  = (state == STATE_PROGRAM) && (program_slot.kind == KIND_DIVIDE) &&
-                        (in_flight <= 6'(program_slot.limit)) && !divide_busy;
-  assign divide_start = pivot_ready && (pivot > '0);
+  assign pivot          = bank_re[upper_index(int'(program_slot.pivot), int'(program_slot.pivot))]
+                          [WIDTH_MANTISSA-1:0];
+  assign pivot_ready    = (state == STATE_PROGRAM) && (program_slot.kind == KIND_DIVIDE) &&
+                          (in_flight <= 6'(program_slot.limit)) && !divide_busy;
+  assign pivot_positive = (pivot > WIDTH_MANTISSA'(0));
+  assign divide_start   = pivot_ready && pivot_positive;
 
   seaway_solver_divider #(
     .WIDTH_DEN (WIDTH_MANTISSA),
@@ -797,7 +799,7 @@ module seaway_solver_core (
             // A pivot of zero or below gives the special result.
             KIND_DIVIDE: begin
               if (pivot_ready) begin
-                if (pivot > '0) begin
+                if (pivot_positive) begin
                   pc <= pc + 6'd1;
                 end else begin
                   singular <= 1'b1;
@@ -1188,7 +1190,7 @@ module seaway_solver_core (
   function automatic logic [6:0] limit_shift(
     input logic signed [WIDTH_EXP+1:0] shift
   );
-    if (shift < '0) begin
+    if (shift < (WIDTH_EXP+2)'(0)) begin
       return '0;
     end else if (shift > (WIDTH_EXP+2)'(127)) begin
       return 7'd127;
