@@ -19,15 +19,19 @@ module seaway_solver_core (
   output logic [3:0]   qexp
 );
 
-  localparam int WIDTH_MANTISSA = 36;
+  localparam int WIDTH_MANTISSA = 48;
   localparam int WIDTH_EXP      = 12;
   localparam int WINDOW         = 2 * WIDTH_MANTISSA + 8;
   localparam int WIDTH_ACC      = WINDOW + 2;
-  localparam int WIDTH_BANK     = 38;
-  localparam int WIDTH_ROW      = 58;
-  localparam int WIDTH_B        = 20;
-  localparam int WIDTH_BLOCK    = 20;
+  localparam int WIDTH_GRAM     = 38;
+  localparam int WIDTH_BANK     = (WIDTH_MANTISSA > WIDTH_GRAM) ? WIDTH_MANTISSA : WIDTH_GRAM;
+  localparam int WIDTH_B        = 26;
+  localparam int WIDTH_BLOCK    = 26;
+  localparam int WIDTH_ROW      = WIDTH_MANTISSA + WIDTH_BLOCK + 2;
   localparam int WIDTH_HALF     = WIDTH_MANTISSA / 2;
+  localparam int WIDTH_ROUND    = $clog2(WIDTH_MANTISSA + 1);
+  localparam int WIDTH_LENGTH   = $clog2(WIDTH_ROW + 1);
+  localparam int WIDTH_SHIFT    = 7;
 
   localparam logic signed [WIDTH_MANTISSA-1:0] MANTISSA_ONE = WIDTH_MANTISSA'(1) << (WIDTH_MANTISSA - 2);
   localparam logic signed [WIDTH_EXP-1:0]      EXPONENT_ONE = -WIDTH_EXP'(WIDTH_MANTISSA - 2);
@@ -121,9 +125,8 @@ module seaway_solver_core (
                               write: '{dest: DEST_INTEGER, default: '0},
                               preload: '{addend: ADDEND_NONE, default: '0}, default: '0};
 
-  // Floating operations have a 36-bit b operand and take two beats of the
-  // 36x20 multiplier, its upper eighteen bits first. Beat 0 is a whole
-  // product.
+  // Floating operations have a 48-bit b operand and take two beats of the
+  // 48x26 multiplier, its upper 24 bits first. Beat 0 is a whole product.
   localparam logic [1:0] BEAT_FIRST  = 2'd1;
   localparam logic [1:0] BEAT_SECOND = 2'd2;
 
@@ -619,8 +622,8 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Pivot reciprocal
   // ---------------------------------------------------------------------------
-  // The reciprocal floor(2^69 / dI) of a normalized pivot lies in
-  // (2^34, 2^35]. The value 2^35 is kept as 2^34 with the exponent one higher.
+  // The reciprocal floor(2^93 / dI) of a normalized pivot lies in
+  // (2^46, 2^47]. The value 2^47 is kept as 2^46 with the exponent one higher.
   localparam int                          WIDTH_NUMERATOR = 2 * WIDTH_MANTISSA;
   localparam logic [WIDTH_NUMERATOR-1:0]  NUMERATOR       = WIDTH_NUMERATOR'(1) << (WIDTH_NUMERATOR - 3);
   localparam logic signed [WIDTH_EXP-1:0] RECIPROCAL_BASE = WIDTH_EXP'(WIDTH_NUMERATOR - 3);
@@ -1070,13 +1073,16 @@ module seaway_solver_core (
   logic signed [WIDTH_EXP-1:0] q_shift;
   logic signed [WIDTH_EXP-1:0] block_exponent_of;
 
+  localparam logic signed [WIDTH_EXP-1:0] ROUND_RIGHT = WIDTH_EXP'((1 << (WIDTH_SHIFT - 1)) - 1);
+  localparam logic signed [WIDTH_EXP-1:0] ROUND_LEFT  = -WIDTH_EXP'(1 << (WIDTH_SHIFT - 1));
+
   function automatic logic signed [WIDTH_EXP-1:0] limit_round(
     input logic signed [WIDTH_EXP-1:0] shift
   );
-    if (shift > WIDTH_EXP'(63)) begin
-      return WIDTH_EXP'(63);
-    end else if (shift < -WIDTH_EXP'(64)) begin
-      return -WIDTH_EXP'(64);
+    if (shift > ROUND_RIGHT) begin
+      return ROUND_RIGHT;
+    end else if (shift < ROUND_LEFT) begin
+      return ROUND_LEFT;
     end
     return shift;
   endfunction
@@ -1114,7 +1120,7 @@ module seaway_solver_core (
     logic [1:0]                       beat;
     logic                             align;
     logic                             real_only;
-    logic [5:0]                       round;
+    logic [WIDTH_ROUND-1:0]           round;
     logic signed [WIDTH_EXP:0]        product_exponent;
     logic                             product_zero;
     logic signed [WIDTH_EXP-1:0]      addend_exponent;
@@ -1154,9 +1160,9 @@ module seaway_solver_core (
       if (!pass_product || line_shift < 0) begin
         fetched.round <= '0;
       end else if (line_shift > WIDTH_EXP'(WIDTH_MANTISSA)) begin
-        fetched.round <= 6'(WIDTH_MANTISSA);
+        fetched.round <= WIDTH_ROUND'(WIDTH_MANTISSA);
       end else begin
-        fetched.round <= 6'(line_shift);
+        fetched.round <= WIDTH_ROUND'(line_shift);
       end
     end
   end
@@ -1166,10 +1172,12 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // c + sign a b is summed in a window of WINDOW bits whose top is the higher
   // of c.x + WIDTH_MANTISSA and a.x + b.x + 2 WIDTH_MANTISSA. The operand
-  // below the top is placed ADDEND_LOW bits up in the multiplier and shifted
-  // right by align_shift. Tone column products round the a operand to its
-  // line exponent first, so a conjugated entry is conjugated after its
-  // rounding.
+  // below the top is placed where it would stand on top (c at ADDEND_LOW, the
+  // product at PRODUCT_LOW) and shifted right by align_shift. Both placed
+  // operands are narrower than 127 bits, so clamping the shift at 127 gives
+  // the same floor as the exact shift. Tone column products round the a
+  // operand to its line exponent first, so a conjugated entry is conjugated
+  // after its rounding.
   localparam int ADDEND_LOW  = WINDOW - WIDTH_MANTISSA;
   localparam int PRODUCT_LOW = WINDOW - 2 * WIDTH_MANTISSA;
 
@@ -1205,7 +1213,7 @@ module seaway_solver_core (
                     (!fetched.addend_zero &&
                      difference <= -(WIDTH_EXP+2)'(WIDTH_MANTISSA));
     if (addend_on_top) begin
-      shift_wide      = -difference;
+      shift_wide      = -difference - (WIDTH_EXP+2)'(WIDTH_MANTISSA);
       window_exponent = fetched.addend_exponent - WIDTH_EXP'(ADDEND_LOW);
       align_mode      = 2'd2;
     end else begin
@@ -1340,15 +1348,16 @@ module seaway_solver_core (
                       ((mac_tag.write.dest == DEST_Z) || (mac_tag.write.dest == DEST_EXPONENT));
 
   seaway_solver_round #(
-    .WIDTH_IN  (WIDTH_ROW),
-    .WIDTH_OUT (16)
+    .WIDTH_IN    (WIDTH_ROW),
+    .WIDTH_OUT   (16),
+    .WIDTH_SHIFT (WIDTH_SHIFT)
   ) u_round (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (q_round),
     .in_re     (mac_re[WIDTH_ROW-1:0]),
     .in_im     (mac_im[WIDTH_ROW-1:0]),
-    .in_shift  (mac_tag.exponent[6:0]),
+    .in_shift  (mac_tag.exponent[WIDTH_SHIFT-1:0]),
     .out_valid (q_valid),
     .out_re    (q_re),
     .out_im    (q_im)
@@ -1445,15 +1454,15 @@ module seaway_solver_core (
   logic                        length_side2;
   logic [1:0]                  length_index2;
   logic signed [WIDTH_EXP-1:0] length_exponent2;
-  logic [5:0]                  length2;
+  logic [WIDTH_LENGTH-1:0]     length2;
   logic                        nonzero2;
-  logic [5:0]                  length;
+  logic [WIDTH_LENGTH-1:0]     length;
 
   always_comb begin
     length = '0;
     for (int b = 0; b < WIDTH_ROW; b++) begin
       if (magnitude1[b]) begin
-        length = 6'(b + 1);
+        length = WIDTH_LENGTH'(b + 1);
       end
     end
   end
@@ -1519,11 +1528,11 @@ module seaway_solver_core (
   // ---------------------------------------------------------------------------
   // Block rounding of Z
   // ---------------------------------------------------------------------------
-  // Zb[k][j] = S20(R(Z[k][j], zx_k - xt_j)) with zx_k = largest top - 19, one
+  // Zb[k][j] = S26(R(Z[k][j], zx_k - xt_j)) with zx_k = largest top - 25, one
   // value a cycle through the rounding unit.
   logic signed [WIDTH_EXP-1:0]   block_next;
   logic signed [WIDTH_EXP-1:0]   block_pending;
-  logic signed [6:0]             block_shift [4];
+  logic signed [WIDTH_SHIFT-1:0] block_shift [4];
   logic                          block_side;
   logic [2:0]                    block_count;
   logic                          rounding;
@@ -1553,7 +1562,7 @@ module seaway_solver_core (
         block_pending <= block_next;
         block_side    <= column_side;
         for (int j = 0; j < 4; j++) begin
-          block_shift[j] <= 7'(limit_round(block_next - line_exponent[j]));
+          block_shift[j] <= WIDTH_SHIFT'(limit_round(block_next - line_exponent[j]));
         end
       end
       if (column_done) begin
@@ -1565,8 +1574,9 @@ module seaway_solver_core (
   end
 
   seaway_solver_round #(
-    .WIDTH_IN  (WIDTH_ROW),
-    .WIDTH_OUT (WIDTH_BLOCK)
+    .WIDTH_IN    (WIDTH_ROW),
+    .WIDTH_OUT   (WIDTH_BLOCK),
+    .WIDTH_SHIFT (WIDTH_SHIFT)
   ) u_block_round (
     .clk       (clk),
     .rst_n     (rst_n),

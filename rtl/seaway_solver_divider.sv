@@ -2,8 +2,8 @@
 // seaway_solver_divider.sv  Serial restoring divider, one bit a cycle
 // ----------------------------------------------------------------------------
 module seaway_solver_divider #(
-  parameter int WIDTH_DEN = 24,
-  parameter int WIDTH_QUO = 23
+  parameter int WIDTH_DEN = 48,
+  parameter int WIDTH_QUO = 48
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

@@ -2,13 +2,13 @@
 // seaway_solver_mac.sv  Pipelined complex multiply, align and accumulate
 // ----------------------------------------------------------------------------
 module seaway_solver_mac #(
-  parameter int WIDTH_A           = 36,
-  parameter int WIDTH_B           = 20,
-  parameter int WIDTH_PRODUCT     = 73,
-  parameter int MERGE_SHIFT       = 18,
-  parameter int WIDTH_PRELOAD     = 38,
-  parameter int WIDTH_ACC         = 82,
-  parameter int WINDOW            = 80,
+  parameter int WIDTH_A           = 48,
+  parameter int WIDTH_B           = 26,
+  parameter int WIDTH_PRODUCT     = 97,
+  parameter int MERGE_SHIFT       = 24,
+  parameter int WIDTH_PRELOAD     = 48,
+  parameter int WIDTH_ACC         = 106,
+  parameter int WINDOW            = 104,
   parameter int WIDTH_TAG         = 8,
   parameter int WIDTH_PRELOAD_TAG = 8
 ) (
@@ -41,7 +41,7 @@ module seaway_solver_mac #(
 );
 
   localparam int CHUNK      = 5;
-  localparam int CHUNKS     = (WIDTH_B + CHUNK - 1) / CHUNK;
+  localparam int CHUNKS     = WIDTH_B / CHUNK;
   localparam int TOP_BITS   = WIDTH_B - CHUNK * (CHUNKS - 1);
   localparam int WIDTH_LOW  = WIDTH_A + CHUNK;
   localparam int WIDTH_HIGH = WIDTH_A + TOP_BITS;
@@ -54,10 +54,10 @@ module seaway_solver_mac #(
   localparam logic [1:0] BEAT_FIRST  = 2'd1;
   localparam logic [1:0] BEAT_SECOND = 2'd2;
 
-  // ALIGN_NONE adds product and preload unshifted. ALIGN_PRODUCT shifts the
-  // product left by PRODUCT_LEFT and the preload by the variable amount.
-  // ALIGN_PRELOAD shifts the preload left by PRELOAD_LEFT and the product by
-  // the variable amount.
+  // ALIGN_NONE adds product and preload unshifted. Otherwise the product is
+  // placed PRODUCT_LEFT bits up and the preload PRELOAD_LEFT bits up, and the
+  // operand below the top is shifted right by the variable amount. That is
+  // the preload under ALIGN_PRODUCT and the product under ALIGN_PRELOAD.
   localparam logic [1:0] ALIGN_NONE    = 2'd0;
   localparam logic [1:0] ALIGN_PRODUCT = 2'd1;
   localparam logic [1:0] ALIGN_PRELOAD = 2'd2;
@@ -132,8 +132,8 @@ module seaway_solver_mac #(
   // Stage 1: partial products
   // ---------------------------------------------------------------------------
   // Products 0..3 are a_re*b_re, a_im*b_im, a_im*b_re and a_re*b_im. The b
-  // operand is cut into unsigned 5-bit digits and a signed top digit, so a
-  // stage holds one short product.
+  // operand is cut into unsigned 5-bit digits and a signed top digit of 5 to
+  // 9 bits, so a stage holds one short product.
   logic                         valid1;
   logic signed [WIDTH_LOW-1:0]  low1 [4][CHUNKS-1];
   logic signed [WIDTH_HIGH-1:0] high1 [4];
@@ -300,7 +300,7 @@ module seaway_solver_mac #(
   // ---------------------------------------------------------------------------
   // Stage 5: alignment
   // ---------------------------------------------------------------------------
-  // The lower operand is placed PRELOAD_LEFT bits up and shifted right by
+  // The lower operand is placed as it would stand on top and shifted right by
   // in_shift with floor, so one right shifter serves both directions of the
   // fused multiply-add's alignment.
   localparam int WIDTH_PLACED = WIDTH_ACC + PRELOAD_LEFT;
@@ -318,7 +318,7 @@ module seaway_solver_mac #(
       product_wide[c] = WIDTH_ACC'(sum4[c]);
       preload_wide[c] = WIDTH_ACC'(preload4[c]);
       if (control4.align == ALIGN_PRELOAD) begin
-        placed[c] = {product_wide[c], {PRELOAD_LEFT{1'b0}}};
+        placed[c] = WIDTH_PLACED'(product_wide[c]) <<< PRODUCT_LEFT;
       end else begin
         placed[c] = {preload_wide[c], {PRELOAD_LEFT{1'b0}}};
       end

@@ -2,8 +2,8 @@
 // seaway_solver_normalize.sv  Floating normalization of accumulator results
 // ----------------------------------------------------------------------------
 module seaway_solver_normalize #(
-  parameter int WIDTH_IN  = 82,
-  parameter int WIDTH_OUT = 36,
+  parameter int WIDTH_IN  = 106,
+  parameter int WIDTH_OUT = 48,
   parameter int WIDTH_EXP = 12,
   parameter int WIDTH_TAG = 8
 ) (

@@ -2,18 +2,19 @@
 // seaway_solver_round.sv  Rounding shift and saturation of Q values
 // ----------------------------------------------------------------------------
 module seaway_solver_round #(
-  parameter int WIDTH_IN  = 44,
-  parameter int WIDTH_OUT = 16
+  parameter int WIDTH_IN    = 76,
+  parameter int WIDTH_OUT   = 16,
+  parameter int WIDTH_SHIFT = 7
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        in_valid,
-  input  logic signed [WIDTH_IN-1:0]  in_re,
-  input  logic signed [WIDTH_IN-1:0]  in_im,
-  input  logic signed [6:0]           in_shift,
-  output logic                        out_valid,
-  output logic signed [WIDTH_OUT-1:0] out_re,
-  output logic signed [WIDTH_OUT-1:0] out_im
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          in_valid,
+  input  logic signed [WIDTH_IN-1:0]    in_re,
+  input  logic signed [WIDTH_IN-1:0]    in_im,
+  input  logic signed [WIDTH_SHIFT-1:0] in_shift,
+  output logic                          out_valid,
+  output logic signed [WIDTH_OUT-1:0]   out_re,
+  output logic signed [WIDTH_OUT-1:0]   out_im
 );
 
   // The result is S(R(v, s)) with R(v, s) = floor((u + 1) / 2) for
