@@ -31,7 +31,7 @@ module seaway_solver_core (
   localparam int WIDTH_HALF     = WIDTH_MANTISSA / 2;
   localparam int WIDTH_ROUND    = $clog2(WIDTH_MANTISSA + 1);
   localparam int WIDTH_LENGTH   = $clog2(WIDTH_ROW + 1);
-  localparam int WIDTH_SHIFT    = 7;
+  localparam int WIDTH_SHIFT    = 8;
 
   localparam logic signed [WIDTH_MANTISSA-1:0] MANTISSA_ONE = WIDTH_MANTISSA'(1) << (WIDTH_MANTISSA - 2);
   localparam logic signed [WIDTH_EXP-1:0]      EXPONENT_ONE = -WIDTH_EXP'(WIDTH_MANTISSA - 2);
@@ -1073,6 +1073,9 @@ module seaway_solver_core (
   logic signed [WIDTH_EXP-1:0] q_shift;
   logic signed [WIDTH_EXP-1:0] block_exponent_of;
 
+  // Rounding shifts pass in WIDTH_SHIFT bits, since the Q shift of a value
+  // far below the largest one can pass 63 while its 76-bit row still holds
+  // bits above that.
   localparam logic signed [WIDTH_EXP-1:0] ROUND_RIGHT = WIDTH_EXP'((1 << (WIDTH_SHIFT - 1)) - 1);
   localparam logic signed [WIDTH_EXP-1:0] ROUND_LEFT  = -WIDTH_EXP'(1 << (WIDTH_SHIFT - 1));
 

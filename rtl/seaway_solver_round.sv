@@ -4,7 +4,7 @@
 module seaway_solver_round #(
   parameter int WIDTH_IN    = 76,
   parameter int WIDTH_OUT   = 16,
-  parameter int WIDTH_SHIFT = 7
+  parameter int WIDTH_SHIFT = 8
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
