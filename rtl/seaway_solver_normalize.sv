@@ -26,10 +26,13 @@ module seaway_solver_normalize #(
   // or R(v, sh + 1) when the first rounds up to 2^(WIDTH_OUT - 1). Both come
   // from one shifted value u = floor(v / 2^(sh-1)), as (u + 1) >> 1 and
   // (u + 2) >> 2. With L = bitlength, u = floor(v * 2^WIDTH_OUT / 2^L), so
-  // the shift is a right shift by L alone.
-  localparam int WIDTH_U      = WIDTH_OUT + 2;
-  localparam int WIDTH_PLACED = WIDTH_IN + WIDTH_OUT;
-  localparam int WIDTH_LENGTH = $clog2(WIDTH_IN + 1);
+  // the shift is a right shift by L alone, here by the leading one's
+  // position L - 1 from v * 2^(WIDTH_OUT - 1).
+  localparam int WIDTH_U        = WIDTH_OUT + 2;
+  localparam int WIDTH_PLACED   = WIDTH_IN + WIDTH_OUT - 1;
+  localparam int LEVELS         = $clog2(WIDTH_IN);
+  localparam int WIDTH_POSITION = LEVELS;
+  localparam int WIDTH_TREE     = 1 << LEVELS;
 
   // ---------------------------------------------------------------------------
   // Stage 1: magnitudes
@@ -68,19 +71,34 @@ module seaway_solver_normalize #(
   // ---------------------------------------------------------------------------
   // Stage 2: leading one
   // ---------------------------------------------------------------------------
+  // A tree of pairs gives the position in LEVELS levels of one mux each,
+  // where a scan from the low end would chain through every bit.
   logic                        valid2;
   logic signed [WIDTH_IN-1:0]  value2 [2];
-  logic [WIDTH_LENGTH-1:0]     length2;
+  logic [WIDTH_POSITION-1:0]   position2;
   logic                        zero2;
   logic signed [WIDTH_EXP-1:0] exponent2;
   logic [WIDTH_TAG-1:0]        tag2;
-  logic [WIDTH_LENGTH-1:0]     length;
+  logic                        found [LEVELS+1][WIDTH_TREE];
+  logic [WIDTH_POSITION-1:0]   place [LEVELS+1][WIDTH_TREE];
 
   always_comb begin
-    length = '0;
-    for (int b = 0; b < WIDTH_IN; b++) begin
-      if (magnitude1[b]) begin
-        length = WIDTH_LENGTH'(b + 1);
+    for (int b = 0; b < WIDTH_TREE; b++) begin
+      found[0][b] = (b < WIDTH_IN) ? magnitude1[b] : 1'b0;
+      place[0][b] = '0;
+    end
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int g = 0; g < WIDTH_TREE; g++) begin
+        found[level][g] = 1'b0;
+        place[level][g] = '0;
+        if (g < (WIDTH_TREE >> level)) begin
+          found[level][g] = found[level-1][2*g+1] | found[level-1][2*g];
+          if (found[level-1][2*g+1]) begin
+            place[level][g] = place[level-1][2*g+1] | WIDTH_POSITION'(1 << (level - 1));
+          end else begin
+            place[level][g] = place[level-1][2*g];
+          end
+        end
       end
     end
   end
@@ -90,7 +108,7 @@ module seaway_solver_normalize #(
       valid2    <= 1'b0;
       value2[0] <= '0;
       value2[1] <= '0;
-      length2   <= '0;
+      position2 <= '0;
       zero2     <= 1'b0;
       exponent2 <= '0;
       tag2      <= '0;
@@ -98,8 +116,8 @@ module seaway_solver_normalize #(
       valid2    <= valid1;
       value2[0] <= value1[0];
       value2[1] <= value1[1];
-      length2   <= length;
-      zero2     <= (magnitude1 == '0);
+      position2 <= place[LEVELS][0];
+      zero2     <= !found[LEVELS][0];
       exponent2 <= exponent1;
       tag2      <= tag1;
     end
@@ -117,7 +135,7 @@ module seaway_solver_normalize #(
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      placed[c] = {value2[c], {WIDTH_OUT{1'b0}}};
+      placed[c] = {value2[c], {(WIDTH_OUT-1){1'b0}}};
     end
   end
 
@@ -132,10 +150,10 @@ module seaway_solver_normalize #(
     end else begin
       valid3    <= valid2;
       zero3     <= zero2;
-      exponent3 <= exponent2 + WIDTH_EXP'(length2) - WIDTH_EXP'(WIDTH_OUT - 1);
+      exponent3 <= exponent2 + WIDTH_EXP'(position2) - WIDTH_EXP'(WIDTH_OUT - 2);
       tag3      <= tag2;
       for (int c = 0; c < 2; c++) begin
-        scaled3[c] <= WIDTH_U'(placed[c] >>> length2);
+        scaled3[c] <= WIDTH_U'(placed[c] >>> position2);
       end
     end
   end
