@@ -348,10 +348,10 @@ idle slot. Its arithmetic is given in section 4.8.
 
 Because each subband updates once a symbol at the carrier rate, the solver must
 finish 18 solves a symbol, one every 42,700 / 18 = 2,370 cycles. The solver
-has one complex multiplier of 36 x 20 bits, which forms a 36 x 36 product in
-two beats, and a serial divider, and a solve takes at most about 2,090 cycles
+has one complex multiplier of 48 x 26 bits, which forms a 48 x 48 product in
+two beats, and a serial divider, and a solve takes at most about 2,160 cycles
 (section 4.8). Its request queue holds 18 entries, one a subband, and even a
-full queue is served within 18 x 2,090 = 37,620 cycles, 0.88 of a symbol.
+full queue is served within 18 x 2,160 = 38,880 cycles, 0.91 of a symbol.
 
 =============
 4. Arithmetic
@@ -370,7 +370,7 @@ the order of summation never matters. The following functions are used.
   arithmetic shift. R(v, 0) = v, and R(v, s) = v * 2^(-s) for s < 0. R is not
   odd at ties, so a negated or conjugated value is rounded as written below and
   is not formed by negating a rounded value.
-* SN(v) clamps v to [-2^(N-1), 2^(N-1) - 1] (S16, S24, S32).
+* SN(v) clamps v to [-2^(N-1), 2^(N-1) - 1] (S16, S24, S26, S32).
 * SNs(v) clamps v to the symmetric range [-(2^(N-1) - 1), 2^(N-1) - 1]. It is
   used wherever a stored value is later conjugated, to keep the conjugate in
   the same width.
@@ -408,9 +408,14 @@ L (``LAMBDA``)          setting                       16 unsigned          L * 2
 Li (``LAMBDA_INV``)     setting                       16 unsigned, < 2^15  Li * 2^-14
 E (``EPSILON``)         setting                       16 unsigned          E * 2^-30, units of G
 G                       solver                        38                   G * 2^-30
-A, W, rk, s, t, n       solver, floating              24, exponent 9       m * 2^x
-Wb (aligned W)          solver                        24, exponent a       Wb * 2^xb_i
+A, r_k, u, V, T         solver, floating              48, exponent 9       m * 2^x
+Tb (aligned T)          solver                        48, exponent a       Tb * 2^xt_j
                                                       column
+Vb (aligned V)          solver                        48, exponent a row   Vb * 2^xv_i
+Z (C^H T)               solver                        67                   Z * 2^xt_j
+Zb (rounded Z)          solver                        26, exponent a       Zb * 2^zx_k
+                                                      tone column
+acc (Q before Ql)       solver                        77                   acc * 2^xq
 ======================  ============================  ===================  ==========================
 
 ``P_INIT`` and ``P_CEILING`` are mantissas of P. The real values Li and rm
@@ -551,36 +556,36 @@ Pass 1 forms the Gram matrix for a <= b, exactly in 38 bits::
 If all diagonals of G are 0 before E is added (Cl all zero), then Ql = 0 and
 qexp = 0, and pass 2 sends zeros.
 
-A floating value is a complex mantissa m of 36-bit signed I and Q with a 9-bit
+A floating value is a complex mantissa m of 48-bit signed I and Q with a 9-bit
 signed exponent x, and stands for m * 2^x. Zero is m = 0 with x = 0. The
 solver uses the following operations, where abs() is the magnitude of an
 integer and bits(v) is the bit length of max(abs(vI), abs(vQ))::
 
     N(v, x)           t   = max(abs(vI), abs(vQ)), zero if t = 0
-                      sh  = bitlength(t) - 35
+                      sh  = bitlength(t) - 47
                       m   = R(v, sh)
-                      if max(abs(mI), abs(mQ)) >= 2^35: sh = sh + 1, m = R(v, sh)
+                      if max(abs(mI), abs(mQ)) >= 2^47: sh = sh + 1, m = R(v, sh)
                       result (m, x + sh)
     Mul(a, b)         N(a.m * b.m, a.x + b.x)
     F(c, a, b, sign)  p   = sign * a.m * b.m, xp = a.x + b.x
-                      top = max(c.x + 36 if c is not zero, xp + 72 if p is not zero)
-                      lo  = top - 80
+                      top = max(c.x + 48 if c is not zero, xp + 96 if p is not zero)
+                      lo  = top - 104
                       cc  = c.m * 2^(c.x - lo)
                       pp  = p * 2^(xp - lo)
                       result N(cc + pp, lo)
 
 N normalizes an exact complex integer v at exponent x, so that the larger of
-abs(mI) and abs(mQ) lies in [2^34, 2^35 - 1]. Mul rounds the exact 73-bit
+abs(mI) and abs(mQ) lies in [2^46, 2^47 - 1]. Mul rounds the exact 97-bit
 product once. F forms c + sign * a * b with one rounding, and is zero when c
 and p are both zero. In F the operands shifted to the right lose their low
-bits by floor, without a sticky bit, and the sum fits 82 bits. A real F sets
+bits by floor, without a sticky bit, and the sum fits 106 bits. A real F sets
 the Q part of cc + pp to 0 before N. The conjugate negates mQ and keeps x.
-The value one is ((2^34, 0), -34).
+The value one is ((2^46, 0), -46).
 
 The reciprocal of a positive real pivot d, whose I mantissa dI lies in
-[2^34, 2^35), comes from a restoring divider that starts from rem = 2^33 and
-forms 36 quotient bits, q = floor(2^69 / dI). If q = 2^35 the reciprocal is
-((2^34, 0), -68 - d.x), and otherwise ((q, 0), -69 - d.x).
+[2^46, 2^47), comes from a restoring divider that starts from rem = 2^45 and
+forms 48 quotient bits, q = floor(2^93 / dI). If q = 2^47 the reciprocal is
+((2^46, 0), -92 - d.x), and otherwise ((q, 0), -93 - d.x).
 
 The factorization G = U^H D U, with U unit upper triangular, starts from
 A[a][b] = N(G[a][b], 0) for a <= b and runs in place. For k = 0, 1, 2 and 3
@@ -610,11 +615,11 @@ of V (V[i][i] = one and V[i][j], j > i) to its largest exponent xv_i::
 
 Pass 2 forms the values of Q for each tone column k = 0 to 31 in two exact
 integer sums. The first gives row k of C^H T, whose four values are rounded to
-20-bit mantissas at one exponent zx_k, the largest of bits(Z[k][j]) + xt_j
-over the nonzero Z[k][j], less 19. The second multiplies by V^H::
+26-bit mantissas at one exponent zx_k, the largest of bits(Z[k][j]) + xt_j
+over the nonzero Z[k][j], less 25. The second multiplies by V^H::
 
     Z[k][j]   = sum over a <= j of conj(Cl[a][k]) * Tb[a][j]
-    Zb[k][j]  = S20(R(Z[k][j], zx_k - xt_j))
+    Zb[k][j]  = S26(R(Z[k][j], zx_k - xt_j))
     acc[k][i] = sum over j >= i of Zb[k][j] * conj(Vb[i][j])
 
 acc[k][i] stands for Q[k][i] at the exponent xq = zx_k + xv_i + 15. Pass 2
@@ -627,26 +632,30 @@ that every Q value lies below, and the second rounds each value into Ql::
 Ql clips only by the rounding of an extreme value. Ql[k][i] is sent as value
 n = 4k + i, and qexp with ``cin_done``. When Cl is all zero or a pivot has
 dI <= 0, the result is Ql = 0 and qexp = 0, and the subband's tones leave with
-y = x. A pivot of zero or below comes only from an ``EPSILON`` of 0, or from
-rounding when ``EPSILON`` is below about 2^-35 of the largest diagonal.
+y = x. G fits the mantissa, so A holds it exactly, and the roundings of the
+factorization stay near 2^-47 of the largest diagonal, far below a unit of G.
+A pivot of zero or below therefore needs an ``EPSILON`` of 0. With
+``EPSILON`` 0 and a Cl of rank below 4, the roundings decide whether a pivot
+is found at or below zero.
 
-Three roundings set how well a weak direction of C is cancelled: A = N(G, 0)
-rounds G to the mantissa width, which perturbs it by up to 2^-36 of its
-largest diagonal, T is rounded to the same width, and Z to the block width,
-where C^H T cancels by about the ratio of the strong to the weak singular
-value of C. At 24-bit mantissas or a 16-bit block, each of the three alone
-leaves tones of the testbench's nulling runs above the limit of twice the
-exact regularized Q's share plus 2^-13 (at 24 bits the perturbation of G is
-close to E). At 36 and 20 bits the model leaves none of the 144 tones above
-it, and the worst keeps 1.63 times the exact Q's share. The precoded tones keep about
-1e-3 of the coupling in those runs, as the exact regularized Q in lane format
-does.
+The weak directions of C set the widths. When the rows of C are nearly
+proportional, the first pivot's update of A cancels by about the ratio of the
+largest diagonal to E (2^24 for rows at 0.3 of full scale), while the lane
+format of Q needs the weak part of Q to about 2^-17. The roundings of u and
+r_k therefore need about 41 bits there, and up to 47 bits for a Cl at full
+scale. Zb holds the strong part of a tone column at the exponent of the weak
+parts, which are larger by about the ratio of the strong to the weak singular
+value of C over E, and 26 bits keep the strong part to the precision that
+the lane format needs. With these widths the model leaves no coupling above
+the limit of twice the exact regularized Q's share plus 2^-13, on the
+testbench's nulling runs or on the surveys of case S-2 of the design review,
+and the worst keeps 1.9 times the exact Q's share.
 
-A solve takes 2,011 cycles with the partition's reads answered in 8 cycles,
-and up to 2,084 with each read up to 6 cycles later (the solver testbench,
+A solve takes 2,059 cycles with the partition's reads answered in 8 cycles,
+and up to 2,132 with each read up to 6 cycles later (the solver testbench,
 ``make check-solver``). The multiplier has seven stages, and a dependent
 floating operation waits 16 cycles for its operand. The divider forms a
-reciprocal in 36 cycles. Each run of pass 2 reads C again and takes 20
+reciprocal in 48 cycles. Each run of pass 2 reads C again and takes 20
 integer products a tone column.
 
 ===========
