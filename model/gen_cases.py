@@ -583,29 +583,40 @@ def coupling_ratio(coef_c, tone, output):
     return float(numpy.linalg.norm(after) / numpy.linalg.norm(before))
 
 
-def uniform_probe(generator):
-    return [(generator.randint(-NULLING_PROBE_RANGE, NULLING_PROBE_RANGE),
-             generator.randint(-NULLING_PROBE_RANGE, NULLING_PROBE_RANGE)) for _ in range(COLUMNS)]
+def uniform_values(generator, limit):
+    return [(generator.randint(-limit, limit), generator.randint(-limit, limit)) for _ in range(COLUMNS)]
 
 
-def observe(coupling_matrix, probe, generator, noise_rms):
+def observe(coupling_matrix, probe, generator, noise_rms, dither):
     observation = []
     for i in range(ROWS):
         total = sum(coupling_matrix[i][j] * complex(*probe[j]) for j in range(COLUMNS))
         if noise_rms > 0:
             total += complex(generator.gauss(0, noise_rms), generator.gauss(0, noise_rms))
-        observation.append((clip16(round(total.real)), clip16(round(total.imag))))
+        value = (round(total.real), round(total.imag))
+        if dither:
+            value = (value[0] + generator.choice((-1, 0, 1)), value[1] + generator.choice((-1, 0, 1)))
+        observation.append(value)
     return observation
 
 
-def nulling_sequence(generator, subband, coupling_matrix, updates, noise_rms=0.0):
+# The count returned last is of observation parts that the 16-bit port clips.
+def nulling_sequence(generator, subband, coupling_matrix, updates, noise_rms=0.0, dither=False,
+                     probe_range=NULLING_PROBE_RANGE, tone_count=NULLING_TONES, tone_range=None):
     rounds = []
+    clipped = 0
     for _ in range(updates):
-        probe = uniform_probe(generator)
-        observation = observe(coupling_matrix, probe, generator, noise_rms)
-        tones = [random_tone(generator) for _ in range(NULLING_TONES)]
+        probe = uniform_values(generator, probe_range)
+        observation = []
+        for value in observe(coupling_matrix, probe, generator, noise_rms, dither):
+            observation.append((clip16(value[0]), clip16(value[1])))
+            clipped += (observation[-1][0] != value[0]) + (observation[-1][1] != value[1])
+        if tone_range is None:
+            tones = [random_tone(generator) for _ in range(tone_count)]
+        else:
+            tones = [uniform_values(generator, tone_range) for _ in range(tone_count)]
         rounds.append((probe, observation, tones))
-    return subband, rounds
+    return subband, rounds, clipped
 
 
 def write_nulling(folder, sequences):
@@ -613,12 +624,12 @@ def write_nulling(folder, sequences):
     probes = []
     coefficients = []
     tones = []
-    rounds = max(len(steps) for _, steps in sequences)
+    rounds = max(len(steps) for _, steps, _ in sequences)
     states = [RlsState(settings) for _ in sequences]
     ratios = []
     predicted = []
     for number in range(rounds):
-        for (subband, steps), state in zip(sequences, states):
+        for (subband, steps, _), state in zip(sequences, states):
             if number >= len(steps):
                 continue
             probe, observation, measured = steps[number]
@@ -647,8 +658,11 @@ def write_nulling(folder, sequences):
     write_hex(os.path.join(folder, "coefficients.hex"), "lane C after each update", coefficients)
     write_hex(os.path.join(folder, "tones.hex"), "measured tones and reference ratios", tones)
     return {"updates": updates, "tones": len(ratios),
+            "clipped r parts": sum(clipped for _, _, clipped in sequences),
             "reference": f"median {numpy.median(ratios):.2e} max {max(ratios):.2e}",
-            "solver model": f"median {numpy.median(predicted):.2e} max {max(predicted):.2e}"}
+            "solver model": f"median {numpy.median(predicted):.2e} max {max(predicted):.2e}",
+            "solver model over the limit": sum(value > 2.0 * ratio + 2.0 ** -13
+                                               for value, ratio in zip(predicted, ratios))}
 
 
 def nulling_probes(folder, draws=12, updates=3):
@@ -667,6 +681,18 @@ def nulling_rows(folder, subband=13, updates=12):
     row = [complex(generator.uniform(-0.1, 0.1), generator.uniform(-0.1, 0.1)) for _ in range(COLUMNS)]
     coupling_matrix = [[gain * value for value in row] for gain in gains]
     return write_nulling(folder, [nulling_sequence(generator, subband, coupling_matrix, updates, noise_rms=1.0)])
+
+
+# Proportional rows at three times the coupling of nulling_rows, with probes
+# up to 15,000 and words dithered by one LSB
+def nulling_strong_rows(folder, subband=8, updates=12):
+    generator = random.Random(NULLING_SEED + 2)
+    row = [complex(generator.uniform(-0.3, 0.3), generator.uniform(-0.3, 0.3)) for _ in range(COLUMNS)]
+    gains = [generator.uniform(0.5, 1.5) for _ in range(ROWS)]
+    coupling_matrix = [[gain * value for value in row] for gain in gains]
+    sequence = nulling_sequence(generator, subband, coupling_matrix, updates, dither=True, probe_range=15000,
+                                tone_count=2, tone_range=8000)
+    return write_nulling(folder, [sequence])
 
 
 # ----------------------------------------------------------------------------
@@ -706,6 +732,7 @@ def main():
         "workload": lambda folder: workload(chain, folder),
         "nulling_probes": nulling_probes,
         "nulling_rows": nulling_rows,
+        "nulling_strong_rows": nulling_strong_rows,
     }
     for name, job in jobs.items():
         if arguments.only and name not in arguments.only:
