@@ -2027,6 +2027,7 @@ module seaway_tb;
     saturate_c();
     run_nulling("tests/cases/nulling_probes", "nulling probes");
     run_nulling("tests/cases/nulling_rows", "nulling rows");
+    run_nulling("tests/cases/nulling_strong_rows", "nulling strong rows");
   endtask
 
   // Updates of subband 14 that drive C[3][0] into saturation, on lane 3 and
