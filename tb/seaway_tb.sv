@@ -597,6 +597,7 @@ module seaway_tb;
     bit             word_given;
     logic [127:0]   word;
     int             nulling;
+    bit             unchanged;
   } tone_t;
 
   typedef struct {
@@ -720,6 +721,7 @@ module seaway_tb;
     tone.word_given        = 1'b0;
     tone.word              = '0;
     tone.nulling           = -1;
+    tone.unchanged         = 1'b0;
     next_tone_id++;
     send_queue.push_back(tone);
   endfunction
@@ -860,6 +862,7 @@ module seaway_tb;
     int            found;
     int            sample;
     string         group;
+    string         reason;
     group   = entry.tone.group;
     subband = int'(entry.tone.subband);
     x       = entry.tone.data;
@@ -876,10 +879,23 @@ module seaway_tb;
       x[0] = ~x[0];
     end
 
-    if (entry.tone.probe || !entry.precancel) begin
+    if (entry.tone.probe || !entry.precancel || entry.tone.unchanged) begin
       if (!checked(group, y === x)) begin
-        report(group, $sformatf("tone %0d (subband %0d, %s) did not leave with y = x", entry.tone.id, subband,
-                                entry.tone.probe ? "probe" : "precancellation off"));
+        if (entry.tone.probe) begin
+          reason = "probe";
+        end else if (!entry.precancel) begin
+          reason = "precancellation off";
+        end else begin
+          reason = "Q zero";
+        end
+        sample = 0;
+        while (sample < 31 && x[32 * sample +: 32] === y[32 * sample +: 32]) begin
+          sample++;
+        end
+        report(group, $sformatf("tone %0d (subband %0d, %s) did not leave with y = x; sample %0d (%0d, %0d) left as (%0d, %0d)",
+                                entry.tone.id, subband, reason, sample, real_part(x[32 * sample +: 32]),
+                                imag_part(x[32 * sample +: 32]), real_part(y[32 * sample +: 32]),
+                                imag_part(y[32 * sample +: 32])));
       end
       return;
     end
@@ -2025,6 +2041,7 @@ module seaway_tb;
     expect_register("rls clipping", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[7]);
 
     saturate_c();
+    negative_pivot();
     run_nulling("tests/cases/nulling_probes", "nulling probes");
     run_nulling("tests/cases/nulling_rows", "nulling rows");
     run_nulling("tests/cases/nulling_strong_rows", "nulling strong rows");
@@ -2062,6 +2079,68 @@ module seaway_tb;
     expect_equal("c saturation", "version of subband 14", 64'(version_seen[SATURATION_SUBBAND]), 64'(updates));
     check_update_counters("c saturation", 0, 0);
     expect_register("c saturation", "P_SATURATIONS", REG_P_SATURATIONS, saturation_words[SATURATION_SUBBAND]);
+  endtask
+
+  // One update of subband 9 from a probe of constant samples gives a lane C
+  // of rank 1, with rows (50, 0), (-451, 25), (0, 50) and (451, -50) in
+  // every column. At EPSILON 0 a pivot of its factorization rounds below
+  // zero, so Q must be zero and every tone leave with y = x.
+  localparam int PIVOT_SUBBAND    = 9;
+  localparam int PIVOT_WORD_DELAY = 100;
+  localparam int PIVOT_TONES      = 8;
+
+  function automatic logic [31:0] sample_word(input int re, input int im);
+    return {16'(im), 16'(re)};
+  endfunction
+
+  task automatic negative_pivot();
+    logic [1023:0] x;
+    logic [127:0]  word;
+    assert_core_reset();
+    wait_cycles(16);
+    release_core_reset();
+    wait_core_ready();
+    write_register(REG_EPSILON, 32'h0);
+
+    // Probe and its word
+    for (int sample = 0; sample < 32; sample++) begin
+      x[32 * sample +: 32] = sample_word(16384, 0);
+    end
+    word = {sample_word(9000, -1000), sample_word(0, 1000), sample_word(-9000, 500), sample_word(1000, 0)};
+    pending_words++;
+    queue_tone(PIVOT_SUBBAND, 1'b1, x, 0, -1, 0, PIVOT_WORD_DELAY);
+    send_queue[send_queue.size() - 1].word_given = 1'b1;
+    send_queue[send_queue.size() - 1].word       = word;
+    tag_last_tone("negative pivot");
+    wait_updates_done();
+
+    // Tones with samples at (0, -32768), at full scale and at random
+    for (int sample = 0; sample < 32; sample++) begin
+      x[32 * sample +: 32] = sample_word(0, -32768);
+    end
+    queue_tone(PIVOT_SUBBAND, 1'b0, x, 0, -1, -1, 0);
+    send_queue[send_queue.size() - 1].unchanged = 1'b1;
+    tag_last_tone("negative pivot");
+    for (int sample = 0; sample < 32; sample++) begin
+      case (sample % 4)
+        0:       x[32 * sample +: 32] = sample_word(0, -32768);
+        1:       x[32 * sample +: 32] = sample_word(32767, 32767);
+        2:       x[32 * sample +: 32] = sample_word(-32768, 0);
+        default: x[32 * sample +: 32] = sample_word(-16384, 16384);
+      endcase
+    end
+    queue_tone(PIVOT_SUBBAND, 1'b0, x, 0, -1, -1, 0);
+    send_queue[send_queue.size() - 1].unchanged = 1'b1;
+    tag_last_tone("negative pivot");
+    for (int index = 2; index < PIVOT_TONES; index++) begin
+      queue_data_tone(PIVOT_SUBBAND);
+      send_queue[send_queue.size() - 1].unchanged = 1'b1;
+      tag_last_tone("negative pivot");
+    end
+    wait_drained();
+    check_update_counters("negative pivot", 0, 0);
+    write_register(REG_EPSILON, EPSILON_RESET);
+    expect_register("negative pivot", "EPSILON restored", REG_EPSILON, EPSILON_RESET);
   endtask
 
   // Probes and their words from the model, with the ratio of ordinary tones
