@@ -54,6 +54,13 @@ def outer(generator, rank, scale):
              for re, im in row] for row in total]
 
 
+# Lane C after one update from a probe of constant samples. Its Gram matrix
+# has rank 1, and without epsilon a later pivot rounds below zero.
+def rank_one_update():
+    rows = ((50, 0), (-451, 25), (0, 50), (451, -50))
+    return [[rows[a]] * COLUMNS for a in range(ROWS)]
+
+
 def cases():
     generator = random.Random(SEED)
     zero = [[(0, 0)] * COLUMNS for _ in range(ROWS)]
@@ -80,6 +87,7 @@ def cases():
     yield "uniform full", uniform(generator, -32768, 32767), 256
     yield "uniform full, epsilon 1", uniform(generator, -32768, 32767), 1
     yield "rank 3 at 2000, epsilon 7", outer(generator, 3, 2000.0), 7
+    yield "rank 1 update, epsilon 0", rank_one_update(), 0
 
 
 # ============================================================================
