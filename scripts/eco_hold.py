@@ -23,7 +23,8 @@ def paths(file_name):
             current["slack"] = float(line.split()[0])
         elif current is not None:
             match = CELL_LINE.match(line)
-            if match and match.group(4).startswith("HB"):
+            # Cells inside a partition belong to its own layout.
+            if match and match.group(4).startswith("HB") and "/" not in match.group(3):
                 current["cells"].append((match.group(3), match.group(4), float(match.group(1))))
     for path in found:
         if path["slack"] is None:

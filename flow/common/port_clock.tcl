@@ -122,11 +122,11 @@ proc register_tree_nets {block dbu} {
 
 # Move every output port register later than the target by more than the
 # tolerance onto a tree net within reach, and put it back where that made
-# it no better. With leaves_only, a register goes only to a leaf net, and a
-# leaf takes registers only up to the largest load count of the leaves
-# behind its clock gate, because a branch net given the registers breaks the
-# clock slew limit and makes the leaves below it late.
-proc clock_port_registers {block target tolerance reach {leaves_only 0}} {
+# it no better. With limit_loads, a leaf net takes registers only up to the
+# largest load count of the leaves behind its clock gate, and a branch net
+# no more than it has loads, because a branch net given many registers
+# breaks the clock slew limit and makes the leaves below it late.
+proc clock_port_registers {block target tolerance reach {limit_loads 0}} {
     set dbu [$block getDefUnits]
     set late {}
     foreach pin [output_port_registers $block] {
@@ -173,8 +173,15 @@ proc clock_port_registers {block target tolerance reach {leaves_only 0}} {
             if {$net eq $old_net || $root eq "" || $net_root ne $root} {
                 continue
             }
-            if {$leaves_only && (!$is_leaf || ![dict exists $limits $root] || [dict get $loads $net] >= [dict get $limits $root])} {
-                continue
+            if {$limit_loads} {
+                if {$is_leaf} {
+                    set limit [expr {[dict exists $limits $root] ? [dict get $limits $root] : $load_count}]
+                } else {
+                    set limit [expr {2 * $load_count}]
+                }
+                if {[dict get $loads $net] >= $limit} {
+                    continue
+                }
             }
             set distance 1e9
             foreach {px py} $places {

@@ -4,20 +4,12 @@
 
 # At the slow corner: the full setup paths of every end within the margin.
 # At the fast corner: the full hold paths of the ends listed by the slow run.
+# Both read the two routed levels linked flat, because the partition's
+# timing views pass tone_in and tone_out ends that the flat paths fail.
 
 set corner $::env(REPORT_CORNER)
 
-foreach lef [regexp -all -inline {\S+} "$::env(TECH_LEF) $::env(CELL_LEFS) $::env(PART_LEF)"] {
-    read_lef $lef
-}
-foreach library [regexp -all -inline {\S+} $::env(REPORT_LIBS)] {
-    read_liberty $library
-}
-read_db $::env(REPORT_SOURCE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(REPORT_SPEF)
+source flow/seaway/flat_design.tcl
 
 if {$corner eq "slow"} {
     report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \

@@ -188,17 +188,18 @@ $(ECO_WORK)/ends.txt: $(ECO_WORK)/setup_paths.txt scripts/eco_hold.py
 $(ECO_WORK)/hold_paths.txt: $(ECO_WORK)/ends.txt $(TOP_FLOW)/eco_paths.tcl FORCE
 	$(call run_layout,seaway,eco_paths_fast,$(TOP_FLOW)/eco_paths.tcl,$(TOP_SDC))
 
-$(ECO_WORK)/%_paths.txt: export REPORT_SOURCE = $(TOP)/5_finish.odb
-$(ECO_WORK)/%_paths.txt: export REPORT_SPEF = $(TOP_FINAL)/seaway.spef
 $(ECO_WORK)/%_paths.txt: export SIGNOFF_MODE = func
 $(ECO_WORK)/%_paths.txt: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 $(ECO_WORK)/%_paths.txt: export ECO_ENDS = $(ECO_WORK)/ends.txt
 $(ECO_WORK)/%_paths.txt: export ECO_PATHS = $(abspath $@)
-$(ECO_WORK)/%_paths.txt: export PART_LEF := $(PART_LEF)
+$(ECO_WORK)/%_paths.txt: export FLAT_TOP_NETLIST = $(TOP_FINAL)/seaway.v
+$(ECO_WORK)/%_paths.txt: export FLAT_TOP_SPEF = $(TOP_FINAL)/seaway.spef
+$(ECO_WORK)/%_paths.txt: export FLAT_PART_NETLIST = $(PART_NETLIST)
+$(ECO_WORK)/%_paths.txt: export FLAT_PART_SPEF = $(PART_SPEF)
 $(ECO_WORK)/setup_paths.txt: export REPORT_CORNER = slow
-$(ECO_WORK)/setup_paths.txt: export REPORT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS) $(PART_SLOW_LIB)
+$(ECO_WORK)/setup_paths.txt: export REPORT_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 $(ECO_WORK)/hold_paths.txt: export REPORT_CORNER = fast
-$(ECO_WORK)/hold_paths.txt: export REPORT_LIBS = $(FAST_LIBS) $(MACRO_LIBS) $(PART_FAST_LIB)
+$(ECO_WORK)/hold_paths.txt: export REPORT_LIBS = $(FAST_LIBS) $(MACRO_LIBS)
 
 
 $(TOP)/finish.stamp: $(TOP)/4_eco.odb FORCE
@@ -258,7 +259,7 @@ FLAT_RUNS      := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNE
 
 flat-timing-top: $(FLAT_RUNS)
 
-$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl $(TOP_SDC)
+$(TOP)/reports/flat_%.txt: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl $(TOP_FLOW)/flat_design.tcl $(TOP_SDC)
 	$(call run_layout,seaway,flat_$*,$(TOP_FLOW)/flat_timing.tcl,$(TOP_SDC))
 
 # The flat check on a bad input: constraints that no layout meets must make
@@ -266,7 +267,7 @@ $(TOP)/reports/flat_%.txt: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) 
 FLAT_CASE      := $(TOP)/reports/case_flat_tight_func_slow.txt
 
 .PHONY: check-flat-case flat-case-run
-check-flat-case: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl tests/cases/checks/flat_tight.sdc
+check-flat-case: $(TOP_FINAL)/seaway.def $(PART_NETLIST) $(PART_SPEF) $(TOP_FLOW)/flat_timing.tcl $(TOP_FLOW)/flat_design.tcl tests/cases/checks/flat_tight.sdc
 	rm -f $(FLAT_CASE) $(FLAT_CASE).failed
 	if $(MAKE) --no-print-directory flat-case-run; then echo "check-flat-case: the bad input passed"; exit 1; fi
 	grep '^flat: FAIL setup func slow' $(FLAT_CASE).failed
