@@ -20,9 +20,10 @@ was then fixed, and the fixed plan was reviewed a second time in the same way.
 Findings of the first review are numbered DR-1 to DR-13 and those of the
 second review R2-1 to R2-6. Cases R3-1 to R3-3 were raised against the RLS
 pause from the requirements and the specification, without a run, and were
-then run on the RTL (section 4). Case S-1 was raised against the solver's
-arithmetic of the specification (section 4.8) after both levels were laid
-out, and was run on the model and the RTL (section 5). A finding is high when the block would lose or
+then run on the RTL (section 4). Cases S-1 to S-3 were raised against the
+solver's arithmetic of the specification (section 4.8) after both levels
+were laid out, and were run on the model and the RTL (section 5). No review
+of the plan as a whole was repeated for them. A finding is high when the block would lose or
 corrupt data or miss a target of the specification, and medium when a budget
 or margin was wrong but the fix stays local.
 
@@ -406,13 +407,13 @@ tones with no contention, largest latency        18, 89        37, 89
 ``peak``                                         113.50 M/s    113.50 M/s
 ===============================================  ============  ============
 
-=====================================
-5. Case against the solver arithmetic
-=====================================
+======================================
+5. Cases against the solver arithmetic
+======================================
 
-The case was run on the model and on the RTL with the testbench's nulling
-checks (the ``rls`` run) and the model's nulling check, as listed in the
-following table.
+The cases were run on the model and on the RTL with the testbench's nulling
+and negative-pivot checks (the ``rls`` run), the solver testbench and the
+model's nulling check, as listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +441,39 @@ following table.
        proportional-row tones exceeds twice the exact regularized Q's share
        plus 2^-13 (before: 100 and 32 with the sweep, 6 and 1 with the
        factored solve at 24 and 16 bits). Sign-off runs S53 and S54.
+   * - S-2
+     - With the four rows of C nearly proportional and strong (four receive
+       chains that see the array alike, entries up to 0.3), the first
+       pivot's update of A cancels by about 2^24, and the 36-bit roundings of
+       u and r_k leave the weak part of Q well short of the 2^-17 that the
+       lane format needs. The coefficient set "rows 8000" kept 8.4e-3 of the
+       coupling against 1.0e-3 for the exact regularized Q in lane format,
+       and 162 of 2,400 proportional-row versions of the model (shape 0.3,
+       probes 15,000, 12 updates) were above twice the exact Q's share plus
+       2^-13, at up to 6.4 times it.
+     - Floating values of 48-bit mantissas and a Z block of 26 bits, with a
+       48 x 26 multiplier and a divider of 48 quotient bits (section 4.8,
+       commits 598e00e to f332c1f). A solve takes 2,059 to 2,132 cycles
+       against 2,370.
+     - The model's nulling check passes with the proportional-row sequence at
+       0.3 and "rows 8000" added (1.0 times the exact Q's share), and fails
+       on the 36-bit model on "rows 8000". The ``rls`` run's strong-row
+       sequence leaves 0 of 24 tones above the limit (1 of 24 on the 36-bit
+       RTL), and all 168 nulling tones of the run lie within 1.05 times the
+       exact Q's share. Sign-off runs S57 and S58.
+   * - S-3
+     - With ``EPSILON`` 0 and a probe of equal samples, the lane C has
+       dependent rows and a pivot rounds below zero, but the RTL compared the
+       signed pivot with an unsized, unsigned zero, so the negative pivot
+       went to the divider and the solver wrote a nonzero Q (Ql[k][0] =
+       (7695, 4394)), where the specification gives Ql = 0 and y = x.
+     - The pivot test and the alignment's shift clamp compare signed values
+       (commit c518c99). No other comparison of the RTL changes its result
+       between signed and unsigned reading.
+     - The ``rls`` run's negative-pivot sequence passes (8 tones with y = x;
+       8 of its 15 checks failed on the previous RTL), and the solver testbench's case
+       "rank 1 update, epsilon 0" gives Ql = 0 (129 errors before). Sign-off
+       runs S57 and S58.
 
 =======================
 6. Budgets found sound
