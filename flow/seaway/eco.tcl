@@ -54,6 +54,55 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 }
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# The placement's repair can take the buffer out of an input port's net
+# (apb_pwdata[7] and [15] on T23), and every port must meet a buffer. Such
+# a port gets a new one beside its pin, which legalization then moves.
+set port_dbu [$block getDbUnitsPerMicron]
+set port_count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set load [[[$iterm getInst] getMaster] getName]
+        if {![string match {BUF*} $load] && ![string match {HB*} $load]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    incr port_count
+    set buffer_name eco_port_buffer_$port_count
+    set net_name eco_port_net_$port_count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -location [list [expr {$x / double($port_dbu)}] [expr {$y / double($port_dbu)}]] \
+        -buffer_name $buffer_name -net_name $net_name
+    # The buffer's name takes a number appended, so it is found as the
+    # port net's one load.
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        error "eco: no buffer inserted on [$bterm getName]"
+    }
+    set inst [[lindex $loads 0] getInst]
+    puts "eco: [$inst getName] on port [$bterm getName]"
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+        set buffer_net [$iterm getNet]
+        if {$buffer_net ne "NULL" && $buffer_net ne "" && [$buffer_net getSigType] eq "SIGNAL"} {
+            lappend changes $buffer_net
+        }
+    }
+}
+puts "eco: $port_count port buffers put back"
 global_connect
 
 # ============================================================================
