@@ -433,8 +433,8 @@ model's nulling check, as listed in the following table.
      - The solver factors G, inverts the unit triangle and forms each Q
        value from C in two integer sums, with qexp from a first run over the
        Q values (section 4.8, commits 019b668 and 1d67018). Its floating
-       values have 36-bit mantissas and Z a 20-bit block (section 4.8,
-       commits 2e4869b to 1325db1).
+       values were widened to 36-bit mantissas and Z to a 20-bit block
+       (commits 2e4869b to 1325db1), and under case S-2 to 48 and 26 bits.
      - The model's nulling check passes (rank 1 1.1e-4, rank 2 2.1e-4 of
        the coupling) and fails on the first model in every case. In the
        ``rls`` run no tone of the 108 probe-draw tones and 36

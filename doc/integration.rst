@@ -99,15 +99,15 @@ tree inside the block. Each view also gives that insertion delay from
 ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 port budgets of section 9.2 of the Seaway-SIC specification hold only when the
 chip's tree delivers the clock at the block's registers. The figures of the
-``clk`` pin, read from the views of T22c at zero input slew, are listed in the
+``clk`` pin, read from the views of T23f at zero input slew, are listed in the
 following table.
 
 ======  ==============  =================  =================
 Corner  Minimum period  Clock tree, least  Clock tree, most
 ======  ==============  =================  =================
-SS      829.4 ps        664 ps             815 ps
-FF      540.0 ps        378 ps             473 ps
-TT      628.3 ps        490 ps             590 ps
+SS      825.4 ps        666 ps             812 ps
+FF      479.2 ps        371 ps             467 ps
+TT      582.0 ps        486 ps             584 ps
 ======  ==============  =================  =================
 
 The least insertion is that of the memories' clock pins, which run about
@@ -145,7 +145,7 @@ north-east corner taking 70% of the width and 60% of the height, and the
 origin at the south-west corner. Its size follows from the partition's side
 by the rule of section 8.2 of the Seaway-SIC specification.
 
-The routed top (layout T22c) measures 783.54 x 643.95 um, a bounding box of
+The routed top (layout T23f) measures 783.54 x 643.95 um, a bounding box of
 504,561 um2, and the notch corner stands at (235.062, 257.580) um, so the
 notch measures 548.478 x 386.370 um (70.0% x 60.0%). The six partitions of
 186.84 um stand in the south row at x = 0, 198.72, 397.44 and 596.16 um
@@ -266,7 +266,7 @@ output is inverted, every lockup latch with its clock, a ``clock`` line
 wherever the chain changes clock or edge, and its flops in shift order from
 ``scan_in``.
 
-The chains of the final layouts (partition P25 and top T22c) are summarized
+The chains of the final layouts (partition P25 and top T23f) are summarized
 in the following table.
 
 ==================  ============  ======  ============================================  ========
@@ -274,19 +274,19 @@ Chains              Level         Length  Clocks in shift order                 
 ==================  ============  ======  ============================================  ========
 4p                  ``u_partp``   3,444   ``clk``                                       no
 4p+1 to 4p+3        ``u_partp``   3,445   ``clk``                                       yes
-24                  ``seaway``    3,312   ``clk``, ``pclk``, ``tck``, ``tck`` falling,  no
+24                  ``seaway``    3,522   ``clk``, ``pclk``, ``tck``, ``tck`` falling,  no
                                           ``clk``
-28                  ``seaway``    3,312   ``clk``                                       no
-25 to 27, 29 to 31  ``seaway``    3,313   ``clk``                                       yes
+26, 29              ``seaway``    3,522   ``clk``                                       no
+25, 27, 28, 30, 31  ``seaway``    3,523   ``clk``                                       yes
 ==================  ============  ======  ============================================  ========
 
 Each chain starts with a lockup latch on ``clk``, and chain 24 has three more,
 one at each change of clock. The flops with a clear lie on chain 24 (the two
 stages of the APB reset synchronizer and the ten flops of the TAP), chain 26
-(both stages of the port reset synchronizer), chain 27 (the first stage of
-the core reset synchronizer), chain 28 (its second stage) and chain 30 (both
-stages of the collector's). That makes 35 latches and 109,176 flops, 13,779
-in each partition and 26,502 in the top, which is every flop of the block.
+(both stages of the port reset synchronizer and the first stage of the core
+reset synchronizer), chain 28 (the core's second stage) and chain 30 (both
+stages of the collector's). That makes 35 latches and 110,855 flops, 13,779
+in each partition and 28,181 in the top, which is every flop of the block.
 
 The chain report of the partition is rewritten by every placement. The
 report that matches the routed partition must therefore be named with
@@ -435,17 +435,17 @@ crossing. A run in traffic takes longer by the time to drain the block.
 7.6 Simulations
 ---------------
 
-The procedures above were simulated on the routed netlist of layout T22c, the
+The procedures above were simulated on the routed netlist of layout T23f, the
 top with its six routed partitions (``final/seaway.v`` and
 ``final/seaway_part.v``), the kit's cell models with path delays off and the
 memory models of ``sim/``. The testbench is ``tests/sim/handoff_tb.sv``, and
 ``make sim-handoff`` runs every line of ``tests/cases/handoff/runs.txt``. A
 memory is corrupted by ``+sram_fault``, whose model then inverts bit 0 of every
 read, or in the APB run by setting the same model's fault bit between two
-runs. The runs were made on partition P25 and top T22c (run H07 of the run
+runs. The runs were made on partition P25 and top T23f (run H08 of the run
 table), and the views of this document's figures were built from the same
 layouts. The runs on good inputs are listed in the following table, with the
-simulated times of H04 on T19a, whose cycles H07 repeats exactly.
+simulated times of H04 on T19a, whose cycles H08 repeats exactly.
 
 ==================  ===================================================  ========  ======  ====
 Run                 Content                                              Result    Cycles  Time

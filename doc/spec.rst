@@ -1327,8 +1327,8 @@ tree, repair and shift hold buffers of the top                     6,000
 =================================================================  =========
 
 The following table sets the planned sizes beside the first synthesis and
-the placed and routed layouts of the RTL of commit 1325db1 (partition layout
-P25, the same DEF and netlist as P23, and top layout T22c). Placed instances
+the placed and routed layouts of the RTL of commit f332c1f (partition layout
+P25, the same DEF and netlist as P23, and top layout T23f). Placed instances
 are the standard cells of the routed layout, tree, hold and repair cells
 included, without the tap, fill and decoupling cells and without the
 memories and partitions (placed cells).
@@ -1337,17 +1337,17 @@ memories and partitions (placed cells).
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
 partition               50,000         50,000   64,805           64,845               72,748 (P25)
-top                     30,000         36,000   61,398           75,962               93,958 (T22c)
-block (six partitions)  about 330,000  336,000  450,228          465,032              530,446
+top                     30,000         36,000   61,398           90,624               110,137 (T23f)
+block (six partitions)  about 330,000  336,000  450,228          479,694              546,625
 ======================  =============  =======  ===============  ===================  ====================
 
-The placed block is 61% over the requirement's estimate: the partition 45%
-and the top 213%. Of the top's 26,502 flops, the six link buffers and the
+The placed block is 66% over the requirement's estimate: the partition 45%
+and the top 267%. Of the top's 28,181 flops, the six link buffers and the
 six collector buffers take 12,288, the observation queues 3,072 and the
-solver 6,741, and the top's tree, hold and repair cells add 17,996 to its
-synthesized cells. With the 3,580 taps of each partition and the top's 8,163
-the block places 560,089 instances, and with fill and decoupling cells
-1,424,646. ``LANES``
+solver 8,420, and the top's tree, hold and repair cells add 19,513 to its
+synthesized cells. The solver takes 54,580 of the top's synthesized cells.
+With the 3,580 taps of each partition and the top's 8,163 the block places
+576,268 instances, and with fill and decoupling cells 1,449,572. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.

@@ -28,7 +28,7 @@ seaway_part,excepted_endpoints,0
 seaway_part,exceptions,9
 seaway_part,hold_slack_ns,0.002955
 seaway_part,period_ns,0.833
-seaway_part,power_mw,91.2147
+seaway_part,power_mw,91.1419
 seaway_part,setup_slack_ns,0
 seaway_part,synth_cells,64845
 seaway_part,timed_endpoints,116708
