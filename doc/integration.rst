@@ -99,7 +99,7 @@ tree inside the block. Each view also gives that insertion delay from
 ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, and the
 port budgets of section 9.2 of the Seaway-SIC specification hold only when the
 chip's tree delivers the clock at the block's registers. The figures of the
-``clk`` pin, read from the views of T23f at zero input slew, are listed in the
+``clk`` pin, read from the views of T23g at zero input slew, are listed in the
 following table.
 
 ======  ==============  =================  =================
@@ -145,7 +145,7 @@ north-east corner taking 70% of the width and 60% of the height, and the
 origin at the south-west corner. Its size follows from the partition's side
 by the rule of section 8.2 of the Seaway-SIC specification.
 
-The routed top (layout T23f) measures 783.54 x 643.95 um, a bounding box of
+The routed top (layout T23g) measures 783.54 x 643.95 um, a bounding box of
 504,561 um2, and the notch corner stands at (235.062, 257.580) um, so the
 notch measures 548.478 x 386.370 um (70.0% x 60.0%). The six partitions of
 186.84 um stand in the south row at x = 0, 198.72, 397.44 and 596.16 um
@@ -266,7 +266,7 @@ output is inverted, every lockup latch with its clock, a ``clock`` line
 wherever the chain changes clock or edge, and its flops in shift order from
 ``scan_in``.
 
-The chains of the final layouts (partition P25 and top T23f) are summarized
+The chains of the final layouts (partition P25 and top T23g) are summarized
 in the following table.
 
 ==================  ============  ======  ============================================  ========
@@ -435,14 +435,14 @@ crossing. A run in traffic takes longer by the time to drain the block.
 7.6 Simulations
 ---------------
 
-The procedures above were simulated on the routed netlist of layout T23f, the
+The procedures above were simulated on the routed netlist of layout T23g, the
 top with its six routed partitions (``final/seaway.v`` and
 ``final/seaway_part.v``), the kit's cell models with path delays off and the
 memory models of ``sim/``. The testbench is ``tests/sim/handoff_tb.sv``, and
 ``make sim-handoff`` runs every line of ``tests/cases/handoff/runs.txt``. A
 memory is corrupted by ``+sram_fault``, whose model then inverts bit 0 of every
 read, or in the APB run by setting the same model's fault bit between two
-runs. The runs were made on partition P25 and top T23f (run H08 of the run
+runs. The runs were made on partition P25 and top T23g (run H08 of the run
 table), and the views of this document's figures were built from the same
 layouts. The runs on good inputs are listed in the following table, with the
 simulated times of H04 on T19a, whose cycles H08 repeats exactly.

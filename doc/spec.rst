@@ -1328,7 +1328,7 @@ tree, repair and shift hold buffers of the top                     6,000
 
 The following table sets the planned sizes beside the first synthesis and
 the placed and routed layouts of the RTL of commit f332c1f (partition layout
-P25, the same DEF and netlist as P23, and top layout T23f). Placed instances
+P25, the same DEF and netlist as P23, and top layout T23g). Placed instances
 are the standard cells of the routed layout, tree, hold and repair cells
 included, without the tap, fill and decoupling cells and without the
 memories and partitions (placed cells).
@@ -1337,7 +1337,7 @@ memories and partitions (placed cells).
 Level                   Requirement    Plan     First synthesis  Synthesized (final)  Placed cells (final)
 ======================  =============  =======  ===============  ===================  ====================
 partition               50,000         50,000   64,805           64,845               72,748 (P25)
-top                     30,000         36,000   61,398           90,624               110,137 (T23f)
+top                     30,000         36,000   61,398           90,624               110,137 (T23g)
 block (six partitions)  about 330,000  336,000  450,228          479,694              546,625
 ======================  =============  =======  ===============  ===================  ====================
 
@@ -1347,7 +1347,7 @@ six collector buffers take 12,288, the observation queues 3,072 and the
 solver 8,420, and the top's tree, hold and repair cells add 19,513 to its
 synthesized cells. The solver takes 54,580 of the top's synthesized cells.
 With the 3,580 taps of each partition and the top's 8,163 the block places
-576,268 instances, and with fill and decoupling cells 1,449,572. ``LANES``
+576,268 instances, and with fill and decoupling cells 1,449,573. ``LANES``
 is 4 for this carrier (section 2.4) and is not a lever, so these sizes are
 reported to chip integration, and no logic is added or removed to reach a
 planned size.
