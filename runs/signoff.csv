@@ -3,20 +3,20 @@ seaway,bench_carried_mtps,92.1
 seaway,bench_lanes,4
 seaway,bench_latency_cycles,89
 seaway,bench_peak_mtps,113.5
-seaway,cell_area_um2,16908
+seaway,cell_area_um2,18963.7
 seaway,core_area_um2,356472
 seaway,die_area_um2,504561
 seaway,excepted_endpoints,2228
 seaway,exceptions,25
-seaway,hold_slack_ns,0.010518
+seaway,hold_slack_ns,0.008558
 seaway,latency_overhead_cycles,25
 seaway,max_delays_ns,18.333
 seaway,period_ns,0.833
-seaway,power_mw,593.011
+seaway,power_mw,600.483
 seaway,setup_slack_ns,0
-seaway,synth_cells,75956
-seaway,timed_endpoints,220198
-seaway,wire_length_um,1.34709e+06
+seaway,synth_cells,90618
+seaway,timed_endpoints,233630
+seaway,wire_length_um,1.48209e+06
 seaway_part,bench_carried_mtps,92.1
 seaway_part,bench_lanes,4
 seaway_part,bench_latency_cycles,89
