@@ -158,15 +158,15 @@ upsize the inverters, repeaters and port buffers of six tone_out ends and put
 two hold buffers and a repeater on the paths from ``tone_in_first`` into
 ``u_hub.skid_tail`` and ``u_hub.next_beat`` in the low threshold.
 
-===============  ==========================  ====================  ====================
-Layout           Cells changed (list lines)  Flat setup at SS      Flat hold at FF
-===============  ==========================  ====================  ====================
-T23, T23b, T23c  0                           -26.5 ps (50 ends)    not run
-T23d             106                         -2.2 ps (4 ends)      +11.4 ps
-T23e             115                         +2.6 ps at flip-flops +11.4 ps
-T23f             115 and 2 port buffers      +2.2 ps at flip-flops +11.4 ps
-T23g             117 and 2 port buffers      +1.7 ps at flip-flops +11.4 ps
-===============  ==========================  ====================  ====================
+===============  ==========================  ======================  ====================
+Layout           Cells changed (list lines)  Flat setup at SS        Flat hold at FF
+===============  ==========================  ======================  ====================
+T23, T23b, T23c  0                           -26.5 ps (50 ends)      not run
+T23d             106                         -2.2 ps (4 ends)        +11.4 ps
+T23e             115                         +2.6 ps at flip-flops   +11.4 ps
+T23f             115 and 2 port buffers      +2.2 ps at flip-flops   +11.4 ps
+T23g             117 and 2 port buffers      +1.7 ps at flip-flops   +11.4 ps
+===============  ==========================  ======================  ====================
 
 Hold at SS is +20.9 ps on T23e, and setup is 0 ps at a lockup latch in every
 mode, which borrows time. The lists of T22c are kept in ``runs/eco/`` and run
