@@ -22,8 +22,17 @@ here=$(cd "$(dirname "$0")/.." && pwd)
 rm -rf "$work"
 mkdir -p "$work"
 
+# MUTANT_PATCH names a patch from tests/cases/, applied to a copy of the
+# RTL, to show the cases failing on a mutant.
+rtl_dir=$here/rtl
+if [[ -n ${MUTANT_PATCH:-} ]]; then
+    cp -r "$here/rtl" "$work/rtl"
+    patch -s -d "$work" -p0 < "$(realpath "$MUTANT_PATCH")"
+    rtl_dir=$work/rtl
+fi
+
 {
-    ls "$here"/rtl/seaway_solver*.sv
+    ls "$rtl_dir"/seaway_solver*.sv
     echo "$here/tests/sim/seaway_solver_tb.sv"
 } > "$work/solver.f"
 
