@@ -245,9 +245,9 @@ earlier runs (13, 17, 22, 23 and 108). S60, the top's, ends SIGNOFF PASS with
 them. Its mutant group catches 29 of 30 mutants and 19 of 20 control
 mutants, and leaves survivor 94 as before and survivor 3, bit 5 of the
 solver divider's trial subtraction stuck at 1, which the bench does not
-catch. The solver testbench (``make check-solver``) failed on that mutant
-when it was applied to a scratch copy of the RTL, and ``make
-check-survivors`` does not hold it yet. The figures are compared with those
+catch. The solver testbench fails on that mutant's patch
+(``tests/cases/mutant3``, a Q value one LSB off the model's in case 12),
+and ``make check-survivors`` now runs it. The figures are compared with those
 of the previous RTL's runs in the following table.
 
 ========================================  ======================  ======================

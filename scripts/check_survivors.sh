@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# check_survivors.sh  Checks that answer the partition's surviving mutants
+# check_survivors.sh  Checks that answer the surviving mutants
 # ----------------------------------------------------------------------------
 
 # Usage: scripts/check_survivors.sh WORK_DIR [SURVIVOR[:TEST]...]
@@ -29,7 +29,7 @@ declare -A message=(
 clean_tests=(apb bist latency order pairing peak resets rls rls_long workload ingress)
 
 cases=("$@")
-[[ ${#cases[@]} -gt 0 ]] || cases=(clean 13 22 23 108 17)
+[[ ${#cases[@]} -gt 0 ]] || cases=(clean 13 22 23 108 17 3)
 
 failed=0
 verdict() {
@@ -65,6 +65,21 @@ for case in "${cases[@]}"; do
             verdict 17 proof PASS $(( $(date +%s) - start )) "state stream proved, probe stream fails"
         else
             verdict 17 proof FAIL $(( $(date +%s) - start )) "state ${state:-none}, probe ${probe:-none}, exit $status"
+        fi
+        continue
+    fi
+
+    # Survivor 3, of the top's group, is answered by the solver testbench,
+    # whose Q values must differ from the model's on the patched RTL
+    if [[ $survivor == 3 ]]; then
+        status=0
+        MUTANT_PATCH=tests/cases/mutant3/survivor3.patch tools/sim_solver.sh "$work/m3" solver \
+            > "$work/m3.log" 2>&1 || status=$?
+        line=$(grep -m1 -F ', model (' "$work/m3/solver.log" 2>/dev/null || true)
+        if [[ $status -ne 0 && -n $line ]]; then
+            verdict 3 solver PASS $(( $(date +%s) - start )) "caught: ${line#ERROR }"
+        else
+            verdict 3 solver FAIL $(( $(date +%s) - start )) "not caught (exit $status)"
         fi
         continue
     fi
