@@ -7,7 +7,7 @@
 # ============================================================================
 
 .PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases \
-        check-survivors check-proofs check-window check-solver
+        check-survivors check-proofs check-window check-solver q-precision
 
 CHECK_CASES   := tests/cases/checks
 CHECK_RUNS    ?= $(BUILD)/checks
@@ -76,6 +76,8 @@ check-cases:
 	  --netlist $(CHECK_CASES)/chain_unchained.v --output $(CHECK_RUNS)/cases/chains/unchained.txt
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
 	! MUTANT_PATCH=tests/cases/mutant23/survivor23.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors_clean clean
+	$(PYTHON) model/q_precision.py --example tie
+	! $(PYTHON) model/q_precision.py --example weak-epsilon-1
 
 # The monitors and the proof that answer the partition's surviving mutants,
 # each patch failing on its own check
@@ -95,3 +97,13 @@ check-window:
 # every version of the chain cases
 check-solver:
 	tools/sim_solver.sh $(CHECK_RUNS)/solver
+
+# Ql of the model's solver against the exact regularized Q (the specification's
+# section 4.8) on drawn coefficient sets. The result does not depend on the
+# worker count; run M01 used 400,000 sets of each kind at 14 workers.
+Q_SETS    ?= 400000
+Q_WORKERS ?= 14
+
+q-precision:
+	mkdir -p $(CHECK_RUNS)
+	$(PYTHON) model/q_precision.py --sets $(Q_SETS) --workers $(Q_WORKERS) | tee $(CHECK_RUNS)/q_precision.txt
