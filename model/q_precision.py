@@ -23,7 +23,8 @@
 # (65535 for every fifth set), unless --epsilon names the values.
 #
 # The run passes when no value is more than --bound from the exact Q, and
-# prints Q PRECISION PASS or FAIL. --example runs one named set of its own.
+# prints Q PRECISION PASS or FAIL. --case measures one set from a file, as
+# written by --write-example for the named sets of this script.
 
 import argparse
 import math
@@ -298,10 +299,40 @@ def survey(arguments):
     return not failed
 
 
+def write_example(name, path):
+    coef_c, epsilons = EXAMPLES[name]()
+    with open(path, "w") as output:
+        output.write(f"# Lane C and EPSILON of the set \"{name}\", written by\n"
+                     f"# model/q_precision.py --write-example {name} FILE\n"
+                     f"# {' '.join(EXAMPLES[name].__doc__.split())}\n")
+        output.write(f"epsilon {' '.join(str(value) for value in epsilons)}\n")
+        for row in coef_c:
+            output.write(" ".join(f"{value[0]},{value[1]}" for value in row) + "\n")
+
+
+def read_case(path):
+    epsilons = None
+    coef_c = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "epsilon":
+                epsilons = [int(word) for word in words[1:]]
+            else:
+                coef_c.append([tuple(int(part) for part in word.split(",")) for word in words])
+    if epsilons is None or len(coef_c) != ROWS or any(len(row) != COLUMNS or any(len(v) != 2 for v in row)
+                                                        for row in coef_c):
+        raise ValueError(f"{path}: expected an epsilon line and {ROWS} rows of {COLUMNS} I,Q pairs")
+    return coef_c, epsilons
+
+
 def single(arguments):
-    if arguments.example:
-        coef_c, epsilons = EXAMPLES[arguments.example]()
-        name = arguments.example
+    if arguments.case:
+        coef_c, epsilons = read_case(arguments.case)
+        epsilons = arguments.epsilon or epsilons
+        name = arguments.case
     else:
         coef_c, drawn = draw(arguments.kind, arguments.index, arguments.seed)
         epsilons = arguments.epsilon or [64, 256, drawn]
@@ -323,11 +354,16 @@ def main():
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--bound", type=float, default=BOUND, help="largest error that passes")
     parser.add_argument("--epsilon", type=int, nargs="+", help="EPSILON values in place of 64, 256 and a drawn one")
-    parser.add_argument("--example", choices=sorted(EXAMPLES), help="one named set")
+    parser.add_argument("--case", help="one set from a file")
+    parser.add_argument("--write-example", nargs=2, metavar=("NAME", "FILE"),
+                        help=f"write a named set ({', '.join(sorted(EXAMPLES))}) to a file")
     parser.add_argument("--kind", choices=KINDS, help="one drawn set, with --index")
     parser.add_argument("--index", type=int, default=0)
     arguments = parser.parse_args()
-    passed = single(arguments) if arguments.example or arguments.kind else survey(arguments)
+    if arguments.write_example:
+        write_example(*arguments.write_example)
+        return 0
+    passed = single(arguments) if arguments.case or arguments.kind else survey(arguments)
     print("Q PRECISION PASS" if passed else "Q PRECISION FAIL")
     return 0 if passed else 1
 

@@ -76,8 +76,8 @@ check-cases:
 	  --netlist $(CHECK_CASES)/chain_unchained.v --output $(CHECK_RUNS)/cases/chains/unchained.txt
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
 	! MUTANT_PATCH=tests/cases/mutant23/survivor23.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors_clean clean
-	$(PYTHON) model/q_precision.py --example tie
-	! $(PYTHON) model/q_precision.py --example weak-epsilon-1
+	$(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_tie.txt
+	! $(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_weak_epsilon_1.txt
 
 # The monitors and the proof that answer the partition's surviving mutants,
 # each patch failing on its own check
