@@ -19,6 +19,10 @@
 #          over five decades
 #   rows   proportional rows, a shape of cosines or Gaussian values with row
 #          gains and phases, plus a pattern of up to 2 LSB
+#   combo  rows that are integer combinations (weights -3 to 3) of one to
+#          three bases of cosines or uniform values at 8,000 to 32,767,
+#          divided by 1 to 5 with truncation toward zero and clipped to 16
+#          bits, so that C lies within about an LSB of a lower rank
 # Each set is solved at EPSILON 64, 256 and a value drawn from 65 to 65535
 # (65535 for every fifth set), unless --epsilon names the values.
 #
@@ -36,7 +40,7 @@ from solver import solve
 
 ROWS = 4
 COLUMNS = 32
-KINDS = ("rank", "gauss", "rows")
+KINDS = ("rank", "gauss", "rows", "combo")
 FULL_SCALE = 32767
 BOUND = 4.0
 SEED = 2701
@@ -129,6 +133,10 @@ def measure(coef_c, epsilon):
 # Coefficient sets
 # ----------------------------------------------------------------------------
 
+def nearest(value):
+    return int(math.floor(value + 0.5))
+
+
 def to_lane(matrix, amplitude, generator, noise):
     largest = max(max(abs(v.real), abs(v.imag)) for row in matrix for v in row)
     scale = amplitude / largest if largest > 0 else 0.0
@@ -193,7 +201,32 @@ def draw_rows(generator, index):
     return coef_c
 
 
-DRAW = {"rank": draw_rank, "gauss": draw_gauss, "rows": draw_rows}
+def draw_combo(generator, index):
+    rank = 1 + index % 3
+    amplitude = generator.uniform(8000.0, FULL_SCALE)
+    bases = []
+    for _ in range(rank):
+        if generator.random() < 0.5:
+            f_i, f_q = generator.uniform(0.0, math.pi), generator.uniform(0.0, math.pi)
+            bases.append([(nearest(amplitude * math.cos(f_i * j)), nearest(amplitude * math.sin(f_q * j)))
+                          for j in range(COLUMNS)])
+        else:
+            bases.append([(nearest(amplitude * generator.uniform(-1.0, 1.0)),
+                           nearest(amplitude * generator.uniform(-1.0, 1.0))) for _ in range(COLUMNS)])
+    divisor = generator.choice((1, 2, 3, 4, 5))
+    weights = [[generator.randint(-3, 3) for _ in range(rank)] for _ in range(ROWS)]
+
+    def part(a, j, p):
+        value = sum(int(weights[a][t] * bases[t][j][p] / divisor) for t in range(rank))
+        return max(-FULL_SCALE - 1, min(FULL_SCALE, value))
+
+    coef_c = [[(part(a, j, 0), part(a, j, 1)) for j in range(COLUMNS)] for a in range(ROWS)]
+    if all(value == (0, 0) for row in coef_c for value in row):
+        coef_c[0][0] = (1, 0)
+    return coef_c
+
+
+DRAW = {"rank": draw_rank, "gauss": draw_gauss, "rows": draw_rows, "combo": draw_combo}
 
 
 def draw(kind, index, seed):
@@ -209,10 +242,6 @@ def draw(kind, index, seed):
 # ----------------------------------------------------------------------------
 # Named sets
 # ----------------------------------------------------------------------------
-
-def nearest(value):
-    return int(math.floor(value + 0.5))
-
 
 def example_tie():
     """Rows of four alike receive chains: one exact value lies 0.0002 LSB from

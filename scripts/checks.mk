@@ -100,7 +100,7 @@ check-solver:
 
 # Ql of the model's solver against the exact regularized Q (the specification's
 # section 4.8) on drawn coefficient sets. The result does not depend on the
-# worker count; run M01 used 400,000 sets of each kind at 14 workers.
+# worker count; run M03 used 400,000 sets of each kind at 14 workers.
 Q_SETS    ?= 400000
 Q_WORKERS ?= 14
 
