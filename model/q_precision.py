@@ -26,13 +26,19 @@
 # Each set is solved at EPSILON 64, 256 and a value drawn from 65 to 65535
 # (65535 for every fifth set), unless --epsilon names the values.
 #
-# The run passes when no value is more than --bound from the exact Q, and
-# prints Q PRECISION PASS or FAIL. --case measures one set from a file, as
-# written by --write-example for the named sets of this script.
+# A solve passes when no value is more than the bound of the specification's
+# section 4.8, 2 + 1024 / EPSILON, from the exact Q (--bound-floor and
+# --bound-scale change it), and the run prints Q PRECISION PASS or FAIL.
+# --search then starts a local search from the worst drawn sets at each
+# EPSILON: each step moves one to four parts of Cl by one or two units and
+# keeps the change when the error does not fall. --case measures one set
+# from a file, as written by --write-example for the named sets of this
+# script or by --search for the worst sets found.
 
 import argparse
 import math
 import multiprocessing
+import os
 import random
 import sys
 
@@ -42,9 +48,20 @@ ROWS = 4
 COLUMNS = 32
 KINDS = ("rank", "gauss", "rows", "combo")
 FULL_SCALE = 32767
-BOUND = 4.0
+BOUND_FLOOR = 2.0
+BOUND_SCALE = 1024.0
 SEED = 2701
 CHUNK = 500
+SEARCH_EPSILONS = (64, 128, 256, 1024, 65535)
+
+
+# The bound is stated for EPSILON of 64 or more; a smaller value is held to
+# the bound at 64.
+EPSILON_MIN = 64
+
+
+def bound(arguments, epsilon):
+    return arguments.bound_floor + arguments.bound_scale / max(epsilon, EPSILON_MIN)
 
 
 # ----------------------------------------------------------------------------
@@ -299,7 +316,7 @@ def survey(arguments):
                                                           "over": 0, "where": None})
                 group["sets"] += 1
                 group["within"] += worst <= 1.0
-                group["over"] += worst > arguments.bound
+                group["over"] += worst > bound(arguments, epsilon)
                 if worst > group["worst"]:
                     group["worst"] = worst
                     group["where"] = (index, epsilon, where)
@@ -308,7 +325,8 @@ def survey(arguments):
 
     labels = [str(value) for value in arguments.epsilon] if arguments.epsilon else ["64", "256", "drawn"]
     print(f"Ql against the exact regularized Q, in units of 2^(qexp - 15); seed {arguments.seed}, "
-          f"{arguments.sets} sets of each kind, bound {arguments.bound:g}")
+          f"{arguments.sets} sets of each kind, bound {arguments.bound_floor:g} + "
+          f"{arguments.bound_scale:g} / EPSILON")
     print()
     print(f"{'kind':6s} {'EPSILON':8s} {'solves':>7s} {'worst':>8s} {'<= 1':>7s} {'over':>5s}  worst set")
     failed = False
@@ -328,15 +346,86 @@ def survey(arguments):
     return not failed
 
 
-def write_example(name, path):
-    coef_c, epsilons = EXAMPLES[name]()
+def perturb(coef_c, generator):
+    trial = [row[:] for row in coef_c]
+    for _ in range(generator.choice((1, 1, 2, 4))):
+        a, j, part = generator.randrange(ROWS), generator.randrange(COLUMNS), generator.randrange(2)
+        value = list(trial[a][j])
+        value[part] = max(-FULL_SCALE - 1, min(FULL_SCALE, value[part] + generator.choice((-2, -1, 1, 2))))
+        trial[a][j] = tuple(value)
+    return trial
+
+
+def search_job(job):
+    kind, index, epsilon, seed, steps = job
+    coef_c, _ = draw(kind, index, seed)
+    generator = random.Random(f"{seed}:search:{kind}:{index}:{epsilon}")
+    start, _ = measure(coef_c, epsilon)
+    current = start
+    for _ in range(steps):
+        trial = perturb(coef_c, generator)
+        error, _ = measure(trial, epsilon)
+        if error >= current:
+            current = error
+            coef_c = trial
+    return kind, index, epsilon, start, current, coef_c
+
+
+def search(arguments):
+    epsilons = arguments.epsilon or list(SEARCH_EPSILONS)
+    labelled = [(str(value), value) for value in epsilons]
+    jobs = [(kind, first, min(first + CHUNK, arguments.sets), arguments.seed, labelled)
+            for kind in KINDS for first in range(0, arguments.sets, CHUNK)]
+    scanned = {}
+    with multiprocessing.Pool(arguments.workers) as pool:
+        for results in pool.imap_unordered(run_chunk, jobs):
+            for kind, label, epsilon, index, worst, where in results:
+                scanned.setdefault((kind, epsilon), []).append((worst, index))
+        starts = []
+        for (kind, epsilon), errors in sorted(scanned.items()):
+            for worst, index in sorted(errors, key=lambda item: (-item[0], item[1]))[:arguments.starts]:
+                starts.append((kind, index, epsilon, arguments.seed, arguments.steps))
+        found = pool.map(search_job, starts, chunksize=1)
+
+    print(f"Local search for the largest error of Ql against the exact regularized Q, in units of "
+          f"2^(qexp - 15); seed {arguments.seed}, the worst {arguments.starts} of {arguments.sets} sets "
+          f"of each kind, {arguments.steps} steps each, bound {arguments.bound_floor:g} + "
+          f"{arguments.bound_scale:g} / EPSILON")
+    print()
+    print(f"{'EPSILON':>7s} {'bound':>7s} {'kind':6s} {'drawn':>7s} {'found':>7s}  set")
+    failed = False
+    for epsilon in epsilons:
+        limit = bound(arguments, epsilon)
+        for kind in KINDS:
+            best = max((item for item in found if item[0] == kind and item[2] == epsilon),
+                       key=lambda item: (item[4], -item[1]))
+            _, index, _, start, current, coef_c = best
+            drawn = max(worst for worst, _ in scanned[(kind, epsilon)])
+            failed |= current > limit
+            name = f"{kind}_{epsilon}.txt"
+            if arguments.write_dir:
+                write_set(os.path.join(arguments.write_dir, name), coef_c, [epsilon],
+                          f"found by model/q_precision.py --search from {kind} set {index}, "
+                          f"seed {arguments.seed}, {arguments.steps} steps")
+            print(f"{epsilon:7d} {limit:7.2f} {kind:6s} {drawn:7.3f} {current:7.3f}  from set {index} "
+                  f"({start:.3f}), {name}")
+    return not failed
+
+
+def write_set(path, coef_c, epsilons, text):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
     with open(path, "w") as output:
-        output.write(f"# Lane C and EPSILON of the set \"{name}\", written by\n"
-                     f"# model/q_precision.py --write-example {name} FILE\n"
-                     f"# {' '.join(EXAMPLES[name].__doc__.split())}\n")
+        output.write(f"# Lane C and EPSILON, {text}\n")
         output.write(f"epsilon {' '.join(str(value) for value in epsilons)}\n")
         for row in coef_c:
             output.write(" ".join(f"{value[0]},{value[1]}" for value in row) + "\n")
+
+
+def write_example(name, path):
+    coef_c, epsilons = EXAMPLES[name]()
+    write_set(path, coef_c, epsilons,
+              f"the set \"{name}\" written by model/q_precision.py --write-example {name} FILE\n"
+              f"# {' '.join(EXAMPLES[name].__doc__.split())}")
 
 
 def read_case(path):
@@ -369,8 +458,9 @@ def single(arguments):
     passed = True
     for epsilon in epsilons:
         worst, where = measure(coef_c, epsilon)
-        passed &= worst <= arguments.bound
-        print(f"{name}, EPSILON {epsilon}: worst {worst:.4f} at Ql[{where['k']}][{where['i']}] = "
+        passed &= worst <= bound(arguments, epsilon)
+        print(f"{name}, EPSILON {epsilon}, bound {bound(arguments, epsilon):.2f}: worst {worst:.4f} at "
+              f"Ql[{where['k']}][{where['i']}] = "
               f"{where['ql']} against ({where['exact'][0]:.5f}, {where['exact'][1]:.5f}), "
               f"qexp {where['qexp']}" + (f", result {where['special']}" if where["special"] else ""))
     return passed
@@ -381,7 +471,14 @@ def main():
     parser.add_argument("--sets", type=int, default=20000, help="sets of each kind")
     parser.add_argument("--seed", type=int, default=SEED)
     parser.add_argument("--workers", type=int, default=4)
-    parser.add_argument("--bound", type=float, default=BOUND, help="largest error that passes")
+    parser.add_argument("--bound-floor", type=float, default=BOUND_FLOOR,
+                        help="largest error that passes, less the part that falls with EPSILON")
+    parser.add_argument("--bound-scale", type=float, default=BOUND_SCALE,
+                        help="the part of the bound that falls with EPSILON, times EPSILON")
+    parser.add_argument("--search", action="store_true", help="local search from the worst drawn sets")
+    parser.add_argument("--starts", type=int, default=14, help="sets that each search starts from")
+    parser.add_argument("--steps", type=int, default=3000, help="steps of each search")
+    parser.add_argument("--write-dir", help="folder for the worst set found at each EPSILON and kind")
     parser.add_argument("--epsilon", type=int, nargs="+", help="EPSILON values in place of 64, 256 and a drawn one")
     parser.add_argument("--case", help="one set from a file")
     parser.add_argument("--write-example", nargs=2, metavar=("NAME", "FILE"),
@@ -392,7 +489,12 @@ def main():
     if arguments.write_example:
         write_example(*arguments.write_example)
         return 0
-    passed = single(arguments) if arguments.case or arguments.kind else survey(arguments)
+    if arguments.case or arguments.kind:
+        passed = single(arguments)
+    elif arguments.search:
+        passed = search(arguments)
+    else:
+        passed = survey(arguments)
     print("Q PRECISION PASS" if passed else "Q PRECISION FAIL")
     return 0 if passed else 1
 

@@ -7,7 +7,7 @@
 # ============================================================================
 
 .PHONY: check-part-route scan-part scan-top reset-rtl reset-netlist skew-flat check-cases \
-        check-survivors check-proofs check-window check-solver q-precision
+        check-survivors check-proofs check-window check-solver q-precision q-search
 
 CHECK_CASES   := tests/cases/checks
 CHECK_RUNS    ?= $(BUILD)/checks
@@ -99,11 +99,18 @@ check-solver:
 	tools/sim_solver.sh $(CHECK_RUNS)/solver
 
 # Ql of the model's solver against the exact regularized Q (the specification's
-# section 4.8) on drawn coefficient sets. The result does not depend on the
-# worker count; run M03 used 400,000 sets of each kind at 14 workers.
-Q_SETS    ?= 400000
-Q_WORKERS ?= 14
+# section 4.8) on drawn coefficient sets, and a local search from the worst of
+# them. The results do not depend on the worker count; runs M04 and M05 used
+# these settings at 14 workers.
+Q_SETS        ?= 400000
+Q_SEARCH_SETS ?= 50000
+Q_WORKERS     ?= 14
 
 q-precision:
 	mkdir -p $(CHECK_RUNS)
 	$(PYTHON) model/q_precision.py --sets $(Q_SETS) --workers $(Q_WORKERS) | tee $(CHECK_RUNS)/q_precision.txt
+
+q-search:
+	mkdir -p $(CHECK_RUNS)
+	$(PYTHON) model/q_precision.py --search --sets $(Q_SEARCH_SETS) --starts 14 --steps 3000 \
+	  --workers $(Q_WORKERS) --write-dir $(CHECK_RUNS)/q_search | tee $(CHECK_RUNS)/q_search.txt
