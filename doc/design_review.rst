@@ -411,9 +411,11 @@ tones with no contention, largest latency        18, 89        37, 89
 5. Cases against the solver arithmetic
 ======================================
 
-The cases were run on the model and on the RTL with the testbench's nulling
-and negative-pivot checks (the ``rls`` run), the solver testbench and the
-model's nulling check, as listed in the following table.
+Cases S-1 to S-3 were run on the model and on the RTL with the testbench's
+nulling and negative-pivot checks (the ``rls`` run), the solver testbench
+and the model's nulling check, and case S-4 on the model alone, with its
+survey of Q against the exact regularized Q, as listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +476,26 @@ model's nulling check, as listed in the following table.
        8 of its 15 checks failed on the previous RTL), and the solver testbench's case
        "rank 1 update, epsilon 0" gives Ql = 0 (129 errors before). Sign-off
        runs S57 and S58.
+   * - S-4
+     - No solver short of exact arithmetic keeps the coupling left within
+       twice the exact regularized Q's share plus 2^-13 on every lane C. On
+       a lane C of rows alike (``tests/cases/checks/q_tie.txt``, ``EPSILON``
+       256) one exact value lies 0.0002 LSB from a rounding tie, and the
+       solver's Ql, which equals the rounded exact Q in 127 of 128 values,
+       keeps 3.7e-3 of the coupling against 4.4e-4. Below ``EPSILON`` 64 the
+       roundings of the factorization grow with the condition number of G:
+       on a rank-2 set at ``EPSILON`` 1
+       (``tests/cases/checks/q_weak_epsilon_1.txt``) Ql[0][0] lies 150 LSB
+       from the exact Q.
+     - Section 4.8 bounds each Ql value against the exact regularized Q
+       instead, by 2 + 1024 / ``EPSILON`` units for ``EPSILON`` of 64 or
+       more, and the interface specification's section 5.2 allows no
+       smaller ``EPSILON``. No RTL changed.
+     - Model survey M04: 4.8 million solves at ``EPSILON`` 64 to 65535,
+       worst 6.11 units at 64 (limit 18); local search M05: worst 7.57 at
+       64, 2.72 at 256 and 1.28 at 65535 (``runs/model-q-precision.rst``).
+       ``make check-cases`` passes the first set (0.50) and fails the
+       second (150.1 against 18).
 
 =======================
 6. Budgets found sound

@@ -314,19 +314,19 @@ Offset   Name                 Access  Reset       Fields
 
 The settings fields are described in the following table.
 
-==================  =======  ==========  ==========================================================
+==================  =======  ==========  ============================================================
 Field               Format   Reset       Meaning
-==================  =======  ==========  ==========================================================
+==================  =======  ==========  ============================================================
 ``PRECANCEL_EN``    1 bit    1           0 sends all tones with y = x
 ``RLS_EN``          1 bit    1           0 drops all observation words and starts no update
 ``LAMBDA``          Q1.15    32440       forgetting factor (0.99)
 ``LAMBDA_INV``      Q2.14    16549       1 / ``LAMBDA``, below 32768, written with ``LAMBDA``
 ``P_INIT``          16 bits  16384       diagonal mantissa of P after initialization, at most 32767
 ``P_CEILING``       16 bits  32000       ceiling of the diagonal mantissa of P, at most 32767
-``EPSILON``         16 bits  256         regularization of the solver, in units of 2^-30
+``EPSILON``         16 bits  256         regularization of the solver, in units of 2^-30, at least 64
 ``AGE_MIN``         cycles   0           youngest probe age that pairs, inclusive
 ``AGE_MAX``         cycles   4000        oldest probe age that pairs, inclusive
-==================  =======  ==========  ==========================================================
+==================  =======  ==========  ============================================================
 
 ``START`` written as 1 requests a BIST run (section 7.4), and a write of 0 has no
 effect. ``BUSY`` is high from the request until the partitions have been reset

@@ -406,7 +406,8 @@ nd                      RLS register                  6 unsigned, 21-47    bitle
 rm (reciprocal)         RLS register                  16, real, positive
 L (``LAMBDA``)          setting                       16 unsigned          L * 2^-15
 Li (``LAMBDA_INV``)     setting                       16 unsigned, < 2^15  Li * 2^-14
-E (``EPSILON``)         setting                       16 unsigned          E * 2^-30, units of G
+E (``EPSILON``)         setting                       16 unsigned,         E * 2^-30, units of G
+                                                      at least 64
 G                       solver                        38                   G * 2^-30
 A, r_k, u, V, T         solver, floating              48, exponent 9       m * 2^x
 Tb (aligned T)          solver                        48, exponent a       Tb * 2^xt_j
@@ -632,11 +633,7 @@ that every Q value lies below, and the second rounds each value into Ql::
 Ql clips only by the rounding of an extreme value. Ql[k][i] is sent as value
 n = 4k + i, and qexp with ``cin_done``. When Cl is all zero or a pivot has
 dI <= 0, the result is Ql = 0 and qexp = 0, and the subband's tones leave with
-y = x. G fits the mantissa, so A holds it exactly, and the roundings of the
-factorization stay near 2^-47 of the largest diagonal, far below a unit of G.
-A pivot of zero or below therefore needs an ``EPSILON`` of 0. With
-``EPSILON`` 0 and a Cl of rank below 4, the roundings decide whether a pivot
-is found at or below zero.
+y = x.
 
 The weak directions of C set the widths. When the rows of C are nearly
 proportional, the first pivot's update of A cancels by about the ratio of the
@@ -646,10 +643,18 @@ r_k therefore need about 41 bits there, and up to 47 bits for a Cl at full
 scale. Zb holds the strong part of a tone column at the exponent of the weak
 parts, which are larger by about the ratio of the strong to the weak singular
 value of C over E, and 26 bits keep the strong part to the precision that
-the lane format needs. With these widths the model leaves no coupling above
-the limit of twice the exact regularized Q's share plus 2^-13, on the
-testbench's nulling runs or on the surveys of case S-2 of the design review,
-and the worst keeps 1.9 times the exact Q's share.
+the lane format needs.
+
+For ``EPSILON`` of 64 or more, each Ql value differs in I and in Q by at
+most 2 + 1024 / ``EPSILON`` from the exact regularized Q,
+C^H (C C^H + epsilon I)^-1 of the lane C, in units of 2^(qexp - 15): by at
+most 18 at 64, 6 at 256 and about 2 for large values. The part that falls
+with ``EPSILON`` comes from the roundings of the factorization, whose effect
+on the weak directions of C grows with the condition number of G. The
+coupling left is not bounded by that of the exact Q in lane format, because
+for a nearly rank-deficient C one unit of a single value can change it
+nearly tenfold. Below 64 the roundings can put Ql far from C^H G^-1, and smaller
+values are not allowed (the interface specification, section 5.2).
 
 A solve takes 2,059 cycles with the partition's reads answered in 8 cycles,
 and up to 2,132 with each read up to 6 cycles later (the solver testbench,
