@@ -70,10 +70,12 @@ for case in "${cases[@]}"; do
     fi
 
     # Survivor 3, of the top's group, is answered by the solver testbench,
-    # whose Q values must differ from the model's on the patched RTL
+    # whose Q values must differ from the model's on the patched RTL.
+    # SURVIVOR3_PATCH names another patch, as for the bad input of
+    # make check-cases.
     if [[ $survivor == 3 ]]; then
         status=0
-        MUTANT_PATCH=tests/cases/mutant3/survivor3.patch tools/sim_solver.sh "$work/m3" solver \
+        MUTANT_PATCH=${SURVIVOR3_PATCH:-tests/cases/mutant3/survivor3.patch} tools/sim_solver.sh "$work/m3" solver \
             > "$work/m3.log" 2>&1 || status=$?
         line=$(grep -m1 -F ', model (' "$work/m3/solver.log" 2>/dev/null || true)
         if [[ $status -ne 0 && -n $line ]]; then

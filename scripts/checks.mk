@@ -76,6 +76,7 @@ check-cases:
 	  --netlist $(CHECK_CASES)/chain_unchained.v --output $(CHECK_RUNS)/cases/chains/unchained.txt
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
 	! MUTANT_PATCH=tests/cases/mutant23/survivor23.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors_clean clean
+	! SURVIVOR3_PATCH=tests/cases/mutant3/equivalent.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivor3 3
 	$(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_tie.txt
 	! $(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_weak_epsilon_1.txt
 
