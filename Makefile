@@ -286,14 +286,16 @@ ci-top-routed: ci-top-back
 
 # Every level from a clean build to GDS, the whole sign-off run of each, and
 # the project's own checks of the targets that the command does not measure.
-SIGNOFF_OUT  := $(BUILD)/signoff
+# SIGNOFF_FLAGS passes options to both runs, such as --release.
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff:
 	rm -rf $(PART) $(TOP)
 	$(MAKE) part finish-part views-part check-part-route skew-part equiv-part-final
-	signoff run signoff/seaway_part.toml --out $(SIGNOFF_OUT)/seaway_part -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway_part.toml --out $(SIGNOFF_OUT)/seaway_part -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) finish-top check-top-final flat-timing-top skew-flat equiv-top-synth equiv-top-final
-	signoff run signoff/seaway.toml --out $(SIGNOFF_OUT)/seaway -j $(SIGNOFF_JOBS)
+	signoff run signoff/seaway.toml --out $(SIGNOFF_OUT)/seaway -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) scan-part scan-top reset-rtl reset-netlist
 
 # ============================================================================
