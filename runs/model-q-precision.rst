@@ -45,8 +45,10 @@ two units and keeping the change when the error does not fall. The worst set
 found for each kind and value is kept in ``tests/cases/q_search`` (written by
 the run, with its generator named in each file).
 
-The results do not depend on the worker count. All runs were made on
-2026-12-26 at 14 workers; times are UTC.
+The results do not depend on the worker count: a survey of 3,000 sets at 5
+and at 14 workers, and a search from 500 sets at 3 and at 14 workers, gave
+the same output byte for byte. All runs were made on 2026-12-26 at 14
+workers; times are UTC.
 
 =======
 2. Runs
