@@ -653,8 +653,8 @@ with ``EPSILON`` comes from the roundings of the factorization, whose effect
 on the weak directions of C grows with the condition number of G. The
 coupling left is not bounded by that of the exact Q in lane format, because
 for a nearly rank-deficient C one unit of a single value can change it
-nearly tenfold. Below 64 the roundings can put Ql far from C^H G^-1, and smaller
-values are not allowed (the interface specification, section 5.2).
+nearly tenfold. Below 64 the roundings can put Ql far from C^H G^-1, and
+smaller values are not allowed (the interface specification, section 5.2).
 
 A solve takes 2,059 cycles with the partition's reads answered in 8 cycles,
 and up to 2,132 with each read up to 6 cycles later (the solver testbench,

@@ -75,17 +75,16 @@ The outputs are in ``runs/excerpts/m01-q-precision.txt`` to
 M01 and M02 found nothing over 1.9 units even at ``EPSILON`` 1, where the
 named set of section 4 lies 150 units off; that set is an integer
 combination of two bases, truncated and clipped, which none of their kinds
-draws. A scan of such combination sets with a
-script that was not kept reached 1.93 units at ``EPSILON`` 64 in 200,000
-sets, and a local search with it about 7.3 at 64, 5.3 at 128 and 3.1 at
-256. The combo kind was then added (d3c6256), and M03 failed the bound of 4
-on combo set 166673 (6.11 at ``EPSILON`` 64; 5.45 at 66, 3.14 at 72, 1.79
-at 128 and 1.24 at 256 on the same set). By the reasoning of
-section 4.8, the error that falls with ``EPSILON`` comes from the
-factorization: the first pivot's update of A cancels by about the ratio of
-the largest diagonal to ``EPSILON``, and its 48-bit roundings then reach the
-weak part of Q. The bound of section 4.8,
-2 + 1024 / ``EPSILON``, was set from M03 and the searches with a margin of
+draws. A scan of such combination sets with a script that was not kept
+reached 1.93 units at ``EPSILON`` 64 in 200,000 sets, and a local search
+with it about 7.3 at 64, 5.3 at 128 and 3.1 at 256. The combo kind was then
+added (d3c6256), and M03 failed the bound of 4 on combo set 166673 (6.11 at
+``EPSILON`` 64; 5.45 at 66, 3.14 at 72, 1.79 at 128 and 1.24 at 256 on the
+same set). By the reasoning of section 4.8, the error that falls with
+``EPSILON`` comes from the factorization: the first pivot's update of A
+cancels by about the ratio of the largest diagonal to ``EPSILON``, and its
+48-bit roundings then reach the weak part of Q. The bound of section 4.8, 2
++ 1024 / ``EPSILON``, was set from M03 and the searches with a margin of
 about two, and M04 and M05 check it.
 
 =====================
