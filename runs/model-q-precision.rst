@@ -83,8 +83,8 @@ added (d3c6256), and M03 failed the bound of 4 on combo set 166673 (6.11 at
 same set). By the reasoning of section 4.8, the error that falls with
 ``EPSILON`` comes from the factorization: the first pivot's update of A
 cancels by about the ratio of the largest diagonal to ``EPSILON``, and its
-48-bit roundings then reach the weak part of Q. The bound of section 4.8, 2
-+ 1024 / ``EPSILON``, was set from M03 and the searches with a margin of
+48-bit roundings then reach the weak part of Q. The bound of section 4.8,
+2 + 1024 / ``EPSILON``, was set from M03 and the searches with a margin of
 about two, and M04 and M05 check it.
 
 =====================
