@@ -10,9 +10,11 @@ These runs measure how far the solver's Ql lies from the exact regularized Q,
 C^H (C C^H + epsilon I)^-1 of the lane C, and set the bound of the
 specification's section 4.8 and the range of ``EPSILON`` in the interface
 specification's section 5.2. They run the model, ``model/q_precision.py``,
-whose solver the solver testbench matches bit for bit on its 27 cases and on
-every solve of the chain cases (``make check-solver``). The RTL was not run on
-these sets. No RTL, constraint or layout changed, and no layout run was made.
+whose solver the solver testbench matches bit for bit on its cases and on
+every solve of the chain cases (``make check-solver``). Run M06 ran the RTL's
+solver on the search's 20 worst sets and on the set near a rounding tie; the
+RTL was not run on the survey's sets. No RTL, constraint or layout changed,
+and no layout run was made.
 
 ==========
 1. Method
@@ -67,10 +69,18 @@ M04    03:55 to 04:10  1710171  four kinds; 4.8 M solves;          worst 6.110 a
                                 bound 2 + 1024 / ``EPSILON``
 M05    04:10 to 04:16  1710171  search, 280 starts of 3,000        worst 7.568 at 64 (limit 18), pass
                                 steps; bound as M04
+M06    06:56 (2 s)     a84cb0e  RTL solver testbench, 48 cases     Ql and qexp equal the model's on
+                                with the 20 sets of M05 and the    every case and chain solve, pass
+                                tie set; chain cases
 =====  ==============  =======  =================================  ==================================
 
 The outputs are in ``runs/excerpts/m01-q-precision.txt`` to
-``m05-q-search.txt``.
+``m06-check-solver.txt``. M06 is ``make check-solver`` on the working tree of
+commit a84cb0e with the solver cases written again by
+``tests/cases/solver/make_cases.py``, which adds the sets of
+``tests/cases/q_search`` and ``tests/cases/checks/q_tie.txt`` at the
+``EPSILON`` of each file as cases 27 to 47; that change is committed with
+this record.
 
 M01 and M02 found nothing over 1.9 units even at ``EPSILON`` 1, where the
 named set of section 4 lies 150 units off; that set is an integer
@@ -149,7 +159,7 @@ with ``EPSILON`` 1: Ql[0][0] is (-8821, 150) where the exact value is
 * The bound is not proved for every lane C: the survey and the search give
   lower limits of the largest error, and a longer or different search may
   find more.
-* The RTL was not run on the survey's or the search's sets; the model stands
-  for it through ``make check-solver``.
+* The RTL was not run on the survey's 4.8 million solves; the model stands
+  for it there. It was run on the search's worst sets and the tie set (M06).
 * The bench's and the model's nulling checks were not changed; they keep
   their own limit on their own sequences.

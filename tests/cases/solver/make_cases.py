@@ -7,6 +7,7 @@
 # row), the model's Ql (32x4, tone column by column), qexp, EPSILON and two
 # zero words. Values are packed {Q[15:0], I[15:0]}.
 
+import glob
 import os
 import random
 import sys
@@ -16,6 +17,7 @@ sys.path.insert(0, os.path.join(here, "..", "..", "..", "model"))
 
 from arith import pack16  # noqa: E402
 from solver import solve  # noqa: E402
+from q_precision import read_case  # noqa: E402
 
 ROWS = 4
 COLUMNS = 32
@@ -88,6 +90,16 @@ def cases():
     yield "uniform full, epsilon 1", uniform(generator, -32768, 32767), 1
     yield "rank 3 at 2000, epsilon 7", outer(generator, 3, 2000.0), 7
     yield "rank 1 update, epsilon 0", rank_one_update(), 0
+    # The sets of the precision bound of the specification's section 4.8: the
+    # worst sets of the model's local search and the set near a rounding tie,
+    # each at the EPSILON its file names.
+    cases_dir = os.path.join(here, "..")
+    paths = sorted(glob.glob(os.path.join(cases_dir, "q_search", "*.txt")))
+    paths.append(os.path.join(cases_dir, "checks", "q_tie.txt"))
+    for path in paths:
+        coef_c, epsilons = read_case(path)
+        for epsilon in epsilons:
+            yield f"{os.path.relpath(path, cases_dir)}, epsilon {epsilon}", coef_c, epsilon
 
 
 # ============================================================================
