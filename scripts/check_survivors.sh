@@ -29,7 +29,7 @@ declare -A message=(
 clean_tests=(apb bist latency order pairing peak resets rls rls_long workload ingress)
 
 cases=("$@")
-[[ ${#cases[@]} -gt 0 ]] || cases=(clean 13 22 23 108 17 3)
+[[ ${#cases[@]} -gt 0 ]] || cases=(clean 13 22 23 108 17 3 94)
 
 failed=0
 verdict() {
@@ -82,6 +82,26 @@ for case in "${cases[@]}"; do
             verdict 3 solver PASS $(( $(date +%s) - start )) "caught: ${line#ERROR }"
         else
             verdict 3 solver FAIL $(( $(date +%s) - start )) "not caught (exit $status)"
+        fi
+        continue
+    fi
+
+    # Survivor 94, of the top's group, sets a BIST register to 1 at reset
+    # and is proved equal to the original from the reset. The copy must
+    # differ from the RTL in one line, so that a stale copy is not proved.
+    # SURVIVOR94_COPY names another copy, as for the bad input of
+    # make check-cases.
+    if [[ $survivor == 94 ]]; then
+        copy=${SURVIVOR94_COPY:-tests/cases/mutant94/bist_write_reset.sv}
+        changed=$(diff rtl/seaway_sram_64x256.sv "$copy" | grep -c '^[<>]' || true)
+        status=0
+        tools/equiv_mutant.sh seaway_sram_64x256 rtl/seaway_sram_64x256.sv "$copy" "$work/m94" fakeram7_64x256 \
+            > "$work/m94.log" 2>&1 || status=$?
+        proved=$(grep -c 'Verdict: EQUIVALENT' "$work/m94.log" || true)
+        if [[ $changed -eq 2 && $status -eq 0 && $proved -eq 2 ]]; then
+            verdict 94 proof PASS $(( $(date +%s) - start )) "proved equal to the original from the reset"
+        else
+            verdict 94 proof FAIL $(( $(date +%s) - start )) "not proved: exit $status, $proved of 2 proofs, $changed lines changed"
         fi
         continue
     fi

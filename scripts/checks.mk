@@ -77,11 +77,12 @@ check-cases:
 	! scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors 13:ingress
 	! MUTANT_PATCH=tests/cases/mutant23/survivor23.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivors_clean clean
 	! SURVIVOR3_PATCH=tests/cases/mutant3/equivalent.patch scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivor3 3
+	! SURVIVOR94_COPY=tests/cases/mutant94/bist_mode_reset.sv scripts/check_survivors.sh $(CHECK_RUNS)/cases/survivor94 94
 	$(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_tie.txt
 	! $(PYTHON) model/q_precision.py --case $(CHECK_CASES)/q_weak_epsilon_1.txt
 
-# The monitors and the proof that answer the partition's surviving mutants,
-# each patch failing on its own check
+# The monitors, testbench and proofs that answer the surviving mutants of
+# both levels, each patch failing on its own check
 check-survivors:
 	scripts/check_survivors.sh $(CHECK_RUNS)/survivors
 
