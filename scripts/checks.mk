@@ -57,6 +57,7 @@ skew-flat: $(TOP)/final/seaway.def $(PART)/final/seaway_part.def
 # ones must fail, so their FAIL lines are expected.
 check-cases:
 	$(PYTHON) $(CHECK_CASES)/run_cases.py --lef $(CHECK_LEFS) $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+	! CI_MIN_FREE_GB=1000000 .ci/run
 	$(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/skew_balanced.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
 	! $(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/skew_unbalanced.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
 	! $(call run_layout_check,scripts/clock_skew.tcl,SKEW_DEF=$(CHECK_CASES)/missing.def SKEW_SDC=$(CHECK_CASES)/skew.sdc SKEW_LIMIT_PS=60)
