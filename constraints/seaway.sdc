@@ -120,9 +120,15 @@ if {$sdc_mode ne "shift"} {
 # crosses between the core and the APB and TAP domains reaches no D pin that
 # captures. Those paths keep a bound of one period and lose their hold check.
 # Chains cross between the clocks through lockup latches, whose D pins, and
-# every SI pin, stay timed.
+# every SI pin, stay timed. The core's handshake receivers are all in the
+# register file, APB, TAP and BIST units, and the exception names only their
+# D pins, since one over every core D pin doubles the time of a shift timing
+# run. A crossing that ends elsewhere stays timed in full.
 if {$sdc_mode eq "shift"} {
-    set core_data [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "name == D"]
+    set core_data {}
+    foreach pin [all_registers -clock clk -edge_triggered -data_pins] {
+        if {[regexp {^u_(regs|apb|tap|bist)\..*/D$} [get_full_name $pin]]} { lappend core_data $pin }
+    }
     set side_data [get_pins -of_objects [all_registers -clock {pclk tck} -edge_triggered -cells] -filter "name == D"]
     # handshake data into the core is not captured in shift
     set_max_delay -ignore_clock_latency $core_period -from [get_clocks {pclk tck}] -to $core_data
