@@ -63,5 +63,9 @@ if empty:
 # GDS
 # ============================================================================
 
-layout.write(args.gds_file)
+# Without the write time in its headers, a GDS rebuilt from the same DEF
+# keeps its hash.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.gds_file, options)
 print(f"stream: wrote {args.gds_file}")
